@@ -1,0 +1,112 @@
+# Taranto-DSA sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# planned size ceiling, twice the 48,000-cell estimate
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power added to the grid for static drop
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeregfile_128x64 = 2.0
+
+[timing]
+max_delay_ns = 1.0
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# query stream
+[[timing.port]]
+name = "q_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# fill stream
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# output stream
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# pass-through bus, west in and east out
+[[timing.port]]
+name = "act_w_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "act_e_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ring data
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# sustained rate on the recorded workload, percent of the conflict-free figure
+[[goal]]
+figure = "bench_sustained_pct"
+min = 80
