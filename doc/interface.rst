@@ -24,13 +24,13 @@ The block has one parameter.
 =========  =======  ==========  ================================================
 Parameter  Default  Range       Meaning
 =========  =======  ==========  ================================================
-LANES      2        1, 2, 4     channel lanes per sample port
-RING_ID    0        0 to 255    ring node identifier compared with packet headers
+LANES      2        1 to 4      channel lanes per sample port
 =========  =======  ==========  ================================================
 
 A channel word holds 8 channels, and each port spends
 ``ceil(8 / LANES)`` cycles on a word.
-``LANES`` = 3 is accepted by the RTL and behaves as 4 cycles per word, like 2.
+At ``LANES`` = 3 a word takes three cycles, the last of which carries two
+channels.
 
 2. Ports
 ========
@@ -81,11 +81,12 @@ and the beat stable until the transfer.
 ``q_ready`` and ``fill_ready`` may fall without a transfer.
 
 The pass-through bus has no reset and no handshake.
-``act_e_data`` in cycle t+2 equals ``act_w_data`` in cycle t, in every
-mode and during either reset.
+``act_e_data`` in cycle t+2 equals ``act_w_data`` in cycle t while
+``scan_en`` is low, also during either reset.
+With ``scan_en`` high both stages shift scan data (section 11).
 
 In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread.
-The chains are stitched in the layout (section 10).
+The chains are stitched in the layout (section 11).
 
 3. Clocks, resets and modes
 ===========================
@@ -96,7 +97,10 @@ The chains are stitched in the layout (section 10).
 Both resets are synchronized in assertion as well as in release by a
 two-flop synchronizer of their own clock, so the internal reset and every
 output change only on clock edges.
-The internal reset follows the port two to three clock cycles later.
+The synchronizer output follows the port two to three clock cycles later
+and clears the ready registers.
+The logic behind them is reset from one further register, so that no
+transfer happens at an edge at which that logic is in reset.
 A reset pulse must be at least four cycles of its clock long.
 The clock of a domain must run while its reset is asserted.
 
@@ -105,21 +109,21 @@ so that test patterns control it.
 
 The next table gives the effect of each reset alone.
 
-=======================  ===============================================  ============================================
-Event                    Compute domain                                   Ring domain
-=======================  ===============================================  ============================================
-``rst_n`` asserted       ``q_ready``, ``fill_ready`` and ``out_valid``     runs on
-                         fall at the first edge of the internal reset;
-                         queries in flight are dropped; an output burst
-                         ends without ``out_last``; both window buffers
-                         become empty and released
-``rst_n`` released       asks for a configuration copy and keeps          runs on; answers the ask (section 7.4)
-                         ``q_ready`` low until the copy has arrived;
-                         query ingest is resynchronized (section 4.3)
-``ring_rst_n`` asserted  keeps its configuration copy and finishes its    forwards nothing; registers take their
-                         queries                                          defaults (section 7.4)
-``ring_rst_n`` released runs on                                           discards ring words up to the next idle cycle
-=======================  ===============================================  ============================================
+========================  ===============================================  ============================================
+Event                     Compute domain                                   Ring domain
+========================  ===============================================  ============================================
+``rst_n`` asserted        ``q_ready``, ``fill_ready`` and ``out_valid``    runs on
+                          fall one cycle before the logic behind them
+                          enters reset; queries in flight are dropped; an
+                          output burst ends without ``out_last``; both
+                          window buffers become empty and released
+``rst_n`` released        asks for a configuration copy and keeps          runs on; answers the ask (section 7.4)
+                          ``q_ready`` low until the copy has arrived;
+                          query ingest is resynchronized (section 4.3)
+``ring_rst_n`` asserted   keeps its configuration copy and finishes its    forwards nothing; registers take their
+                          queries                                          defaults (section 7.4)
+``ring_rst_n`` released   runs on                                          discards ring words up to the next idle cycle
+========================  ===============================================  ============================================
 
 3.2 Modes
 ---------
@@ -195,9 +199,11 @@ Ingest is idle after reset and after each ``q_last``.
 In idle, a beat is taken as a header only if its start code is 0xA7.
 Any other beat is discarded, and ingest discards every beat up to and
 including the next ``q_last``.
-A query whose ``q_last`` comes on a beat other than beat 20, or that
-reaches beat 20 without ``q_last``, is dropped, and ingest then discards
-up to and including the next ``q_last``.
+A discarded beat that carries ``q_last`` ends the discarding.
+A query whose ``q_last`` comes before beat 20 is dropped at that beat, and
+ingest is idle after it.
+A query that reaches beat 20 without ``q_last`` is dropped, and ingest then
+discards up to and including the next ``q_last``.
 A dropped query produces no output and leaves its context free.
 After ``rst_n`` the first beat is accepted under the same rule, so a query
 cut by the reset is discarded up to its ``q_last``.
@@ -272,15 +278,15 @@ On a descriptor beat ``fill_addr[8]`` names the buffer and
 ``fill_addr[3:0]`` the load number, and ``fill_data`` holds the slots as
 the next table gives, with slot ``s`` at bit offset ``128 * s``.
 
-=============  ================  =============================================
-Bits (in slot) Field             Meaning
-=============  ================  =============================================
-[2:0]          camera            camera bound to the slot (0 to 5)
-[3]            valid             the slot is bound
-[15:4]         reserved          ignored
-[24l+27:24l+16] origin_x_l       window origin x at level l, signed 12-bit
-[24l+39:24l+28] origin_y_l       window origin y at level l, signed 12-bit
-=============  ================  =============================================
+================  ================  =============================================
+Bits (in slot)    Field             Meaning
+================  ================  =============================================
+[2:0]             camera            camera bound to the slot (0 to 5)
+[3]               valid             the slot is bound
+[15:4]            reserved          ignored
+[24l+27:24l+16]   origin_x_l        window origin x at level l, signed 12-bit
+[24l+39:24l+28]   origin_y_l        window origin y at level l, signed 12-bit
+================  ================  =============================================
 
 The window origin used for sampling is the descriptor's origin plus the
 window base (section 7.3) shifted right arithmetically by the level,
@@ -302,8 +308,9 @@ The beat with ``fill_last`` high ends the load, and the load is then
 complete.
 
 Data beats that arrive when no load is open are discarded.
-A descriptor that arrives while a load is open abandons that load, and its
-buffer is empty until the new load completes.
+A descriptor that arrives while a load is open abandons that load.
+The abandoned buffer becomes empty and released, and the descriptor is then
+taken under the rules of section 6.4.
 
 6.4 Ordering of loads and queries
 ---------------------------------
@@ -315,8 +322,8 @@ Both buffers are empty and released after ``rst_n``.
 * A descriptor for buffer ``b`` is accepted only while ``b`` is released.
   Accepting it clears the release.
   ``fill_ready`` falls while a descriptor waits.
-* Buffer ``b`` is released again when a query naming ``b`` with
-  ``last_use`` set has finished sampling.
+* Buffer ``b`` is released again, and becomes empty, when a query naming
+  ``b`` with ``last_use`` set has finished sampling.
 * A query that names buffer ``b`` and load ``n`` starts sampling only when
   ``b`` holds the complete load ``n``.
   It waits otherwise, and queries behind it wait too.
@@ -325,14 +332,15 @@ So a query never samples a window that is being written, a load never
 overwrites a window that a query still needs, and the order in which a
 header and a descriptor arrive does not matter.
 A query with no hit camera waits for its load in the same way.
-A scheduler must send for each buffer the loads in the order of the
-queries' load numbers, and must mark the last query of every load.
+A scheduler must send the loads of both buffers in the order in which the
+query stream first names them, and must mark the last query of every load.
 
 6.5 Fill writes
 ---------------
 
 Fill beats go into a two-entry queue, and ``fill_ready`` is high while the
-queue has room and the block is out of reset.
+queue has room, no descriptor waits at its head, and the block is out of
+reset.
 The four words of a data beat go to the four banks of one half at one row
 (section 8.3).
 A word is written in a cycle in which neither sample port reads its bank,
@@ -358,15 +366,18 @@ Bits       Field        Meaning
 [21:12]    reserved     forwarded unchanged
 [22]       done         set by the node that executed the packet
 [23]       write        1 for a write, 0 for a read
-[31:24]    node         node identifier
+[31:24]    hops         nodes still to pass before the target
 =========  ===========  =====================================================
 
-A node executes a packet whose node field equals ``RING_ID`` and whose
-done bit is 0.
+A node executes a packet whose hops field is 0 and whose done bit is 0.
+It forwards a packet whose hops field is not 0 and whose done bit is 0
+with the hops field decreased by one, so a controller addresses the node
+by its position on the ring and the four instances need no identifier of
+their own.
 For a write it writes the data word and forwards the packet with done set.
 For a read it forwards the packet with done set and the register's value
 in place of the data word.
-Every other packet is forwarded unchanged.
+A packet whose done bit is set is forwarded unchanged.
 A word leaves ``ring_out`` exactly 3 ``ring_clk`` cycles after it entered
 ``ring_in``, so packets keep their spacing.
 
@@ -384,20 +395,20 @@ next idle cycle.
 The registers are 32 bits wide and addressed by word.
 Unmapped addresses read 0 and ignore writes.
 
-============================  ==========  =====  ==========  =========================================
-Address                       Name        Access Reset       Contents
-============================  ==========  =====  ==========  =========================================
-0x000                         ID          RO     0x7D5A0100  identification
-0x001                         STATUS      RO/W1C 0           bit 0 commit pending,
-                                                             bit 1 write dropped (sticky, write 1 to clear),
-                                                             bit 2 configuration written since the last commit,
-                                                             bit 3 compute copy valid
-0x002                         COMMIT      WO     0           any write requests a commit; reads 0
-0x004                         WINDOW_BASE RW     0           [15:0] base_x, [31:16] base_y, signed
-0x008 + l (l = 0 to 3)        LEVEL_l     RW     0           [7:0] width_l, [15:8] height_l, pixels
-0x040 + 16c + 4r + k          M_c_r_k     RW     0           [15:0] m[c][r][k], signed;
-(c = 0 to 5, r, k as 5.1)                                    for c 0 to 5, r 0 to 2, k 0 to 3
-============================  ==========  =====  ==========  =========================================
+============================  ===========  ======  ==========  ===================================================
+Address                       Name         Access  Reset       Contents
+============================  ===========  ======  ==========  ===================================================
+0x000                         ID           RO      0x7D5A0100  identification
+0x001                         STATUS       RO/W1C  0           bit 0 commit pending,
+                                                               bit 1 write dropped (sticky, write 1 to clear),
+                                                               bit 2 configuration written since the last commit,
+                                                               bit 3 compute copy valid
+0x002                         COMMIT       WO      0           any write requests a commit; reads 0
+0x004                         WINDOW_BASE  RW      0           [15:0] base_x, [31:16] base_y, signed
+0x008 + l (l = 0 to 3)        LEVEL_l      RW      0           [7:0] width_l, [15:8] height_l, pixels
+0x040 + 16c + 4r + k          M_c_r_k      RW      0           [15:0] m[c][r][k], signed;
+(c = 0 to 5, r, k as 5.1)                                      for c 0 to 5, r 0 to 2, k 0 to 3
+============================  ===========  ======  ==========  ===================================================
 
 WINDOW_BASE, LEVEL_l and M_c_r_k are the configuration registers.
 Unused high bits read 0.
@@ -525,8 +536,10 @@ channel, or 0 for an invalid corner.
 
 Each port accumulates, for the head it is sampling, 32 channels as 24-bit
 signed sums over kept cameras, levels and points.
-The sum of at most 96 samples of at most 32,640 in magnitude cannot leave
+The sum of at most 96 samples of at most 32,768 in magnitude cannot leave
 the 24-bit range.
+The four corner weights of a sample sum to at most 256 (for example
+``w`` = 254 with ``fx`` = ``fy`` = 8), and a feature is at least -128.
 When a head is complete, each channel's output is
 
 .. code-block:: text

@@ -57,24 +57,24 @@ table gives.
 Query ingest writes words 0 to 83, the projection unit words 100 to 113,
 and the softmax unit words 84 to 99.
 
-=========  ===============================================================
-Words      Contents
-=========  ===============================================================
-0 to 3     header beat, word ``w`` = ``q_data[64w+63:64w]`` of beat 0
-4 to 67    offsets, beats 1 to 16 in the same way (point ``p`` at word
-           ``4 + p/2``, bits ``[32(p%2)+31:32(p%2)]``)
-68 to 83   logits, beats 17 to 20 (logit ``p`` at word ``68 + p/8``,
-           byte ``p%8``)
-84 to 99   weights UQ0.8 (weight ``p`` at word ``84 + p/8``, byte ``p%8``)
-100 to 111 anchor positions: camera ``c``, anchor ``a`` at word
-           ``100 + 2c + a/2``, with ``u`` at bits ``[32(a%2)+15:32(a%2)]``
-           and ``v`` at ``[32(a%2)+31:32(a%2)+16]``
-112        [23:0] wvalid of camera ``c``, anchor ``a`` at bit ``4c+a``;
-           [29:24] kept-camera mask; [34:32] hit count
-113        level sizes: width_l at ``[16l+7:16l]``, height_l at
-           ``[16l+15:16l+8]``
-114 to 127 unused
-=========  ===============================================================
+==========  ===============================================================
+Words       Contents
+==========  ===============================================================
+0 to 3      header beat, word ``w`` = ``q_data[64w+63:64w]`` of beat 0
+4 to 67     offsets, beats 1 to 16 in the same way (point ``p`` at word
+            ``4 + p/2``, bits ``[32(p%2)+31:32(p%2)]``)
+68 to 83    logits, beats 17 to 20 (logit ``p`` at word ``68 + p/8``,
+            byte ``p%8``)
+84 to 99    weights UQ0.8 (weight ``p`` at word ``84 + p/8``, byte ``p%8``)
+100 to 111  anchor positions: camera ``c``, anchor ``a`` at word
+            ``100 + 2c + a/2``, with ``u`` at bits ``[32(a%2)+15:32(a%2)]``
+            and ``v`` at ``[32(a%2)+31:32(a%2)+16]``
+112         [23:0] wvalid of camera ``c``, anchor ``a`` at bit ``4c+a``;
+            [29:24] kept-camera mask; [34:32] hit count
+113         level sizes: width_l at ``[16l+7:16l]``, height_l at
+            ``[16l+15:16l+8]``
+114 to 127  unused
+==========  ===============================================================
 
 3. Preparation to sampling
 ==========================

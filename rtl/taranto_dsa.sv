@@ -54,20 +54,24 @@ module taranto_dsa #(
 
   // Resets
   logic rst;
+  logic rst_handshake;
   logic ring_rst;
+  logic ring_rst_handshake;
 
   reset_sync u_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .test_mode     (test_mode),
+    .rst_handshake (rst_handshake),
+    .rst           (rst)
   );
 
   reset_sync u_ring_rst_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst       (ring_rst)
+    .clk           (ring_clk),
+    .rst_n_in      (ring_rst_n),
+    .test_mode     (test_mode),
+    .rst_handshake (ring_rst_handshake),
+    .rst           (ring_rst)
   );
 
   // Configuration crossing
@@ -88,12 +92,21 @@ module taranto_dsa #(
   logic [15:0] window_base_x;
   logic [15:0] window_base_y;
 
+  // Handshake outputs
+  logic q_ready_unit;
+  logic fill_ready_unit;
+  logic out_valid_unit;
+
+  assign q_ready    = q_ready_unit & ~rst_handshake;
+  assign fill_ready = fill_ready_unit & ~rst_handshake;
+  assign out_valid  = out_valid_unit & ~rst_handshake;
+
   prepare_path u_prep (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .q_valid        (q_valid),
-    .q_ready        (q_ready),
+    .q_ready        (q_ready_unit),
     .q_last         (q_last),
     .q_data         (q_data),
     .cfg_req        (cfg_req),
@@ -119,12 +132,12 @@ module taranto_dsa #(
     .rst            (rst),
     .scan_en        (scan_en),
     .fill_valid     (fill_valid),
-    .fill_ready     (fill_ready),
+    .fill_ready     (fill_ready_unit),
     .fill_desc      (fill_desc),
     .fill_last      (fill_last),
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
-    .out_valid      (out_valid),
+    .out_valid      (out_valid_unit),
     .out_ready      (out_ready),
     .out_last       (out_last),
     .out_hits       (out_hits),
@@ -140,6 +153,10 @@ module taranto_dsa #(
     .window_base_y  (window_base_y)
   );
 
+  logic ring_out_valid_unit;
+
+  assign ring_out_valid = ring_out_valid_unit & ~ring_rst_handshake;
+
   ring_node #(
     .RING_ID (RING_ID)
   ) u_ring (
@@ -148,7 +165,7 @@ module taranto_dsa #(
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid_unit),
     .ring_out_data  (ring_out_data),
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),

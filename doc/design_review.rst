@@ -1,0 +1,290 @@
+..
+   ===========================================================================
+   design_review.rst: review findings, fixes and coverage
+   ===========================================================================
+
+============================
+Taranto-DSA Design Review
+============================
+
+1. Plan review
+==============
+
+The plan of the block was reviewed before design work began, against the
+requirements alone.
+Each finding was worked through as a concrete case, recomputed against the
+plan and the kit's files, and the plan was then fixed.
+The findings are given in the next table with the test or run that covers
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - The first plan kept 2,048 words of 8 channels as 64 pixels of 256
+       channels, a single 8 x 8 window, while a two-camera query samples four
+       levels in two cameras, eight windows. The levels aliased onto the same
+       words.
+     - high
+     - A pixel holds 32 channels that all heads share. The store holds two
+       buffers of two camera slots of four levels of 8 x 4 pixels, and a
+       corner outside its image or its camera's window reads zero.
+     - ``bounds``, ``windows``
+   * - DR-2
+     - Loads wrote the only copy of a window while queries sampled it, so
+       heads 2 to 7 of a query read the next window. Holding loads until
+       sampling ended would cost 512 cycles a window, or 66.7% at one camera.
+     - high
+     - Two window buffers. A query names its buffer, a load is accepted only
+       while no query uses that buffer, and a query on a buffer being loaded
+       waits for ``fill_last``.
+     - ``windows``, ``workload``
+   * - DR-3
+     - A commit taken between queries split the next query, which was
+       projected with the old matrices and sampled with the new level sizes.
+       Ring writes during a pending commit changed the registers being
+       copied.
+     - high
+     - A query uses the copy as it stands when its projection starts and
+       carries its level sizes in its context. A commit is taken between two
+       projections, and writes while it is pending are dropped and set a
+       sticky status bit.
+     - ``ring``
+   * - DR-4
+     - A synchronous reset does not reach a register behind a closed clock
+       gate. Under back-pressure the output beat counter kept 7 through a
+       reset, and the next burst ended on its ninth beat.
+     - high
+     - Clock gates of register groups with a reset are enabled while the
+       reset is asserted. Datapath registers have no reset.
+     - ``reset_compute`` under back-pressure, gate-level runs from random
+       starts, four-state simulation
+   * - DR-5
+     - ``rst_n`` alone in mid-stream made ingest take beat 11 of a query as
+       beat 0, wrote half a fill beat, and ended a burst without
+       ``out_last``.
+     - high
+     - Ingest discards beats up to the next ``q_last`` unless a query starts
+       cleanly, both window buffers are empty after ``rst_n``, the ready
+       outputs fall at once, and the Taranto-DSA Integration Notes state that
+       a cut burst ends without ``out_last``.
+     - ``reset_compute`` in mid-query, mid-load and mid-burst, each with an
+       access in the first cycle after release
+   * - DR-6
+     - A reset on one side of a crossing changed the held data while the
+       other side still saw the request. ``ring_rst_n`` between the words of
+       a packet made the next node take the following word as data.
+     - medium
+     - Held data has no reset and is stable while request or acknowledge is
+       high, and a side leaving reset ignores an acknowledge that it did not
+       request. Packets end with an idle cycle, incomplete packets are
+       dropped, and a node leaving reset discards words up to the next idle
+       cycle.
+     - ``reset_ring`` in mid-packet and mid-transfer
+   * - DR-7
+     - Choosing ``LANES`` by cell count alone could pick 3, where eight
+       channels do not split evenly, or 4, where a one-camera query samples
+       for 512 cycles, less than the next query's preparation, and loads lose
+       their idle bank cycles.
+     - medium
+     - A word takes ``ceil(8 / LANES)`` cycles for each value. ``LANES`` is
+       the value nearest 48,000 placed cells among those at which
+       preparation fits within one-camera sampling and the workload reaches
+       80%.
+     - ``workload`` (``sustained_pct`` at the chosen value), the bench at
+       each ``LANES`` outside sign-off
+   * - DR-8
+     - Both ports starting a query need five context words in one cycle (two
+       offset words, the anchors and two weight words) from the single read
+       port, which pushed the second port past 8 cycles.
+     - low
+     - Each port keeps its camera's anchors and its head's weights in
+       registers and prefetches its next offset word, and the ports take
+       turns on the read port.
+     - assertion on the 8-cycle bound in the sample sequencer
+   * - DR-9
+     - The cell area cannot fall below that of about 9,500 flops (3,460 µm²
+       of scan flops alone), so 6,400 µm² was too low. About 880 macro inputs
+       need hold buffers, scan shift needs more, and channels of 16.6 µm left
+       cells more than 30 µm from a tap.
+     - medium
+     - The estimate was raised to 7,500 to 9,000 µm² of cells (core about
+       235 x 118 µm) with up to 9,000 buffer cells. The channels keep room
+       for hold buffers and get their own tap cells.
+     - first placement record (runs/), floorplan check in CI
+   * - DR-10
+     - An anchor behind a camera (W of 0 or less) mirrored into the image,
+       and a query right after power-on ran on random matrices.
+     - medium
+     - An anchor hits only with W above a fixed threshold. After ``rst_n``
+       the compute side loads a copy and keeps ``q_ready`` low until it has
+       arrived.
+     - ``bounds``, four-state simulation after reset
+
+Lesser points were fixed in the plan at the same time.
+``ring_rst_n`` is asynchronous and has no port budget, the port driver is
+the LVT buffer that the flow loads, ``test_mode`` is defined, the corner
+weights are rounded before the lanes so that INT24 keeps its headroom (run
+``extremes``), and the collision test forces both ports into lockstep (run
+``lockstep``).
+
+2. Interface review
+===================
+
+The interface specification was reviewed in the same way, and the four
+cases of the next table were found.
+Each is settled by the Taranto-DSA Interface Specification as it stands,
+in the section named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-11
+     - Queries and loads were not ordered against each other, so a query
+       could sample the old window of its buffer.
+     - high
+     - Beat 0 of a query and the descriptor of a load carry a load number,
+       and the last query of a load sets ``last_use``. A query samples only
+       its complete load, and a buffer takes a new load only after that last
+       query (section 6.4).
+     - ``windows``
+   * - DR-12
+     - Asynchronous assertion of a reset changed handshake outputs at any
+       time, inside the setup window of the neighbours' registers.
+     - medium
+     - Assertion is synchronized as well as release, and a reset pulse lasts
+       at least four cycles of its clock (section 3.1).
+     - ``reset_compute``, ``reset_ring``
+   * - DR-13
+     - A compute reset alone could load a configuration that was written but
+       never committed.
+     - medium
+     - The written flag holds the copy back until the next commit (section
+       7.4).
+     - ``reset_compute``, ``ring``
+   * - DR-14
+     - The samples of an anchor that missed the camera were undefined in a
+       camera kept for another anchor.
+     - medium
+     - Each anchor has a ``wvalid`` bit. Samples with ``wvalid`` clear
+       contribute zero, and an anchor with valid W outside the image is
+       still sampled (section 5.1).
+     - ``bounds``
+
+3. Cases found while writing the specification
+===============================================
+
+The cases of the next table were found by working concrete cases through
+the interface specification against the requirements.
+Their fixes are part of the Taranto-DSA Interface Specification, in the
+sections named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-15
+     - Buffer 0 holds load 1 and buffer 1 holds load 2. The queries name
+       (buffer 0, load 1), (0, 3), (1, 2) and (1, 4), each the last use of
+       its load, and the fill stream sends load 4 before load 3, which keeps
+       the order per buffer that section 6.4 asks for. Load 4 waits for
+       buffer 1, which only the third query releases. That query waits
+       behind the second, which waits for load 3 behind load 4, and both
+       streams stop.
+     - high
+     - Loads are sent in the order in which the query stream first names
+       them, across both buffers (section 6.4, last paragraph).
+     - ``windows`` with loads interleaved over both buffers, ``workload``
+   * - DR-16
+     - The four NPU instances are copies of one layout, so ``RING_ID`` is the
+       same in all four. The first of them on the ring executes every packet
+       for that identifier and sets its done bit, and the other three can
+       neither be written nor read.
+     - high
+     - The header's top byte counts the nodes still to pass. A node executes
+       a packet whose count is 0 and decrements it otherwise, so each
+       instance is addressed by its position on the ring and no identifier
+       is needed (Interface Specification, section 7.1).
+     - ``ring`` with packets for this node and for another node
+   * - DR-17
+     - Buffer 0 holds load 3. Its last query finishes and releases the
+       buffer, and the next query names load 3 again for a new window whose
+       descriptor has not yet been accepted. The buffer still holds a
+       complete load 3, and the query samples the old window without any
+       sign at the ports.
+     - medium
+     - Releasing a buffer also empties it (section 6.4). Until that change
+       is made, the scheduler gives successive loads of a buffer different
+       numbers.
+     - ``windows`` with a load number used twice in a row
+   * - DR-18
+     - A load into buffer 0 is cut before ``fill_last``. A new descriptor
+       for buffer 0 is not accepted, because the first one cleared the
+       release and no query can release a buffer without a complete load. A
+       descriptor for buffer 1 abandons the load, but buffer 0 stays empty
+       and not released, and its queries and its next descriptor wait until
+       ``rst_n``.
+     - medium
+     - An abandoned load leaves its buffer empty and released, and the new
+       descriptor is then taken under the rules of section 6.4 (section
+       6.3).
+     - ``windows`` with a load cut by a descriptor for each buffer
+   * - DR-19
+     - A query ends with ``q_last`` on beat 5. Section 4.3 drops it and then
+       discards up to and including the next ``q_last``, which ends the
+       following well-formed query, although the same section makes ingest
+       idle after each ``q_last``. A discarded header that carries ``q_last``
+       has the same effect.
+     - medium
+     - A query whose ``q_last`` comes early is dropped at that beat, and
+       ingest is idle after it. Only a query that reaches beat 20 without
+       ``q_last``, or a discarded beat without ``q_last``, starts discarding
+       up to the next ``q_last`` (section 4.3).
+     - ``random`` with framing errors
+   * - DR-20
+     - ``rst_n`` falls, the synchronizer output rises at edge E0, and
+       ``q_ready``, a register cleared by that output, falls at E1. At E1
+       ``q_valid`` and ``q_ready`` are both high, so a beat is transferred at
+       an edge at which ingest is already in reset, and it is lost. The
+       requirements allow no transfer into logic in reset.
+     - low
+     - The ready registers are cleared from the synchronizer output and the
+       logic behind them from one further register stage, so that ready is
+       low at each edge at which that logic is in reset (section 3.1).
+     - ``reset_compute`` with valid held high through the assertion
+   * - DR-21
+     - Section 1 gives ``LANES`` = 3 four cycles a word, while its own rule
+       ``ceil(8 / LANES)`` and section 8.1 give three. A one-camera query
+       then samples for 1,024 or for 768 cycles depending on the paragraph,
+       and the conflict-free figure differs by a third. The range column
+       also leaves out 3, which the requirements accept.
+     - low
+     - Section 1 gives the range 1 to 4 and three cycles a word at
+       ``LANES`` = 3, as DR-7 fixed.
+     - the bench at ``LANES`` = 3, outside sign-off
+   * - DR-22
+     - Section 2 keeps ``act_e_data`` two cycles behind ``act_w_data`` in
+       every mode, but both stages are scan flops (section 11). With
+       ``scan_en`` high they shift chain data, and ``act_e_data`` carries the
+       chain.
+     - low
+     - Section 2 gives the latency while ``scan_en`` is low, during either
+       reset too, and states that the stages shift scan data in ``shift``.
+     - ``passthrough``, scan shift simulation

@@ -1,0 +1,832 @@
+..
+   ===========================================================================
+   specification.rst: block specification, floorplan and clocking
+   ===========================================================================
+
+===========================
+Taranto-DSA Specification
+===========================
+
+1. Function
+===========
+
+Taranto-DSA is the deformable sampling attention unit of the bird's-eye-view
+(BEV) NPU.
+Each query from the matrix engine carries a reference point with four anchor
+heights, sampling offsets for 8 heads, 4 levels and 4 points, and the
+attention logits of those points.
+The block projects the four anchors into each of the six surround cameras,
+keeps the cameras that at least one anchor hits, and samples the camera
+feature windows held in its feature banks at each point of each kept
+camera.
+It returns 32 attention-weighted channels for each head as INT16, equal bit
+for bit to the reference model.
+
+The NPU carries four instances of the block.
+The block is hardened as one flat ASAP7 layout, ``taranto_dsa``, and closed
+at 1.0 GHz at the SS corner (0.63 V, 100 C).
+It also carries the NPU's 264-bit activation return bus from the vector unit
+on the west to the matrix engine on the east, through two register stages.
+
+Ports, number formats, registers and rounding are fixed by the Taranto-DSA
+Interface Specification, and module boundaries by the Taranto-DSA
+Microarchitecture.
+The rules that the chip must keep are collected in the Taranto-DSA
+Integration Notes.
+
+2. Units
+========
+
+A query passes the units in the order of the next table.
+Query ingest writes it into a free context, the projection and softmax units
+complete that context while the other context is sampled, and two sample
+ports then walk it, read the feature banks through the bank arbiter and
+accumulate the weighted samples.
+Cell counts are estimates before buffering and cover all copies of a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 44 14
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells
+   * - Query ingest
+     - ``query_ingest``
+     - header check, beat counting, context writes of 64 bits a cycle
+     - 1,500
+   * - Context store
+     - ``context_store``, ``ctx_regfile``
+     - two context macros in ping-pong
+     - 500
+   * - Projection unit
+     - ``projection_unit``
+     - one pipelined multiply-accumulate and one iterative divider, 24
+       reciprocals of W per query, hit test
+     - 6,000
+   * - Softmax unit
+     - ``softmax_unit``
+     - maximum, exp table, one reciprocal of the sum per head, 16 UQ0.8
+       weights per head
+     - 3,000
+   * - Sample sequencers
+     - ``sample_sequencer`` (2)
+     - walk of heads, kept cameras, levels, points and channel groups,
+       corner pixels, fractions, bounds, window check, bank and row
+     - 4,000
+   * - Bank arbiter
+     - ``bank_arbiter``
+     - two ports and the fill path into eight banks, one-cycle grant and
+       stall
+     - 500
+   * - Fill ingest
+     - ``fill_ingest``
+     - fill queue, window descriptors, state of the two window buffers
+     - 1,500
+   * - Feature columns
+     - ``feature_column`` (4), ``bank_ram``
+     - north and south bank, address and write registers, 2:1 corner select
+       for both ports
+     - 4,500
+   * - Sample weights
+     - ``sample_weights`` (2)
+     - four rounded corner weights per sample
+     - 4,000
+   * - Bilinear lanes
+     - ``bilinear_lane`` (2 x ``LANES``)
+     - one channel a cycle, four corner products summed
+     - 5,200
+   * - Accumulators
+     - ``accumulator`` (2)
+     - 32 channels at INT24 per head, rounding to INT16
+     - 3,000
+   * - Output stage
+     - ``output_stage``
+     - head order, 16 beats a query, skid buffer
+     - 2,500
+   * - Pass-through
+     - ``pass_through``
+     - two stages of 264 registers
+     - 800
+   * - Ring node and configuration
+     - ``ring_node``, ``config_copy``
+     - ring protocol, ring registers, compute-side copy and its handshake,
+       status
+     - 7,000
+
+The units add up to about 44,000 cells at ``LANES`` = 2.
+Hold buffers at the 880 macro inputs, hold repair of scan shift and the clock
+tree may add up to 9,000 more, and each step of ``LANES`` adds about 3,000
+cells over both ports.
+The block holds about 9,500 flip-flops, whose scan cells
+(``SDFHx1_ASAP7_75t_L``, 0.365 µm² each) alone take about 3,460 µm².
+Cell area is therefore planned at 7,500 to 9,000 µm², and cells are counted
+at the first synthesis and at the first placement.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The block contains the ten SRAM macros of the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 10 14 10 14
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Size (µm)
+     - Area (µm²)
+     - Use
+   * - ``u_prep.u_ctx.u_ctx0.u_ram``, ``u_prep.u_ctx.u_ctx1.u_ram``
+     - ``fakeregfile_128x64`` (1R1W)
+     - 128 x 64
+     - 8.36 x 33.60
+     - 2 x 281
+     - query context, ping-pong
+   * - ``u_smp.u_col[j].u_bank_n.u_ram``, ``u_smp.u_col[j].u_bank_s.u_ram``,
+       j = 0 to 3
+     - ``fakeram_256x64`` (1RW)
+     - 256 x 64
+     - 16.72 x 42.00
+     - 8 x 702
+     - feature store
+   * - Total
+     -
+     -
+     -
+     - 6,180
+     -
+
+The signal pins of both macros lie on the west edge, on M4.
+A bank has its read data in the lower 18 µm and its address and controls at
+the top.
+The power pins are M4 stripes across the macro, and the obstructions cover
+M1 to M4.
+
+Both macros come with typical Liberty only (0.7 V, 25 C).
+Their 218 ps access time and their 50 ps setup and hold at the pins are
+therefore estimates at the SS and FF corners, and sign-off derates the
+macros by 10%.
+The kit's ``fakeregfile_128x64`` model has the wrong ports, and the project
+models that macro from its LEF instead.
+For the power grid each feature bank counts 3 mW and each context macro
+2 mW.
+
+3.2 Window store
+----------------
+
+The feature banks hold the camera windows that queries sample.
+A pixel holds 32 INT8 channels in four words of eight channels, and all
+heads sample the same channels, each at its points and with its weights.
+Two window buffers, two camera slots per buffer, four levels per slot,
+8 x 4 pixels per level and four words per pixel give 2,048 words, which fill
+the eight banks of 256 words.
+
+The banks are interleaved by pixel parity, which selects the column, and by a
+hash of slot, level and the second position bits, which selects the north or
+south half.
+The four corners of a sample therefore fall in four different columns, a
+fill beat fills the four columns of one half at one row, and whether the two
+sample ports collide depends on the offsets.
+The bit assignment is given in the Taranto-DSA Interface Specification,
+section 8.3.
+While one buffer is sampled, the other takes its next load in the bank
+cycles that the ports leave idle, and the ordering rules of section 6.4 of
+that specification keep a fill from meeting a read on one word.
+
+3.3 Context
+-----------
+
+Each context macro holds one query in 128 words, laid out as the Taranto-DSA
+Microarchitecture, section 2, gives.
+One context is prepared while the other is sampled.
+Ingest, projection and softmax share the write port of the prepared context,
+and the two sample ports take turns on the read port of the sampled one.
+
+4. Pipeline and rates
+=====================
+
+4.1 Sample path
+---------------
+
+The path from a sample's context read to its corner words in registers takes
+seven cycles without contention, as the next table gives.
+The requirements allow at most eight, and an assertion in the sample
+sequencer checks the bound.
+
+=====  ================================================
+Cycle  Stage
+=====  ================================================
+1      context read of the offset word
+2      offset add
+3      level scale and floor
+4      window check, bank and row
+5      arbiter request register
+6      bank address register and macro read
+7      2:1 column select into the corner register
+=====  ================================================
+
+Each port keeps the current camera's anchors and the current head's weights
+in registers and prefetches its next offset word.
+An offset word holds two points, and a port needs one context read for two
+samples, while the ports alternate on the read port.
+
+4.2 One-cycle loops
+-------------------
+
+Two loops must close in one cycle at SS.
+
+The first is the bank read, from the macro clock through the macro, the 2:1
+column select and the wire across the centre band into the corner register.
+Its budget is given in the next table.
+
+=====================================================  ==========
+Item                                                   ps
+=====================================================  ==========
+clock period                                           1,000
+setup uncertainty                                      30
+macro access, 218 ps typical derated by 10%            240
+2:1 column select and wire into the corner register    60
+corner register setup and clock skew, allowance        100
+margin                                                 570
+=====================================================  ==========
+
+The margin is an estimate, because the macro model is typical only.
+A real macro at 0.63 V and 100 C is slower, and the margin covers an access
+time of up to about 800 ps.
+The 2:1 select replaces an 8:1 gather, because corner register j of either
+port can only be fed from the north or the south bank of column j.
+The half of each corner is known three cycles ahead, and the select is
+driven from a register.
+
+The second loop is the arbiter's grant and stall.
+It starts at the two ports' request registers, each holding a mask of the
+four banks that the port's next word needs.
+The masks are compared across the eight banks, the port that lost the last
+collision wins this one, and the stall reaches the losing port's pipeline
+enables, which are clock gate enables.
+The fill path writes a word only to a bank that neither port requests in
+that cycle.
+The planned budget is given in the next table, and the run records give the
+measured paths.
+
+=====================================================  ==========
+Item                                                   ps
+=====================================================  ==========
+clock period                                           1,000
+setup uncertainty                                      30
+request register, clock to output                      60
+eight-bank compare and collision flag                  60
+priority select                                        30
+stall fan-out to the port's clock gate enables         150
+clock gate enable setup                                50
+margin                                                 620
+=====================================================  ==========
+
+4.3 Throughput
+--------------
+
+Each port samples four heads.
+For each kept camera a port reads 4 levels x 4 points x 4 channel groups,
+64 words a head and 256 words in all, and the lanes spend
+``ceil(8 / LANES)`` cycles on a word.
+A query with ``k`` kept cameras therefore samples for
+``k * 256 * ceil(8 / LANES)`` cycles without collisions, 1,024 ``k`` cycles
+at ``LANES`` = 2 (Taranto-DSA Interface Specification, section 8.1).
+
+Ingest, projection and softmax of the next query run while the current one
+is sampled.
+They must finish within the sampling time of a one-camera query, so that a
+stream of one-camera queries keeps the ports busy.
+Ingest takes at least 84 cycles (21 beats at one beat in four cycles), and
+projection and softmax together take fewer than 1,024 cycles after the header
+is written (an estimate from the RTL's schedule, checked by the workload
+run).
+
+A full window load is one descriptor and 256 data beats.
+At ``LANES`` = 2 each port reads its four banks once in four cycles, which
+leaves at least two cycles in four free of reads.
+A load then enters in at most about 520 cycles without collisions, half the
+sampling time of one one-camera query on the other buffer.
+
+The conflict-free figure of a workload is the sum of
+``k * 256 * ceil(8 / LANES)`` over its queries.
+The workload run of the bench prints ``FIGURE sustained_pct``, which is 100
+times the conflict-free figure divided by the measured cycles from the first
+query beat to the last output beat.
+The limit is 80.
+The recorded workload changes windows as a scheduler would, with loads
+overlapping the other buffer's queries.
+The figure therefore includes collisions, fill traffic and waits for
+windows.
+
+4.4 Channel lanes
+-----------------
+
+``LANES``, the number of channel lanes per sample port, is the parameter
+that moves size most.
+It takes any value from 1 to 4, and a word takes ``ceil(8 / LANES)`` cycles
+for each value, as the next table gives.
+
+=========  ==============  ==================  ==================  =================
+``LANES``  Cycles a word   One camera          Two cameras         Cells against 2
+=========  ==============  ==================  ==================  =================
+1          8               2,048 cycles        4,096 cycles        about -3,000
+2          4               1,024 cycles        2,048 cycles        0
+3          3               768 cycles          1,536 cycles        about +3,000
+4          2               512 cycles          1,024 cycles        about +6,000
+=========  ==============  ==================  ==================  =================
+
+At ``LANES`` = 3 the last cycle of a word carries two channels.
+At ``LANES`` = 4 a one-camera query samples for 512 cycles, less than the
+next query's preparation, and the ports read in nearly every cycle, which
+leaves loads few idle bank cycles.
+``LANES`` is set after the first synthesis and the first placement to the
+value whose placed cell count is nearest 48,000, among the values at which
+preparation fits within one-camera sampling and the workload reaches the 80%
+limit (Taranto-DSA Design Review, DR-7).
+
+5. Clocks, resets and modes
+===========================
+
+The block has two clocks.
+``clk`` (1.0 GHz) clocks everything except the ring node and its registers,
+which run on ``ring_clk`` (100 MHz), asynchronous to ``clk``.
+What each reset does at the ports, and the settings of both modes, are given
+in the Taranto-DSA Interface Specification, section 3.
+
+Two crossings join the domains.
+The configuration copy moves 1,248 bits of held data from the ring registers
+into the compute-side copy, and the status read-back brings the copy-valid
+flag into the ring domain.
+Both use a request and an acknowledge, each through a two-flop synchronizer.
+The held data has no reset and does not change while its request or
+acknowledge is high, and a side leaving reset ignores an acknowledge that it
+did not request.
+The crossing paths are bounded by a maximum delay of 1.0 ns, the longest
+that the limits of this specification allow, and carry no hold check.
+
+Each reset is synchronized by a two-flop synchronizer of its clock, in
+assertion as well as in release.
+Control state resets synchronously, because no scan flop of the kit has an
+asynchronous reset, and datapath registers have no reset.
+A clock gate whose register group has a reset is enabled while the reset is
+asserted, and the reset then reaches all registers behind it.
+With ``test_mode`` high each internal reset follows its port, so that test
+patterns control it.
+
+Two modes are timed.
+In ``func`` both clocks run at speed with ``scan_en`` and ``test_mode`` low.
+In ``shift`` both clocks run at 100 MHz with both signals high, and all
+clock gates pass the clock.
+Capture is timed as ``func``.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes, with 5%
+on-chip variation on cells and nets, and hold is also met at FF.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long side east-west, sized for 52%
+utilization of cells, tap cells and macros over the core.
+The next table derives the first cut from the area estimates.
+The outline is fixed at RTL freeze from the placed netlist.
+
+==============================  ==============  ==============
+Item                            Low estimate    High estimate
+==============================  ==============  ==============
+standard cells (µm²)            7,500           9,000
+tap and end cells (µm²)         120             120
+macros (µm²)                    6,180           6,180
+total (µm²)                     13,800          15,300
+core at 52% (µm²)               26,540          29,420
+2:1 core (µm)                   230 x 115       243 x 121
+==============================  ==============  ==============
+
+The first cut takes the middle, a core of 236.52 x 118.26 µm (4,380 sites of
+0.054 µm by 438 rows of 0.27 µm), or 27,970 µm².
+Its utilization is 49% at the low cell estimate and 55% at the high one.
+
+6.2 Regions
+-----------
+
+Data flows from west to east through the middle of the core, as the sketch
+shows.
+
+.. code-block:: text
+
+    north:  q_ pins           clk     fill_ pins over the bank block     ring_ pins (NE)
+          +-----------------+------------------------------------+-----------------+
+          | ctx0 ctx1       | N0 |ch A| N1  N2 |ch B| N3         | ring node,      |
+          | query ingest    | north banks, pins into channels    | configuration,  |
+  act_w ->| softmax         | pass-through bus on M6 and M7      | projection      |-> act_e
+          +-----------------+------------------------------------+-----------------+
+          | sequencers,     | arbiter, column selects,           | lanes,          |
+          | address gen     | corner registers                   | accumulators    |
+          +-----------------+------------------------------------+-----------------+
+          |                 | S0 |ch A| S1  S2 |ch B| S3         | output stage    |
+          +-----------------+------------------------------------+-----------------+
+    south:  scan_ pins                                              out_ pins
+
+The next table gives the regions of the first cut and an estimate of their
+fill, at 0.17 µm² a cell (8,250 µm² over 48,000 cells).
+Buffers and the clock tree, about 700 µm², come on top and spread over all
+three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 16 12
+
+   * - Region
+     - x (µm)
+     - Contents
+     - Cells and macros (µm²)
+     - Fill
+   * - West
+     - 0 to 68
+     - context macros, query ingest, context store, softmax, sample
+       sequencers, first pass-through stage
+     - 1,620 + 560
+     - 27%
+   * - Bank block
+     - 68 to 168
+     - eight banks, two channels, feature columns, arbiter, fill ingest,
+       sample weights
+     - 1,800 + 5,620
+     - 63%
+   * - East
+     - 168 to 236.5
+     - ring node and configuration, projection unit, lanes, accumulators,
+       output stage, second pass-through stage
+     - 4,140
+     - 51%
+
+The bank block is the fullest region and the west has room to spare.
+If the global-route congestion map shows the centre band crowded, the sample
+weights move to the west region, next to the sequencers that feed them.
+
+6.3 Bank block and channels
+---------------------------
+
+The eight banks form a block about 100 µm wide in the middle of the core,
+made of four columns of 16.72 µm and two channels of 16.6 µm.
+Column j stacks north bank j over south bank j.
+North banks sit flush with the north core edge with their read data towards
+the centre, and south banks sit flush with the south edge, mirrored so that
+their read data faces the centre too.
+Columns 0 and 1 face each other across channel A, columns 2 and 3 face each
+other across channel B, and the backs of columns 1 and 2 abut.
+The orientations that follow from the pins on the west edge of each macro
+are given in the next table.
+
+======  ==========  ==========  ============================
+Column  North bank  South bank  Pins face
+======  ==========  ==========  ============================
+0       MY          R180        east, into channel A
+1       R0          MX          west, into channel A
+2       MY          R180        east, into channel B
+3       R0          MX          west, into channel B
+======  ==========  ==========  ============================
+
+Each channel holds, for its two columns, the address and write registers of
+four banks (74 each), the corner registers of both ports (128 a column) with
+their 2:1 selects, the hold buffers of the macro inputs, and its tap cells.
+That is about 550 flip-flops and up to about 1,500 hold buffers
+(``HB1xp67_ASAP7_75t_L``, five for each of the 296 inputs), about 310 µm² in
+a channel of about 1,960 µm².
+The channel thus stays below 20% utilization and leaves its tracks to the
+256 read-data wires that enter it from its two columns.
+The kit's tap insertion leaves short rows beside a macro without taps, so
+the floorplan places the channels' tap cells itself and keeps each cell
+within 30 µm of a tap.
+
+6.4 Centre band
+---------------
+
+Between the bank rows lies a centre band of 34.26 µm.
+It holds the arbiter, the column selects and the corner registers at the
+mouths of the channels, and it carries the 512 corner bits of both ports east
+to the lanes.
+Its horizontal layers M4 and M6 offer about 1,170 tracks across the band
+after the M6 straps, of which the corner data takes less than half.
+The global-route congestion map confirms or moves this band.
+
+6.5 Pass-through bus
+--------------------
+
+The pass-through bus enters at the west edge and leaves at the east edge,
+level with the north bank row.
+Its first stage sits in a strip along the west edge and its second stage
+along the east edge.
+Between them the 264 bits cross the north bank row on M6 and M7, above the
+macros' obstructions on M1 to M4, and the centre band keeps its tracks for
+the columns and lanes.
+Over the 42 µm bank row M6 offers 656 tracks, about 560 after the straps, so
+the bus takes about half of them.
+The wire between the stages is about 240 µm long, and its delay from the
+platform's M6 figures (11.9 Ω/µm, 0.18 fF/µm) is about 60 ps without
+repeaters.
+Each end has 0.42 ns between pin and stage register, the 0.55 ns outside
+budget and the 30 ps uncertainty taken from the period.
+
+6.6 Pins and layers
+-------------------
+
+The pins are placed by interface as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Interface
+     - Pins
+     - Edge
+     - Position
+   * - query stream (``q_``)
+     - 259
+     - north
+     - west part, over the west region
+   * - fill stream (``fill_``)
+     - 269
+     - north
+     - over the bank block
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - centre
+   * - ring (``ring_``), ``ring_clk``, ``ring_rst_n``
+     - 68
+     - north
+     - northeast corner
+   * - output stream (``out_``)
+     - 262
+     - south
+     - east part
+   * - scan and test (``scan_``, ``test_mode``)
+     - 18
+     - south
+     - west part
+   * - pass-through in (``act_w_data``)
+     - 264
+     - west
+     - level with the north bank row
+   * - pass-through out (``act_e_data``)
+     - 264
+     - east
+     - level with the north bank row
+   * - total
+     - 1,406
+     -
+     -
+
+The densest run is the 264 pass-through pins on each side edge, within the
+42 µm of the north bank row.
+Split over M4 and M6, each layer takes a pin every 0.32 µm, against track
+pitches of 0.048 and 0.064 µm.
+The context macros sit in the north of the west region, clear of the strip
+of the first pass-through stage, with their pins turned east towards the
+region's logic.
+
+Signals route on M1 to M7, and M8 and M9 carry power only.
+LVT is the main cell flavour, and SLVT may replace at most 25% of the cells
+where timing needs it.
+
+7. Power grid
+=============
+
+The grid runs from M1 rails on each cell row through M5 and M6 straps to
+straps on M7, M8 and M9, and the block's supply pins are its M9 straps.
+The banks and context macros have their power pins on M4, across the macro,
+and a macro grid of M5 straps over each macro joins them to the grid.
+
+Static drop is limited to 3% of 0.7 V, 21 mV per rail.
+It is computed at the workload's power plus 3 mW for each feature bank and
+2 mW for each context macro, 28 mW of macro power in all.
+The grid is fed at the NPU's bump positions, assumed to be 16 µm pads on a
+50 µm grid for each rail, with the VDD and VSS grids interleaved.
+
+Until the workload's power is measured, the grid is sized for 45 mW of logic
+power, about 1.6 W/mm² over the core, an assumption on the safe side.
+The loads that follow are given in the next table.
+
+==============================================  ================
+Item                                            Value
+==============================================  ================
+logic power, sizing assumption                  45 mW
+macro power                                     28 mW
+current per rail at 0.7 V                       104 mA
+pads per rail over the core                     about 11
+current per pad                                 about 9.5 mA
+current per feature bank                        4.3 mA
+drop budget per rail                            21 mV
+M1 rail drop between straps 5.4 µm apart        under 0.2 mV
+==============================================  ================
+
+With the M5 straps of each rail 5.4 µm apart, the M1 rails take almost none
+of the budget, which is left to the vias and to the M5 to M9 straps between
+the pads.
+At that pitch three M5 straps of each rail cross each bank.
+The chip's drop from its supply to the pads adds to the block's drop, as
+the Taranto-DSA Integration Notes, section 8, say.
+
+8. Clock structure
+==================
+
+``clk`` enters at the centre of the north edge and drives one tree over the
+compute domain.
+``ring_clk`` enters at the northeast corner and drives a small tree over the
+ring node and its registers, about 1,400 flip-flops in the northeast.
+The two trees share no buffers.
+
+The macros are clocked with the registers that feed them and capture from
+them.
+The clock pins of the banks hang on the same leaf level as the address,
+write and corner registers in their channel, and those of the context macros
+on the level of the ingest, projection, softmax and sample read registers
+around them.
+A separate macro tree would clock the macros ahead of those registers, which
+costs hold buffers at the macro inputs and cycle time in the bank read loop.
+
+Port registers sit next to their pins, and the tree clocks them close to the
+mean arrival that the port budgets count from.
+No port register then loses part of its budget to skew.
+The two pass-through stages are port registers at opposite edges.
+
+Each register group with a load enable is behind an integrated clock gate
+(``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the stall of
+each sample port acts on these gate enables.
+The two flops of each synchronizer are placed side by side with no logic
+between them.
+
+9. Scan
+=======
+
+All flip-flops except those of the reset and crossing synchronizers are
+scan flops (``SDFHx1_ASAP7_75t_L``) in the layout.
+Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement into the eight chains of the next
+table.
+
+======  ============  =============================================
+Chain   Clock         Flip-flops (estimate)
+======  ============  =============================================
+0 to 6  ``clk``       about 1,160 each, balanced within 10%
+7       ``ring_clk``  about 1,370
+======  ============  =============================================
+
+No chain ends on the first stage of a synchronizer.
+The scan flop has only an inverted output, and the chains invert at each
+stage (Taranto-DSA Interface Specification, section 11).
+Shift hold is repaired with ``scan_en`` left free in the flow, and
+``scan_en`` gets a separate buffer tree.
+At 100 MHz one load of the longest chain takes about 14 µs.
+
+10. Verification plan
+=====================
+
+A bit-exact reference model is written from the Taranto-DSA Interface
+Specification before the RTL.
+The self-checking testbench is written from the same specification,
+independently of the RTL, and checks each output beat against the model.
+Its runs are given in the next table, and all of them together take under
+40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - the recorded workload, with window changes and loads overlapping the
+       other buffer's queries. It prints ``FIGURE sustained_pct`` and gives
+       the activity for power.
+   * - ``random``
+     - random traffic, gaps in valid, back-pressure on ``out_ready``, and
+       framing errors on the query stream
+   * - ``lockstep``
+     - both ports in lockstep on colliding banks, arbiter priority, stalls,
+       and fill writes between reads
+   * - ``bounds``
+     - corners outside the image and the window at every level and slot,
+       anchors with W at or below the threshold, missed anchors in kept
+       cameras, queries with no hit
+   * - ``windows``
+     - loads during the other buffer's queries, a query waiting for its load,
+       release by ``last_use``, loads interleaved over both buffers, a load
+       cut by a new descriptor
+   * - ``extremes``
+     - softmax and rounding extremes, such as equal logits, one dominant
+       logit and saturation at the output
+   * - ``ring``
+     - register map, reads and writes, packets for another node, incomplete
+       packets, a commit in mid-query, a write during a pending commit
+   * - ``reset_compute``
+     - ``rst_n`` alone in mid-query, mid-load and mid-burst under
+       back-pressure, an access in the first cycle after release, and a
+       compute reset with configuration written but not committed
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in mid-packet and mid-transfer, with a packet in
+       the first cycle after release
+   * - ``passthrough``
+     - the two-cycle latency of the bus, also during either reset
+
+The further checks of the next table complete the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Coverage
+   * - Gate-level runs
+     - each bench run on the synthesized and on the final netlist, from
+       random start states and from all ones, at sign-off
+   * - Four-state simulation
+     - a short run from an unknown state, in which no control output is
+       unknown once reset has acted
+   * - Scan shift simulation
+     - a pattern shifted through each of the eight chains of the final
+       netlist, with the inversion at each stage
+   * - Sample path assertion
+     - the 8-cycle bound from context read to corner registers, in the
+       sample sequencer, during all runs
+   * - ``LANES`` runs
+     - the bench at ``LANES`` = 1 to 4, outside sign-off
+   * - Equivalence
+     - the last netlist of the flow in CI against the RTL
+
+The run records say which of these runs have been made and what they gave.
+
+11. Main sizes and margins
+==========================
+
+The sizes and margins derived in this document are collected in the next
+table.
+Figures that rest on the typical-only macro models are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 32 18
+
+   * - Item
+     - Value
+     - Section
+   * - cells before buffering, ``LANES`` = 2
+     - about 44,000
+     - 2
+   * - placed cells, target
+     - about 48,000
+     - 4.4
+   * - cell area
+     - 7,500 to 9,000 µm²
+     - 2
+   * - macro area
+     - 6,180 µm²
+     - 3.1
+   * - core, first cut
+     - 236.52 x 118.26 µm
+     - 6.1
+   * - utilization of the first cut
+     - 49% to 55%
+     - 6.1
+   * - sample path, context read to corner registers
+     - 7 cycles (at most 8)
+     - 4.1
+   * - bank read loop margin
+     - about 570 ps (estimate)
+     - 4.2
+   * - arbiter loop margin, planned
+     - about 620 ps
+     - 4.2
+   * - one-camera sampling at ``LANES`` = 2
+     - 1,024 cycles
+     - 4.3
+   * - full window load at ``LANES`` = 2
+     - at most about 520 cycles
+     - 4.3
+   * - sustained figure
+     - at least 80%
+     - 4.3
+   * - channel utilization
+     - under 20%
+     - 6.3
+   * - centre band tracks used by corner data
+     - under half
+     - 6.4
+   * - M6 tracks over the bank row used by the pass-through bus
+     - about half
+     - 6.5
+   * - static drop budget
+     - 21 mV per rail
+     - 7
+   * - longest scan chain
+     - about 1,370 flops, 14 µs at 100 MHz
+     - 9
