@@ -339,8 +339,9 @@ query stream first names them, and must mark the last query of every load.
 ---------------
 
 Fill beats go into a two-entry queue, and ``fill_ready`` is high while the
-queue has room, no descriptor waits at its head, and the block is out of
-reset.
+queue has room, no descriptor waits at its head, the block is out of reset
+and the compute domain holds a valid configuration copy, whose window base
+the descriptors need.
 The four words of a data beat go to the four banks of one half at one row
 (section 8.3).
 A word is written in a cycle in which neither sample port reads its bank,
@@ -544,7 +545,12 @@ When a head is complete, each channel's output is
 
 .. code-block:: text
 
-   out = sat16(rhe(acc / 16))
+   out = sat16(rhe(acc / 4))
+
+The corner weights of one camera's 16 samples of a head add up to about
+256, so a kept camera moves a channel's output by about 8,192 at most, and
+the output saturates only with four or more kept cameras of large
+features.
 
 9. Softmax
 ==========

@@ -3,8 +3,7 @@
 // ============================================================================
 
 module taranto_dsa #(
-  parameter int LANES   = 2,
-  parameter int RING_ID = 0
+  parameter int LANES = 2
 ) (
   // clocks and resets
   input  logic         clk,
@@ -97,9 +96,14 @@ module taranto_dsa #(
   logic fill_ready_unit;
   logic out_valid_unit;
 
+  logic fill_valid_unit;
+
   assign q_ready    = q_ready_unit & ~rst_handshake;
-  assign fill_ready = fill_ready_unit & ~rst_handshake;
   assign out_valid  = out_valid_unit & ~rst_handshake;
+
+  // Descriptors need the window base, so fills wait for a valid copy.
+  assign fill_valid_unit = fill_valid & copy_valid;
+  assign fill_ready      = fill_ready_unit & ~rst_handshake & copy_valid;
 
   prepare_path u_prep (
     .clk            (clk),
@@ -131,7 +135,7 @@ module taranto_dsa #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .fill_valid     (fill_valid),
+    .fill_valid     (fill_valid_unit),
     .fill_ready     (fill_ready_unit),
     .fill_desc      (fill_desc),
     .fill_last      (fill_last),
@@ -157,9 +161,7 @@ module taranto_dsa #(
 
   assign ring_out_valid = ring_out_valid_unit & ~ring_rst_handshake;
 
-  ring_node #(
-    .RING_ID (RING_ID)
-  ) u_ring (
+  ring_node u_ring (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
     .scan_en        (scan_en),
