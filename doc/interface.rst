@@ -545,12 +545,12 @@ When a head is complete, each channel's output is
 
 .. code-block:: text
 
-   out = sat16(rhe(acc / 4))
+   out = sat16(rhe(acc / 2))
 
 The corner weights of one camera's 16 samples of a head add up to about
-256, so a kept camera moves a channel's output by about 8,192 at most, and
-the output saturates only with four or more kept cameras of large
-features.
+256, so a camera moves a channel's output by about 16,384 at most.
+Only the two cameras that hold a slot read features, and the output
+saturates when both do with large features of one sign.
 
 9. Softmax
 ==========
