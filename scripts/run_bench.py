@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_bench.py: build the testbench and run every bench run
+# ============================================================================
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", default="build/bench")
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--only", nargs="*", default=None)
+args = parser.parse_args()
+
+design = json.load(open("design.json"))
+bench = design["bench"]
+files = sorted(f"models/{name}" for name in os.listdir("models") if name.endswith(".sv"))
+files += design["files"] + bench["files"]
+period = design["clocks"][0]["period_ns"]
+os.makedirs(args.build, exist_ok=True)
+
+# Build
+command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "-j", str(args.threads), "--top-module", bench["top"],
+           *[f"-I{folder}" for folder in design["inc"]],
+           "--Mdir", f"{args.build}/obj", "-o", "sim", *files]
+with open(f"{args.build}/build.log", "w") as log:
+    if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+        print(f"bench build failed, see {args.build}/build.log")
+        print("0 passed, 1 failed")
+        sys.exit(1)
+
+# Runs
+passed = 0
+failed = 0
+for plusargs in bench["plusargs"]:
+    name = plusargs.replace("+", "").replace(" ", ",")
+    if args.only and not any(word in name for word in args.only):
+        continue
+    start = time.time()
+    with open(f"{args.build}/{name}.log", "w") as log:
+        result = subprocess.run([f"{args.build}/obj/sim", *plusargs.split(), f"+period_ns={period}"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
+        log.write(result.stdout)
+    # Verilator's own report lines start with "- " and follow the bench's last line.
+    lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    good = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" \
+        and not any("BENCH FAIL" in line for line in lines)
+    figures = [line for line in lines if line.startswith("FIGURE")]
+    print(f"{'PASS' if good else 'FAIL'}  {name:24s} {time.time() - start:6.2f} s  {' '.join(figures)}")
+    passed += good
+    failed += not good
+
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
