@@ -63,7 +63,7 @@ module bank_arbiter (
     end
   end
 
-  a_grants_apart: assert property (@(posedge clk) disable iff (rst)
+  a_grants_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(port_grant[0] && port_grant[1] && (|(port_mask[0] & port_mask[1]))));
 
 endmodule

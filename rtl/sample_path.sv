@@ -532,13 +532,13 @@ module sample_path #(
   // Assertions
   // ==========================================================================
 
-  a_one_reader: assert property (@(posedge clk) disable iff (rst)
+  a_one_reader: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(port_read_request[0] && port_read_request[1]));
 
-  a_ready_context: assert property (@(posedge clk) disable iff (rst)
+  a_ready_context: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !smp_rd_en || ctx_ready[smp_ctx_sel]);
 
-  a_landed_query_known: assert property (@(posedge clk) disable iff (rst)
+  a_landed_query_known: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(|bank_done) || drain_valid[0]);
 
 endmodule

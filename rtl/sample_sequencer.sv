@@ -809,25 +809,25 @@ module sample_sequencer #(
     end
   end
 
-  a_read_to_corner: assert property (@(posedge clk) disable iff (rst)
+  a_read_to_corner: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(first_pending && !first_held && !lane_hold) || (first_age <= 4'd7));
 
-  a_one_sample_pending: assert property (@(posedge clk) disable iff (rst)
+  a_one_sample_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (a_kind != STAGE_SAMPLE) || !first_pending || first_land);
 
-  c_read_to_corner_7: cover property (@(posedge clk) disable iff (rst)
+  c_read_to_corner_7: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     first_land && !first_held && (first_age == 4'd6));
 
-  c_read_to_corner_8: cover property (@(posedge clk) disable iff (rst)
+  c_read_to_corner_8: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     first_land && !first_held && (first_age == 4'd7));
 
-  a_jobs_done: assert property (@(posedge clk) disable iff (rst)
+  a_jobs_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     active || ((anchor_job == 2'b00) && (weight_job == 2'b00)));
 
-  a_start_idle: assert property (@(posedge clk) disable iff (rst)
+  a_start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !query_start || (!active && pipeline_empty));
 
-  a_grant_requested: assert property (@(posedge clk) disable iff (rst)
+  a_grant_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !bank_grant || bank_request);
 
 endmodule
