@@ -1,0 +1,100 @@
+# ============================================================================
+# Makefile: taranto_dsa from RTL to placement
+# ============================================================================
+
+FLOW_BUILD ?= build/flow
+
+include tools/flow.mk
+
+RTL_FILES ?= rtl/dsa_pkg.sv $(filter-out rtl/dsa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES = $(wildcard rtl/*.svh)
+
+NETLIST  = $(FLOW_BUILD)/synth/taranto_dsa.v
+PLAN     = $(FLOW_BUILD)/plan/floorplan.tcl
+RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/taranto_dsa/base
+STAMPS   = $(FLOW_BUILD)/stamps
+LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+.PHONY: synth floorplan place check picture cts route final clean
+.DELETE_ON_ERROR:
+
+synth:     $(NETLIST)
+floorplan: $(FLOW_BUILD)/floorplan.def
+place:     $(FLOW_BUILD)/place.def
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so stages follow content rather than dates.
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(THREADS) $(TOOL_VERSIONS)))
+$(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py,))
+$(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) constraints/func.sdc flow/config.mk tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
+
+$(STAMPS)/plan.sum:      $(NETLIST)
+$(STAMPS)/floorplan.sum: $(NETLIST) $(PLAN)
+$(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$@,$(FLOW_BUILD)/synth,$(RTL_FILES))
+
+$(PLAN): $(STAMPS)/plan.sum
+	python3 flow/floorplan.py --netlist $(NETLIST) --out $(@D) --lef $(LEFS)
+
+$(FLOW_BUILD)/floorplan.def: $(STAMPS)/floorplan.sum $(PLAN)
+	mkdir -p $(RESULTS) $(FLOW_BUILD)/reports
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(layout_flow) do-1_synth do-floorplan
+	STAGE=floorplan ODB=2_floorplan.odb SDC=2_floorplan.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/floorplan.txt
+
+$(FLOW_BUILD)/place.def: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.def
+	$(layout_flow) do-place
+	cp $(RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+	STAGE=place ODB=3_place.odb SDC=3_place.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/place.txt
+
+# ----------------------------------------------------------------------------
+# Checks and pictures of the placed layout
+# ----------------------------------------------------------------------------
+
+check: $(FLOW_BUILD)/place.def
+	python3 scripts/check_floorplan.py --def $< --lef $(LEFS) \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --config flow/config.mk
+
+picture: $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Later stages, with the flow's own steps
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(layout_flow) do-cts
+
+route: cts
+	$(layout_flow) do-route
+
+final: route
+	$(layout_flow) do-finish
+
+clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def

@@ -1,0 +1,20 @@
+# ============================================================================
+# picture.tcl: small PNG of a saved layout with its cell density
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$lef.lef
+}
+read_def $::env(DEF)
+
+# Cells are drawn only below 0.26 um a pixel, so the density map stands in
+# for them.
+save_image -resolution 0.5 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(PNG)
