@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-LANES = 2
+LANES = 3
 CAMERAS = 6
 ANCHORS = 4
 HEADS = 8

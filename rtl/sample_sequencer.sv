@@ -59,8 +59,7 @@ module sample_sequencer #(
   input  logic                  lane_hold
 );
 
-  // LANES = 3 runs at the rate of LANES = 2.
-  localparam int WORD_CYCLES = (LANES >= 4) ? 2 : ((LANES >= 2) ? 4 : 8);
+  localparam int WORD_CYCLES = (8 + LANES - 1) / LANES;
 
   // A sample read in cycle t makes its first request in cycle t + 4.
   localparam int READ_LEAD   = 5;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module taranto_dsa #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   // clocks and resets
   input  logic         clk,

@@ -14,9 +14,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/bench")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--only", nargs="*", default=None)
+parser.add_argument("--design", default="design.json")
 args = parser.parse_args()
 
-design = json.load(open("design.json"))
+design = json.load(open(args.design))
 bench = design["bench"]
 files = sorted(f"models/{name}" for name in os.listdir("models") if name.endswith(".sv"))
 files += design["files"] + bench["files"]
