@@ -38,15 +38,15 @@ for lanes in (1, 2, 3, 4):
     print(result.stdout)
 
     # The bench counts the conflict-free time at the model's LANES.
-    figure = re.search(r"FIGURE cycles (\d+) FIGURE sustained_pct ([\d.]+)", result.stdout)
+    figure = re.search(r"conflict-free (\d+) cycles, measured (\d+)", result.stdout)
     if not figure:
-        print("no sustained figure in the workload run")
+        print("no conflict-free figure in the workload run")
         results.append(False)
         continue
-    cycles = int(figure.group(1))
-    conflict_free = float(figure.group(2)) * cycles / 100 * -(-8 // lanes) / -(-8 // model.LANES)
+    cycles = int(figure.group(2))
+    conflict_free = int(figure.group(1)) * -(-8 // lanes) // -(-8 // model.LANES)
     print(f"sustained at LANES = {lanes}: {100 * conflict_free / cycles:.1f}% "
-          f"({conflict_free:.0f} conflict-free cycles, {cycles} measured)")
+          f"({conflict_free} conflict-free cycles, {cycles} measured)")
     results.append(result.returncode == 0)
 
 print(f"{sum(results)} passed, {len(results) - sum(results)} failed")

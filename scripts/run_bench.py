@@ -51,7 +51,7 @@ for plusargs in bench["plusargs"]:
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     good = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" \
         and not any("BENCH FAIL" in line for line in lines)
-    figures = [line for line in lines if line.startswith("FIGURE")]
+    figures = [line for line in lines if line.startswith("FIGURE") or "conflict-free" in line]
     print(f"{'PASS' if good else 'FAIL'}  {name:24s} {time.time() - start:6.2f} s  {' '.join(figures)}")
     passed += good
     failed += not good
