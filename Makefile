@@ -98,3 +98,33 @@ final: route
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def
+
+# ----------------------------------------------------------------------------
+# Tests and flow checks
+# ----------------------------------------------------------------------------
+
+.PHONY: test flow-checks signoff-function signoff-early lanes
+
+# The model's unit tests and every bench run in the simulator that sign-off
+# uses.
+test:
+	python3 -m pytest -q model/test_model.py
+	python3 scripts/run_bench.py --build build/bench
+
+# Each mode's SDC is checked in a session of its own, since exceptions add up
+# across reads.
+flow-checks: $(FLOW_BUILD)/place.def
+	@mkdir -p $(FLOW_BUILD)/reports
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  CHECK_SDC=$(CURDIR)/$$sdc ODB=3_place.odb $(call layout_run,flow/flow_checks.tcl) || exit 1; \
+	done
+
+signoff-function:
+	signoff run signoff/taranto_dsa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-early: $(FLOW_BUILD)/place.def
+	signoff run signoff/taranto_dsa.toml --early $(FLOW_BUILD)/place.def --out build/signoff/early
+
+# The bench at every supported LANES value, outside sign-off.
+lanes:
+	python3 scripts/lanes_bench.py
