@@ -296,22 +296,23 @@ For each kept camera a port reads 4 levels x 4 points x 4 channel groups,
 64 words a head and 256 words in all, and the lanes spend
 ``ceil(8 / LANES)`` cycles on a word.
 A query with ``k`` kept cameras therefore samples for
-``k * 256 * ceil(8 / LANES)`` cycles without collisions, 1,024 ``k`` cycles
-at ``LANES`` = 2 (Taranto-DSA Interface Specification, section 8.1).
+``k * 256 * ceil(8 / LANES)`` cycles without collisions, 768 ``k`` cycles
+at the chosen ``LANES`` = 3 (Taranto-DSA Interface Specification, section
+8.1).
 
 Ingest, projection and softmax of the next query run while the current one
 is sampled.
 They must finish within the sampling time of a one-camera query, so that a
 stream of one-camera queries keeps the ports busy.
-Ingest takes at least 84 cycles (21 beats at one beat in four cycles), and
-projection and softmax together take fewer than 1,024 cycles after the header
-is written (an estimate from the RTL's schedule, checked by the workload
-run).
+Ingest takes at least 105 cycles (21 beats at one beat in five cycles), and
+projection and softmax together take at most 744 cycles after the header is
+written, when all 24 anchor and camera pairs lie above the W threshold.
+That is within the 768 cycles of one-camera sampling at ``LANES`` = 3.
 
 A full window load is one descriptor and 256 data beats.
-At ``LANES`` = 2 each port reads its four banks once in four cycles, which
-leaves at least two cycles in four free of reads.
-A load then enters in at most about 520 cycles without collisions, half the
+At ``LANES`` = 3 each port reads its four banks once in three cycles, which
+leaves at least one cycle in three free of reads.
+A load then enters in at most about 770 cycles without collisions, the
 sampling time of one one-camera query on the other buffer.
 
 The conflict-free figure of a workload is the sum of
@@ -350,6 +351,10 @@ leaves loads few idle bank cycles.
 value whose placed cell count is nearest 48,000, among the values at which
 preparation fits within one-camera sampling and the workload reaches the 80%
 limit (Taranto-DSA Design Review, DR-7).
+The first placements gave 39,947 cells at ``LANES`` = 2 and 41,019 at
+``LANES`` = 3, and ``LANES`` = 4 is excluded because a 744-cycle
+preparation does not fit in 512 cycles, so ``LANES`` is 3.
+The preparation margin at that value is 24 cycles.
 
 5. Clocks, resets and modes
 ===========================
@@ -806,11 +811,11 @@ Figures that rest on the typical-only macro models are marked as estimates.
    * - arbiter loop margin, planned
      - about 620 ps
      - 4.2
-   * - one-camera sampling at ``LANES`` = 2
-     - 1,024 cycles
+   * - one-camera sampling at ``LANES`` = 3
+     - 768 cycles
      - 4.3
-   * - full window load at ``LANES`` = 2
-     - at most about 520 cycles
+   * - full window load at ``LANES`` = 3
+     - at most about 770 cycles
      - 4.3
    * - sustained figure
      - at least 80%
