@@ -44,3 +44,17 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # layout_run SCRIPT, in the flow's environment and libraries
 layout_run = OUT=$(abspath $(FLOW_BUILD)) $(layout_flow) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+
+# ============================================================================
+# Equivalence check
+# ============================================================================
+
+EQCHECK_THREADS := 4
+EQCHECK_BUDGET  := 3600
+
+# equivalence_check NETLIST FOLDER SOURCES, with the folder resolved past
+# the build link, since eqcheck refuses paths through links
+define equivalence_check
+PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(EQCHECK_THREADS) BUDGET=$(EQCHECK_BUDGET) \
+  tools/eqcheck.sh $(1) $(2) $(abspath $(3))
+endef
