@@ -7,7 +7,6 @@ import argparse
 import json
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -16,7 +15,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 HARNESS = ["tests/four_state/x_watch.sv", "tests/four_state/four_state_tb.sv"]
 WATCH = re.compile(r"watch (\S+) cycles (\d+) unknown (\d+) first ([\d.]+) signature ([0-9a-f]{16})")
 READY = re.compile(r"four_state q_ready high at ([\d.]+) ns")
-ACCEPTED = re.compile(r"four_state (reset .*|done)|poppy: note: --two-state is a trial in this release")
+ACCEPTED = re.compile(r"four_state (reset .*|done)")
 
 
 class Failure(Exception):
@@ -25,7 +24,7 @@ class Failure(Exception):
 
 def simulate(name, options, files, args):
     log = f"{args.build}/{name.replace(':', '_')}.log"
-    command = ["poppy", "sim", "-f", files, "--top", "four_state_tb", "--timescale", "1ns/1ps",
+    command = ["tools/simulate.sh", files, "four_state_tb",
                "--threads", str(args.threads), "--seed", "1", *options, *args.plusargs]
     with open(log, "w") as handle:
         try:
@@ -74,12 +73,11 @@ def main():
     # only while the reset is unknown and so fire on a random state before
     # the reset has acted.
     runs = [("four-state", [])]
-    runs += [(f"random:{seed}", [f"--two-state=random:{seed}", "--two-state-module", "taranto_dsa",
-                                 "--two-state-no-assert"])
+    runs += [(f"random:{seed}", ["--random-start", str(seed), "taranto_dsa"])
              for seed in range(1, args.random_starts + 1)]
     try:
-        if not shutil.which("poppy"):
-            raise Failure("poppy is not on the path")
+        if not os.access("tools/simulate.sh", os.X_OK):
+            raise Failure("tools/simulate.sh is missing")
         design = json.load(open(args.design))
         sources = sorted(f"models/{name}" for name in os.listdir("models") if name.endswith(".sv"))
         sources += design["files"] + HARNESS

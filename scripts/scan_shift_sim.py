@@ -338,9 +338,10 @@ def main():
     start = time.time()
     passed = failed = 0
     try:
-        for tool in ("openroad", "poppy"):
-            if not shutil.which(tool):
-                raise Failure(f"{tool} is not on the path")
+        if not shutil.which("openroad"):
+            raise Failure("openroad is not on the path")
+        if not os.access("tools/simulate.sh", os.X_OK):
+            raise Failure("tools/simulate.sh is missing")
         chains = read_chains(args.chains)
 
         # Netlist and cell models
@@ -376,8 +377,8 @@ def main():
                 handle.write(os.path.abspath(path) + "\n")
         log = f"{args.build}/sim.log"
         sim_start = time.time()
-        run(["poppy", "sim", "-f", f"{args.build}/files.f", "--top", "scan_shift_tb", "--seed", str(args.seed),
-             "--timescale", "1ns/1ps", "-nospecify", "--threads", str(args.threads),
+        run(["tools/simulate.sh", f"{args.build}/files.f", "scan_shift_tb", "--seed", str(args.seed),
+             "--no-specify", "--threads", str(args.threads),
              f"+patterns={os.path.abspath(args.build)}/pattern.mem", f"+cycles={cycles}"],
             log, args.timeout)
         print(f"simulated {cycles} shift cycles at 100 MHz in {time.time() - sim_start:.0f} s")
