@@ -586,8 +586,32 @@ def run_lockstep():
     third = run.add_load(0, 8, run.random_windows([2, 1]))
     q2 = run.make_query(third, (1, 2), last_use=True, inside=1.0, same_offsets=True)
     run.send_query(q2)
+
+    # Left alone, the ports reach the arbiter on different cycles and never
+    # collide. Back-pressure stops both in mid-head, and each round lets out
+    # one head of either port. The second head is held back until one word
+    # time after the first (they leave two cycles apart otherwise), so that
+    # both ports resume in the same request phase and ask for the same banks.
+    run.op("OUT_MODE", OUT_LOW)
     run.op("QGO", len(run.q))
     run.op("FGO", len(run.f))
+    run.op("WAIT_Q", M.QUERY_BEATS)
+    run.op("WAIT_CYCLES", 2200)
+    gap = max(0, M.word_cycles() - 2)
+    taken = 0
+    for step in range(4 * run.blocks - 1):
+        if step:
+            run.op("WAIT_CYCLES", 500)
+        run.op("OUT_MODE", OUT_READY)
+        run.op("WAIT_OUT", taken + 3)
+        run.op("OUT_MODE", OUT_LOW)
+        if gap:
+            run.op("WAIT_CYCLES", gap)
+        run.op("OUT_MODE", OUT_READY)
+        run.op("WAIT_OUT", taken + 4)
+        run.op("OUT_MODE", OUT_LOW)
+        taken += 4
+    run.op("OUT_MODE", OUT_READY)
     run.op("WAIT_OUT", 16 * run.blocks)
 
     # words at which both ports want a common bank if they walk in step
@@ -753,6 +777,38 @@ def run_windows():
     run.send_query(run.make_query(planned_load(0, 12, restart), (2, 3), last_use=True))
     run.op("FGO", len(run.f))
     run.op("QGO", len(run.q))
+    run.op("WAIT_OUT", 16 * run.blocks)
+
+    # a query with no hit waits for its load while the next query is prepared
+    # Its beats must carry its own hit count of 0, not the next query's.
+    behind = run.random_windows([1, None])
+    run.send_query(run.make_query(planned_load(1, 4, None), (), last_use=True))
+    run.send_query(run.make_query(planned_load(0, 13, behind), (1,), last_use=True))
+    run.op("QGO", len(run.q))
+    run.op("WAIT_Q", len(run.q))
+    run.op("WAIT_CYCLES", 1000)
+    run.op("CHECK_OUT", 16 * (run.blocks - 2))
+    run.add_load(1, 4, [None, None])
+    run.add_load(0, 13, behind)
+    run.op("FGO", len(run.f))
+    run.op("WAIT_OUT", 16 * run.blocks)
+
+    # release of a buffer that one port is still reading
+    # Back-pressure from head 5 on holds port 1 in its last head while port 0
+    # finishes the last-use query, and the next load of that buffer must wait
+    # for port 1. The first two of the three queries are held this way. Equal
+    # logits give every sample the same weight, so every late word counts.
+    loads = [run.add_load(1, number, run.random_windows(cameras))
+             for number, cameras in ((5, [1, 2]), (6, [2, 1]), (7, [1, 0]))]
+    for load, kept in zip(loads, ((1,), (2,), (0, 1))):
+        run.send_query(run.make_query(load, kept, last_use=True, inside=1.0, logits=[0] * M.SAMPLES))
+    run.op("QGO", len(run.q))
+    run.op("FGO", len(run.f))
+    for query in range(run.blocks - 3, run.blocks - 1):
+        run.op("WAIT_OUT", 16 * query + 8)
+        run.op("OUT_MODE", OUT_LOW)
+        run.op("WAIT_CYCLES", 1500)
+        run.op("OUT_MODE", OUT_READY)
     run.op("WAIT_OUT", 16 * run.blocks)
     return run
 
