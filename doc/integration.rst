@@ -131,9 +131,13 @@ The block comes up in the order below.
 2. Release ``ring_rst_n``.
    The ring node ignores words up to and including the next idle cycle, so
    the first packet must follow an idle cycle.
-3. Release ``rst_n``.
-   The compute side asks for a configuration copy and keeps ``q_ready`` low
-   until the copy has arrived.
+3. Release ``rst_n`` at least four ``ring_clk`` cycles after the ring
+   reset has taken effect.
+   The compute side holds its acknowledge high during its reset, which
+   clears a configuration request left from power-up, so that the first
+   copy is a clean one.
+   The compute side then asks for a configuration copy and keeps
+   ``q_ready`` low until the copy has arrived.
 4. Configure the block over the ring as section 4 gives.
 5. Start window loads and queries.
 
