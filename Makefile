@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile: taranto_dsa from RTL to placement
+# Makefile: taranto_dsa from RTL to GDS
 # ============================================================================
 
 FLOW_BUILD ?= build/flow
@@ -15,12 +15,16 @@ RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/taranto_dsa/base
 STAMPS   = $(FLOW_BUILD)/stamps
 LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
-.PHONY: synth floorplan place check picture cts route final clean
+.PHONY: synth floorplan place cts route final gds check picture route-picture clean
 .DELETE_ON_ERROR:
 
 synth:     $(NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan.def
 place:     $(FLOW_BUILD)/place.def
+cts:       $(FLOW_BUILD)/cts.def
+route:     $(FLOW_BUILD)/route.def
+final:     $(FLOW_BUILD)/final.def
+gds:       $(FLOW_BUILD)/taranto_dsa.gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -41,10 +45,16 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tool
 $(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py,))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) constraints/func.sdc flow/config.mk tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl,))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl,))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/final.mk flow/final_prepare.tcl,))
 
 $(STAMPS)/plan.sum:      $(NETLIST)
 $(STAMPS)/floorplan.sum: $(NETLIST) $(PLAN)
 $(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
+$(STAMPS)/cts.sum:       $(FLOW_BUILD)/place.def
+$(STAMPS)/route.sum:     $(FLOW_BUILD)/cts.def
+$(STAMPS)/final.sum:     $(FLOW_BUILD)/route.def
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -70,8 +80,30 @@ $(FLOW_BUILD)/place.def: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.def
 	STAGE=place ODB=3_place.odb SDC=3_place.sdc $(call layout_run,flow/report.tcl)
 	cat $(FLOW_BUILD)/reports/place.txt
 
+# Each later stage starts from the database that the stage before it saved,
+# so a change to its own settings reruns it and the stages after it only.
+$(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum $(FLOW_BUILD)/place.def
+	$(layout_flow) do-cts
+	STAGE=cts ODB=4_cts.odb SDC=4_cts.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/cts.txt
+
+$(FLOW_BUILD)/route.def: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.def
+	$(layout_flow) do-route
+	STAGE=route ODB=5_route.odb SDC=5_route.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/route.txt
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/final.sum $(FLOW_BUILD)/route.def
+	$(layout_flow) do-finish
+	STAGE=final ODB=6_final.odb SDC=6_final.sdc $(call layout_run,flow/report.tcl)
+	cp $(RESULTS)/6_final.def $@
+	cat $(FLOW_BUILD)/reports/final.txt
+
+$(FLOW_BUILD)/taranto_dsa.gds: $(FLOW_BUILD)/final.def
+	$(layout_flow) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
 # ----------------------------------------------------------------------------
-# Checks and pictures of the placed layout
+# Checks and pictures of the layout
 # ----------------------------------------------------------------------------
 
 check: $(FLOW_BUILD)/place.def
@@ -79,25 +111,19 @@ check: $(FLOW_BUILD)/place.def
 	  --chains $(FLOW_BUILD)/scan_chains.txt --config flow/config.mk
 
 picture: $(FLOW_BUILD)/place.png
+route-picture: $(FLOW_BUILD)/route.png
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
 	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/picture.log 2>&1
 
-# ----------------------------------------------------------------------------
-# Later stages, with the flow's own steps
-# ----------------------------------------------------------------------------
-
-cts: place
-	$(layout_flow) do-cts
-
-route: cts
-	$(layout_flow) do-route
-
-final: route
-	$(layout_flow) do-finish
+# The routed picture shows cells and clock nets, cut to 32 colours.
+$(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	DEF=$< PNG=$@.full.png CELLS=1 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/route_picture.log 2>&1
+	convert $@.full.png -colors 32 PNG8:$@
+	rm $@.full.png
 
 clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.gds
 
 # ----------------------------------------------------------------------------
 # Tests and flow checks
@@ -128,3 +154,27 @@ signoff-early: $(FLOW_BUILD)/place.def
 # The bench at every supported LANES value, outside sign-off.
 lanes:
 	python3 scripts/lanes_bench.py
+
+# ============================================================================
+# Checks beyond sign-off
+# ============================================================================
+
+CHECKS      = build/checks
+LAYOUT_DEF  = $(firstword $(wildcard $(FLOW_BUILD)/final.def $(FLOW_BUILD)/route.def $(FLOW_BUILD)/cts.def) $(FLOW_BUILD)/place.def)
+LAYOUT_SPEF = $(wildcard $(RESULTS)/6_final.spef)
+
+.PHONY: scan-sim four-state equivalence layout-targets
+
+# These read the layout as it stands and never rebuild it.
+scan-sim:
+	python3 scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(FLOW_BUILD)/scan_chains.txt --build $(CHECKS)/scan
+
+four-state:
+	python3 scripts/four_state.py --build $(CHECKS)/four_state
+
+equivalence:
+	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq,$(RTL_FILES))
+
+layout-targets:
+	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
+	  --start-def $(FLOW_BUILD)/floorplan.def --build $(CHECKS)/layout

@@ -55,3 +55,11 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY   = 0.60
 export TNS_END_PERCENT = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# Each later stage has its own file, so that its edits leave the stamps of
+# the stages before it alone.
+include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/final.mk

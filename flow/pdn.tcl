@@ -14,13 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The M9 pitch is a quarter of the bump pitch of each rail (50 um), so a
+# strap pair runs under every 16 um supply pad wherever the block sits on
+# the grid. With M5 at 0.12 um, M7 at 10.8 um and M8 at 21.6 um the static
+# drop at the pads reached 4.3%; the wider M5 and the halved upper pitches
+# bring it under the 3% limit. Straps of 1.6 um need 1.0 um of spacing.
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 5.4  -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 12.5 -offset 1.500
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -22,8 +22,37 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 write_def $out/$stage.def
 
-if {$stage ne "floorplan"} {
-  estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Parasitics of the stage
+# ----------------------------------------------------------------------------
+
+# Both corners share the one set of extraction rules that the kit has.
+switch $stage {
+  floorplan {}
+  place {
+    estimate_parasitics -placement
+  }
+  cts {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  route {
+    # The timer's first reading straight after extraction is stale, so the
+    # parasitics go through a SPEF file.
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/reports/route.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/reports/route.spef
+    }
+  }
+  final {
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+      read_spef -corner $corner $results/6_final.spef
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -44,7 +73,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
     set area [expr {$area + $size}]
     continue
   }

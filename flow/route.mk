@@ -1,0 +1,10 @@
+# ============================================================================
+# route.mk: global and detailed routing settings
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
+# Repair margins on the extracted routes in ps
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN  = 5
