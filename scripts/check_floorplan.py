@@ -243,8 +243,8 @@ def main():
                 if not inverted:
                     found.add((inst, pin))
                 master = components.get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
-                    flip = inverted ^ master.startswith("INV")
+                if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINVDC")):
+                    flip = inverted ^ master.startswith(("INV", "CKINVDC"))
                     todo.extend((out, flip) for out in pin_nets[(inst, "Y")])
         return found
 
