@@ -129,7 +129,7 @@ clean:
 # Tests and flow checks
 # ----------------------------------------------------------------------------
 
-.PHONY: test flow-checks signoff-function signoff-early lanes
+.PHONY: test flow-checks signoff signoff-function signoff-early lanes
 
 # The model's unit tests and every bench run in the simulator that sign-off
 # uses.
@@ -144,6 +144,12 @@ flow-checks: $(FLOW_BUILD)/place.def
 	for sdc in constraints/func.sdc constraints/shift.sdc; do \
 	  CHECK_SDC=$(CURDIR)/$$sdc ODB=3_place.odb $(call layout_run,flow/flow_checks.tcl) || exit 1; \
 	done
+
+# The whole sign-off of the final layout, then the project's own checks.
+# Every result is rebuilt from committed files where its inputs changed.
+signoff: $(FLOW_BUILD)/taranto_dsa.gds
+	signoff run signoff/taranto_dsa.toml --out build/signoff/full
+	$(MAKE) --no-print-directory scan-sim four-state equivalence layout-targets check
 
 signoff-function:
 	signoff run signoff/taranto_dsa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
