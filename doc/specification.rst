@@ -403,6 +403,11 @@ The outline is a 2:1 rectangle with its long side east-west, sized for 52%
 utilization of cells, tap cells and macros over the core.
 The next table derives the first cut from the area estimates.
 The outline is fixed at RTL freeze from the placed netlist.
+The RTL was frozen at ``LANES`` = 3, and the outline it fixes is a core of
+230.04 x 113.94 µm (die 232.2 x 116.1 µm), filled to 51.5% at the
+floorplan against the planned 52%.
+After the freeze an RTL change needs a reason from a report, a review row
+or a failing test.
 
 ==============================  ==============  ==============
 Item                            Low estimate    High estimate
@@ -638,6 +643,22 @@ With the M5 straps of each rail 5.4 µm apart, the M1 rails take almost none
 of the budget, which is left to the vias and to the M5 to M9 straps between
 the pads.
 At that pitch three M5 straps of each rail cross each bank.
+
+Sign-off counts each macro's Liberty power on top of the 3 mW and 2 mW
+above, so the measured macro power is 61.7 mW, not 28 mW, of 71.8 mW in
+all on the workload (an estimate, since the macro views are typical only).
+The grid was therefore widened, as the next table gives, and its drop is
+1.99% on VDD and 2.49% on VSS.
+
+======  ==============================================
+Layer   Straps
+======  ==============================================
+M5      0.216 µm wide, each rail 5.4 µm apart
+M7      5.4 µm pitch
+M8      10.8 µm pitch
+M9      12.5 µm pitch, a strap pair under every pad
+======  ==============================================
+
 The chip's drop from its supply to the pads adds to the block's drop, as
 the Taranto-DSA Integration Notes, section 8, say.
 
