@@ -15,6 +15,10 @@ RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/taranto_dsa/base
 STAMPS   = $(FLOW_BUILD)/stamps
 LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
+.DEFAULT_GOAL := synth
+
+include flow/views.mk
+
 .PHONY: synth floorplan place cts route final gds check picture route-picture clean
 .DELETE_ON_ERROR:
 
@@ -123,7 +127,7 @@ $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	rm $@.full.png
 
 clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.gds
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/plan $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/*.def $(FLOW_BUILD)/views $(FLOW_BUILD)/*.gds
 
 # ----------------------------------------------------------------------------
 # Tests and flow checks

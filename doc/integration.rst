@@ -353,6 +353,14 @@ Each Liberty view is written in a session with its corner alone, so that the
 FF view keeps fast clock-to-output times.
 The views are written without the driving cell of the clock port, so the
 chip's own clock driver is not counted twice.
+The Liberty views carry the block's clock trees as arcs from ``clk`` and
+``ring_clk``, so the chip must time them with propagated clocks.
+With ideal clocks the tree's delay is lost, and ``out_valid`` reads about
+270 ps at SS in place of 553 ps.
+The LEF blocks M1 to M8, because the block's own supply straps run on M8,
+and leaves M9 to the supply pins.
+The SDC copies source the sign-off command's helper for the mean clock
+arrival, which a reader needs beside them.
 Figures that rest on the SRAM macros are estimates, because the kit's macro
 models are typical only and sign-off derates them by 10%.
 
