@@ -110,3 +110,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_sustained_pct"
 min = 80
+
+# outline fixed at RTL freeze: 2:1 die of 232.2 x 116.1 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26950
+max = 26960
