@@ -24,7 +24,7 @@ The block has one parameter.
 =========  =======  ==========  ================================================
 Parameter  Default  Range       Meaning
 =========  =======  ==========  ================================================
-LANES      2        1 to 4      channel lanes per sample port
+LANES      3        1 to 4      channel lanes per sample port
 =========  =======  ==========  ================================================
 
 A channel word holds 8 channels, and each port spends
@@ -37,8 +37,12 @@ channels.
 
 All ports are listed in the next table.
 Every input except the clocks and resets is sampled on the rising edge of
-its clock, and every output is driven from a register of its clock.
-No output depends combinationally on an input.
+its clock, and every output is driven from registers of its clock.
+``q_ready``, ``fill_ready``, ``out_valid`` and ``ring_out_valid`` are also
+gated by the reset synchronizer of their domain (section 3.1).
+With ``test_mode`` low no output depends combinationally on an input.
+With ``test_mode`` high these four outputs are gated by ``rst_n`` or
+``ring_rst_n`` directly, so they depend combinationally on that pin.
 
 ===================  ===  =====  =========  ===========================================
 Port                 Dir  Width  Clock      Description
@@ -94,18 +98,21 @@ The chains are stitched in the layout (section 11).
 3.1 Resets
 ----------
 
-Both resets are synchronized in assertion as well as in release by a
-two-flop synchronizer of their own clock, so the internal reset and every
-output change only on clock edges.
-The synchronizer output follows the port two to three clock cycles later
-and clears the ready registers.
+With ``test_mode`` low, both resets are synchronized in assertion as well
+as in release by a two-flop synchronizer of their own clock, so the
+internal reset and every output change only on clock edges.
+The synchronizer output follows the port at the second or third rising
+edge of the clock after the port changes.
+The ready outputs are gated by it, as are ``out_valid`` and
+``ring_out_valid``.
 The logic behind them is reset from one further register, so that no
 transfer happens at an edge at which that logic is in reset.
 A reset pulse must be at least four cycles of its clock long.
 The clock of a domain must run while its reset is asserted.
 
-With ``test_mode`` high, each internal reset follows its port directly,
-so that test patterns control it.
+With ``test_mode`` high, each internal reset and the gating of the ready
+and valid outputs follow the port directly, so that test patterns control
+them, and the cycle timing above does not apply.
 
 The next table gives the effect of each reset alone.
 
@@ -189,8 +196,10 @@ configuration copy, has a free context, and the ingest beat register is
 empty.
 A context is free from reset, and again once every sample of the query
 that it held has been read.
-Ingest writes each beat into the context 64 bits a cycle, so it accepts at
-most one beat in four cycles.
+Ingest takes a beat into its beat register and then writes it into the
+context 64 bits a cycle, so it accepts at most one beat in five cycles.
+Context writes of the projection and softmax units go ahead of those of
+ingest and can slow it further.
 
 4.3 Framing
 -----------
@@ -253,10 +262,13 @@ section 8.2.
 ----------
 
 The projection unit needs 24 W reciprocals per query.
-Projection and softmax of one query together take fewer than 1,024 cycles
-after its header is written (estimate from the RTL's schedule, checked by
-the bench's ``workload`` run), which is the sampling time of a one-camera
-query at ``LANES`` = 2.
+Projection and softmax of one query together take at most 744 cycles
+after its header is written, provided the rest of the query follows at the
+full ingest rate.
+The bound is reached when all 24 anchor and camera pairs lie above the W
+threshold.
+It lies within the 768 cycles in which a one-camera query is sampled at
+``LANES`` = 3.
 
 6. Fill stream and window buffers
 =================================
@@ -437,10 +449,15 @@ while its request is high.
 * The ring domain lowers its request when it sees the acknowledge, and
   clears commit pending.
 
-A ring write to a configuration register while the request is high is
-dropped and sets the sticky write-dropped bit.
+A ring write to a configuration register while commit is pending or the
+request is high is dropped and sets the sticky write-dropped bit.
 A write to a configuration register at any other time sets the written
 flag.
+Commit stays pending until the acknowledge of its copy has been seen.
+No request is raised while the acknowledge is high, and the acknowledge
+is held high through a compute reset, so a commit written during a
+compute reset stays pending, and writes are dropped, until the reset has
+ended and the copy has been taken.
 
 ``ring_rst_n`` clears commit pending, the written flag and the sticky bit.
 The configuration registers take their reset values as soon as no

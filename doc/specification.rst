@@ -119,10 +119,12 @@ The units add up to about 44,000 cells at ``LANES`` = 2.
 Hold buffers at the 880 macro inputs, hold repair of scan shift and the clock
 tree may add up to 9,000 more, and each step of ``LANES`` adds about 3,000
 cells over both ports.
-The block holds about 9,500 flip-flops, whose scan cells
+The plan estimated about 9,500 flip-flops, whose scan cells
 (``SDFHx1_ASAP7_75t_L``, 0.365 µm² each) alone take about 3,460 µm².
 Cell area is therefore planned at 7,500 to 9,000 µm², and cells are counted
 at the first synthesis and at the first placement.
+Synthesis of the frozen RTL at ``LANES`` = 3, the netlist of the signed-off
+layout (run F2), gives 11,979 flip-flops, about 4,370 µm² as scan cells.
 
 3. Memories
 ===========
@@ -376,8 +378,11 @@ did not request.
 The crossing paths are bounded by a maximum delay of 1.0 ns, the longest
 that the limits of this specification allow, and carry no hold check.
 
-Each reset is synchronized by a two-flop synchronizer of its clock, in
+Each reset is synchronized by a three-stage synchronizer of its clock, in
 assertion as well as in release.
+The second stage gates the ready and valid outputs of its domain, and the
+third resets the logic behind them one cycle later, so that no transfer is
+taken by logic in reset.
 Control state resets synchronously, because no scan flop of the kit has an
 asynchronous reset, and datapath registers have no reset.
 A clock gate whose register group has a reset is enabled while the reset is
@@ -531,8 +536,8 @@ The global-route congestion map confirms or moves this band.
 6.5 Pass-through bus
 --------------------
 
-The pass-through bus enters at the west edge and leaves at the east edge,
-level with the north bank row.
+The pass-through bus enters at the west edge below the context macros and
+leaves at the east edge level with the north bank row (section 6.6).
 Its first stage sits in a strip along the west edge and its second stage
 along the east edge.
 Between them the 264 bits cross the north bank row on M6 and M7, above the
@@ -586,20 +591,25 @@ The pins are placed by interface as the next table gives.
    * - pass-through in (``act_w_data``)
      - 264
      - west
-     - level with the north bank row
+     - below the context macros
    * - pass-through out (``act_e_data``)
      - 264
      - east
-     - level with the north bank row
+     - whole edge
    * - total
      - 1,406
      -
      -
 
-The densest run is the 264 pass-through pins on each side edge, within the
-42 µm of the north bank row.
-Split over M4 and M6, each layer takes a pin every 0.32 µm, against track
-pitches of 0.048 and 0.064 µm.
+The pin placer puts the north and south pins on M5 and the west and east
+pins on M4, one pin every 0.096 µm, which is every second track.
+The densest runs are the 264 pass-through pins on each side edge, which
+take 25.2 µm.
+The floorplan gives ``act_w_data`` the west edge from the south corner up
+to the halo of the context macros, because those macros block M1 to M4 in
+the north of the edge, and ``act_e_data`` the whole east edge.
+In the signed-off layout (run F2) the placer put the west pins at y = 54.2
+to 79.4 µm and the east pins at y = 88.8 to 114.1 µm.
 The context macros sit in the north of the west region, clear of the strip
 of the first pass-through stage, with their pins turned east towards the
 region's logic.
@@ -701,10 +711,10 @@ location after the first global placement into the eight chains of the next
 table.
 
 ======  ============  =============================================
-Chain   Clock         Flip-flops (estimate)
+Chain   Clock         Flip-flops (run F2)
 ======  ============  =============================================
-0 to 6  ``clk``       about 1,160 each, balanced within 10%
-7       ``ring_clk``  about 1,370
+0 to 6  ``clk``       1,513 or 1,514 each, balanced within 10%
+7       ``ring_clk``  1,372
 ======  ============  =============================================
 
 No chain ends on the first stage of a synchronizer.
@@ -712,7 +722,7 @@ The scan flop has only an inverted output, and the chains invert at each
 stage (Taranto-DSA Interface Specification, section 11).
 Shift hold is repaired with ``scan_en`` left free in the flow, and
 ``scan_en`` gets a separate buffer tree.
-At 100 MHz one load of the longest chain takes about 14 µs.
+At 100 MHz one load of the longest chain, 1,514 flops, takes 15.1 µs.
 
 10. Verification plan
 =====================
@@ -854,5 +864,5 @@ Figures that rest on the typical-only macro models are marked as estimates.
      - 21 mV per rail
      - 7
    * - longest scan chain
-     - about 1,370 flops, 14 µs at 100 MHz
+     - 1,514 flops, 15.1 µs at 100 MHz (run F2)
      - 9
