@@ -16,6 +16,9 @@ Each finding was worked through as a concrete case, recomputed against the
 plan and the kit's files, and the plan was then fixed.
 The findings are given in the next table with the test or run that covers
 each of them.
+A plain name such as ``windows`` is a run of the testbench, a check of the
+sign-off command is named as such, and a ``make`` target is one of the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +66,8 @@ each of them.
      - high
      - Clock gates of register groups with a reset are enabled while the
        reset is asserted. Datapath registers have no reset.
-     - ``reset_compute`` under back-pressure, gate-level runs from random
-       starts, four-state simulation
+     - ``reset_compute`` under back-pressure, the sign-off ``gatesim`` check
+       (gate-level runs from random starts), ``make four-state``
    * - DR-5
      - ``rst_n`` alone in mid-stream made ingest take beat 11 of a query as
        beat 0, wrote half a fill beat, and ended a burst without
@@ -97,8 +100,8 @@ each of them.
        the value nearest 48,000 placed cells among those at which
        preparation fits within one-camera sampling and the workload reaches
        80%.
-     - ``workload`` (``sustained_pct`` at the chosen value), the bench at
-       each ``LANES`` outside sign-off
+     - ``workload`` (``sustained_pct`` at the chosen value), ``make lanes``
+       (the bench at ``LANES`` = 1 to 4), Run Record: LANES Choice
    * - DR-8
      - Both ports starting a query need five context words in one cycle (two
        offset words, the anchors and two weight words) from the single read
@@ -107,7 +110,8 @@ each of them.
      - Each port keeps its camera's anchors and its head's weights in
        registers and prefetches its next offset word, and the ports take
        turns on the read port.
-     - assertion on the 8-cycle bound in the sample sequencer
+     - assertion ``a_read_to_corner`` in the sample sequencer, and the bench
+       checker ``a_head_weight_in_time`` (``make test``), in every run
    * - DR-9
      - The cell area cannot fall below that of about 9,500 flops (3,460 µm²
        of scan flops alone), so 6,400 µm² was too low. About 880 macro inputs
@@ -117,7 +121,8 @@ each of them.
      - The estimate was raised to 7,500 to 9,000 µm² of cells (core about
        235 x 118 µm) with up to 9,000 buffer cells. The channels keep room
        for hold buffers and get their own tap cells.
-     - first placement record (runs/), floorplan check in CI
+     - the sign-off ``placement`` check (taps, cell area) and ``slack``
+       check (hold), ``make check`` in CI, Run Record: Cell Counts
    * - DR-10
      - An anchor behind a camera (W of 0 or less) mirrored into the image,
        and a query right after power-on ran on random matrices.
@@ -125,7 +130,8 @@ each of them.
      - An anchor hits only with W above a fixed threshold. After ``rst_n``
        the compute side loads a copy and keeps ``q_ready`` low until it has
        arrived.
-     - ``bounds``, four-state simulation after reset
+     - ``bounds``, ``make four-state`` (``q_ready`` rises after the copy),
+       the bench's ``q_ready`` check after every release
 
 Lesser points were fixed in the plan at the same time.
 ``ring_rst_n`` is asynchronous and has no port budget, the port driver is
@@ -230,9 +236,8 @@ sections named.
        complete load 3, and the query samples the old window without any
        sign at the ports.
      - medium
-     - Releasing a buffer also empties it (section 6.4). Until that change
-       is made, the scheduler gives successive loads of a buffer different
-       numbers.
+     - Releasing a buffer also empties it (section 6.4), so a query that
+       names the same load number again waits for the new load.
      - ``windows`` with a load number used twice in a row
    * - DR-18
      - A load into buffer 0 is cut before ``fill_last``. A new descriptor
@@ -268,7 +273,9 @@ sections named.
      - The ready registers are cleared from the synchronizer output and the
        logic behind them from one further register stage, so that ready is
        low at each edge at which that logic is in reset (section 3.1).
-     - ``reset_compute`` with valid held high through the assertion
+     - the bench checker ``a_ready_low_in_reset`` (``make test``), at
+       power-on in every run and at each reset of ``reset_compute`` and
+       ``passthrough``
    * - DR-21
      - Section 1 gives ``LANES`` = 3 four cycles a word, while its own rule
        ``ceil(8 / LANES)`` and section 8.1 give three. A one-camera query
@@ -278,7 +285,7 @@ sections named.
      - low
      - Section 1 gives the range 1 to 4 and three cycles a word at
        ``LANES`` = 3, as DR-7 fixed.
-     - the bench at ``LANES`` = 3, outside sign-off
+     - ``workload`` (``sustained_pct`` against three cycles a word)
    * - DR-22
      - Section 2 keeps ``act_e_data`` two cycles behind ``act_w_data`` in
        every mode, but both stages are scan flops (section 11). With
@@ -287,4 +294,4 @@ sections named.
      - low
      - Section 2 gives the latency while ``scan_en`` is low, during either
        reset too, and states that the stages shift scan data in ``shift``.
-     - ``passthrough``, scan shift simulation
+     - ``passthrough``, ``make scan-sim``

@@ -21,6 +21,10 @@ design = json.load(open(args.design))
 bench = design["bench"]
 files = sorted(f"models/{name}" for name in os.listdir("models") if name.endswith(".sv"))
 files += design["files"] + bench["files"]
+
+# Checkers bound inside the design run here only, because the sign-off bench
+# may not look inside the design.
+files += ["tb/head_weight_check.sv", "tb/reset_handshake_check.sv"]
 period = design["clocks"][0]["period_ns"]
 os.makedirs(args.build, exist_ok=True)
 
