@@ -1,9 +1,9 @@
 # ============================================================================
-# views_timing.tcl: Liberty timing model of one corner
+# views_timing.tcl: Liberty timing model of one corner and mode
 # ============================================================================
 
 # One corner a session. With both loaded, the fast model takes the slow
-# corner's clock-to-output.
+# corner's figures.
 set corner $::env(VIEW_CORNER)
 set libraries $::env([string toupper $corner]_LIB_FILES)
 foreach lib $libraries {
@@ -11,6 +11,18 @@ foreach lib $libraries {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(VIEW_SPEF)
+if {[llength [sta::scenes]] != 1} {
+  error "the model of $corner needs one corner in the session, not [llength [sta::scenes]]"
+}
+
+# A port driver in the SDC would be counted into every arc of the model,
+# the clock port's too, and the chip adds its own.
+set sdc [open $::env(VIEW_SDC)]
+set text [read $sdc]
+close $sdc
+if {[regexp -line {^\s*[^#]*set_driving_cell} $text]} {
+  error "$::env(VIEW_SDC) sets port drivers"
+}
 
 # The SDC places its port budgets against the mean clock arrival, which it
 # measures only once the tree is marked as built.

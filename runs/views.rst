@@ -3,20 +3,21 @@
    views.rst: hand-off views of the final layout
    ===========================================================================
 
-===============================
-Run Record: Hand-off Views (V1)
-===============================
+=====================================
+Run Record: Hand-off Views (V1, V2)
+=====================================
 
 1. Views
 ========
 
-``make views`` writes the views of the final layout into
-``build/flow/views``, reading the layout as it stands and never rebuilding
-it.
-V1 was built from the layout of R3, whose ``final.def`` (``77ba5a829a21``)
-is the DEF that passed whole sign-off in F2.
-The GDS was streamed again from that layout after F2, so its hash differs
-from the one that F2 read.
+``make views`` writes the views of the final layout into ``VIEWS_DIR``
+(``build/flow/views`` unless given), reading the layout as it stands and
+never rebuilding it.
+V1 and V2 were built from the layout of R3, whose ``final.def``
+(``77ba5a829a21``) is the DEF that passed whole sign-off in F2.
+V2 was built into ``build/views_h/views`` with
+``make views VIEWS_DIR=build/views_h/views`` and ``-o`` on every layout
+stage.
 Each view is rebuilt only when the content of the files that it reads
 changes, and each check likewise.
 The next table lists the views.
@@ -38,14 +39,70 @@ taranto_dsa_shift.sdc      scan shift constraints, copied
 2. Timing models
 ================
 
+2.1 How they are written
+------------------------
+
 Each model is written in a session of its own with only its corner's
-libraries loaded, from the database of the final layout and its SPEF.
-The kit has one set of extraction rules, so the same SPEF serves both
-corners.
-The SDC is a copy of the func SDC without its ``set_driving_cell`` lines,
-made in ``build/flow/views/work`` by the build.
+libraries loaded, from the database of the final layout and the SPEF of
+its corner.
+The kit has one set of extraction rules, so ``VIEW_SPEF_ss`` and
+``VIEW_SPEF_ff`` in ``flow/views.mk`` both name the flow's one SPEF.
+The SDC is the mode's SDC without its ``set_driving_cell`` lines, made in
+the work folder by the build.
+The script stops if the session holds more than one corner or if the SDC
+still sets a port driver, and both stops were seen on a faulty session
+(two corners loaded, and ``constraints/func.sdc`` given as it is).
 The tree is marked as built before the SDC is read, so that its port
 budgets count from the mean clock arrival, and the clocks are propagated.
+
+V1 already wrote the models this way, and V2 keeps the models of V1 byte
+for byte.
+V2 adds the two stops, the SPEF of each corner by name, and the shift
+models of section 3.
+
+2.2 Before and after
+--------------------
+
+The notes on partitions warn that a model written with both corners
+loaded gets the slow corner's clock-to-output, and that a port driver in
+the SDC is counted into every arc.
+Both were reproduced from the same database and SPEF.
+OpenROAD's writer was run as the flow's stock abstract step runs it (both
+corners, the SDC with its drivers, ``write_timing_model -scene``), then
+with the fast corner alone, then without the drivers.
+The router's writer was run the same ways.
+The next table gives the clock-to-output of ``out_valid`` and the least
+period of ``clk`` that each FF model holds, with the SS model's beside
+them.
+
+==========================================  ===========  ===========  ===========  ==========
+Session                                     FF late      FF early     SS late      FF period
+==========================================  ===========  ===========  ===========  ==========
+OpenROAD, both corners, drivers             578.5 ps     567.4 ps     583.5 ps
+OpenROAD, one corner, drivers               319.9 ps     312.2 ps     583.5 ps
+OpenROAD, one corner, no drivers            311.4 ps     303.7 ps     563.9 ps
+router, both corners, drivers               305.9 ps     239.3 ps     553.1 ps     963.4 ps
+router, one corner, drivers                 305.9 ps     239.3 ps     553.1 ps     638.6 ps
+router, one corner, no drivers (the view)   305.9 ps     239.3 ps     553.1 ps     638.6 ps
+==========================================  ===========  ===========  ===========  ==========
+
+With both corners loaded, OpenROAD's FF model carries 578.5 ps, the slow
+figure, where the fast corner alone gives 319.9 ps, so a top would read
+its hold from ``out_valid`` about 260 ps better than it is.
+The drivers add 8.5 ps at FF and 19.6 ps at SS in OpenROAD's models.
+OpenROAD's models hold one arc set for each output, so their early figure
+is close to their late one.
+The router's writer refuses to write with two corners until one is named.
+Named, it gives the FF model the same arcs, but the ``minimum_period`` of
+``clk`` and ``ring_clk`` come from the slow corner (963.4 and 870.2 ps
+instead of 638.6 and 510.6 ps).
+It leaves the drivers out of its arcs, so its models come out the same
+byte for byte with or without them.
+The views keep to one corner a session and to an SDC without drivers, so
+that they do not rest on that behaviour.
+
+2.3 Arcs and clock-to-output
+----------------------------
 
 The models carry the block's clock tree as clock tree path arcs on
 ``clk`` and ``ring_clk`` (282.9 ps at SS for a sharp edge on ``clk``).
@@ -95,16 +152,43 @@ On the flat layout, with the 5% derates of the SDC, the same path to
 227.5 ps at FF, which is the model's figure times 1.05 or 0.95 within
 0.5 ps.
 
-Two trials were made outside the build.
-With both corners loaded in one session, the router's model writer
-refused to write until a corner was named, and with the fast corner named
-it gave the same FF figures as the view.
-With the drivers left in the SDC, the SS model came out identical byte for
-byte, so this writer does not count them.
-The copy without drivers is still used, so that the views do not rest on
-that behaviour.
+3. Shift mode
+=============
 
-3. Abstract
+No shift model is handed over.
+The build writes a model of each corner from the shift SDC as well, keeps
+it in the work folder, and ``check_shift`` holds the pin groups of all 17
+scan ports equal, tables and templates included, between the func and
+shift models.
+They are equal at both corners (17 of 17, 32 arcs each), because the
+shift mode changes only the period and the case values, and neither
+reaches the scan ports' arcs.
+A Liberty model holds no period, and ``scan_en`` and ``test_mode`` have
+no arcs in either mode, since each mode holds them constant.
+The chip therefore times shift with the SS and FF views and its own shift
+SDC, and ``scan_en`` and ``test_mode`` need budgets in the integration
+notes whichever view is used.
+
+The ports whose arcs differ between the modes are not used in shift.
+With ``test_mode`` high the resets reach the registers and some outputs
+directly (``out_valid`` gains a combinational arc from ``rst_n``), and the
+functional data ports lose or change some arcs, while every scan flop
+takes its chain input.
+
+For the budget of ``scan_en``, the shift SDC was read with ``scan_en``
+left free (outside the build).
+With its 4.0 ns input delay on ``clk``, it reaches the last scan enable of
+the ``clk`` registers at 5,639.6 ps at SS (4,511.9 ps of setup slack in
+the 10 ns period), so the block's own distribution takes 1.64 ns.
+It holds with 32.9 ps at FF and 0 ns of input delay.
+Its paths to the ``ring_clk`` registers fall under the 1 ns bound of the
+clock crossing and read as violated, which holds only for a signal that
+changes in every cycle.
+In the same sessions the scan ports' shortest paths held with 7.2 ps
+(``scan_in[5]``), 13.1 ps (``scan_in[7]``), 17.4 ps (``scan_out[0]``) and
+27.8 ps (``scan_out[7]``) at FF, with 0 ns of port delay.
+
+4. Abstract
 ===========
 
 The abstract is 232.2 x 116.1 um, the size of the die, with 1,408 pins:
@@ -121,7 +205,8 @@ west    M4     264
 east    M4     264
 ======  =====  ====
 
-Each supply pin is 20 M9 straps of 1.6 um on a 12.5 um pitch.
+Each supply pin is 19 M9 straps of 1.6 um on a 12.5 um pitch, with a
+``VSS`` strap nearest the west edge.
 M1 to M8 are obstructed over the whole block, and M9 carries only the
 supply pins.
 The writer also obstructed M9 and the implant layers, which the build
@@ -130,7 +215,7 @@ M8 stays obstructed although the block routes no signal there, because
 its own power straps run on M8, and a top's M8 strap across the block
 would short them.
 
-4. Netlist and parasitics
+5. Netlist and parasitics
 =========================
 
 The netlist has 1,406 ports, 53,268 cells (the 10 SRAMs among them) and
@@ -143,11 +228,11 @@ full adder whose inverted carry is unused, so they have no load and no
 wire.
 Every driver with a load is annotated.
 
-5. Checks
+6. Checks
 =========
 
-``make views`` runs three checks after the views and fails on any fault.
-Their reports are in ``build/flow/views/work``.
+``make views`` runs four checks after the views and fails on any fault.
+Their reports are in the work folder.
 The next table gives what each one reads and holds.
 
 ==============  ========  ================================================================
@@ -158,6 +243,8 @@ check_lef       OpenROAD  abstract read with the final DEF: size equals the die,
                           pin on an edge, supply pins on M9 only, obstructions M1 to M8
 check_lib       OpenSTA   both models read: ports equal the abstract's signal pins, arcs
                           to one clock a port, FF clock-to-output below SS at every output
+check_shift     Tcl       scan port pin groups of the func and shift models equal at SS
+                          and FF
 check_netlist   OpenSTA   netlist links with no missing or physical-only cell, SPEF read,
                           every loaded driver annotated
 ==============  ========  ================================================================
@@ -170,39 +257,150 @@ Faulty view                                     Result
 LEF with ``act_e_data[0]`` moved 32 um west     check_lef fails: pin differs, off the edge
 LEF with ``q_last`` renamed                     check_lib fails: ports differ from the pins
 FF model that is the SS model renamed           check_lib fails at 1,136 of 1,136
+FF shift model with one ``scan_out[3]`` value   check_shift fails: ``scan_out[3]`` differs
+changed                                         between the func and shift models at FF
 netlist written with fill, decap and taps       check_netlist fails: 69,470 cells
 SPEF without its last 266 nets                  check_netlist fails: 266 loaded drivers
 ==============================================  ==========================================
 
-6. Run times
+7. Test top
+===========
+
+7.1 Top
+-------
+
+``make views-top`` places the block from its abstract in a test top of
+its own and times it on its models.
+It runs outside CI, reads the views in ``VIEWS_DIR`` (building them if
+they are missing), and works in ``VIEWS_DIR/top``.
+The top (``tests/cases/views_top``) brings every block port out to a top
+port, except ``q_valid``, which a register on ``clk`` drives, and
+``out_valid``, which a register on ``clk`` takes.
+Both registers have only an inverted output, so their top ports are
+active low.
+
+The layout session builds a die 10 um wider than the block on every side
+and places the block in R0 on the row grid.
+Rows are kept only above and below the block, and each register stands
+2 um outside the edge that holds its block pin.
+The grid has M1 rails and M9 straps with via stacks between them.
+Its M9 straps take their width, spacing, pitch and first net from the
+abstract's supply pins, and each pair of straps that pdngen stops short of
+the block is joined across it, so every strap of the block lies under a
+top strap of its net.
+The top's pins are placed on M4 and M5, and every net is routed globally
+on M2 to M7.
+The session then fails on any of these faults:
+
+- a port of the SS model that the abstract lacks, or a different number
+  of signal pins,
+- a top net with one pin only,
+- a block signal pin that no route guide of its net reaches on its layer,
+- a supply strap of the block that no top M9 strap of its net covers.
+
+The next lines are from the layout report and the router's log.
+
+.. code-block:: text
+
+   die_um           252.200 x 136.100
+   model_ports      1406
+   signal_pins      1406
+   routed_pins      1406
+   supply_straps    38 of 38 under a top strap
+   strap_um         width 1.600, pitch 12.500, first at 11.770
+   Total          1456983         24570            1.69%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 15624 um
+   [INFO GRT-0014] Routed nets: 1408
+
+The router stops on any overflow unless told to accept it, and the route
+had none.
+While the grid script was written, the supply check failed twice: once
+with every strap off by half its width, since pdngen puts a strap's centre
+at its offset, and once with the straps stopped short of the block
+(0 of 38 covered).
+
+7.2 Timing
+----------
+
+Two more sessions time the top, one on each corner's libraries and model,
+with the parasitics that the layout session estimated from its routes.
+SS is judged on setup and FF on hold, and the other side is reported.
+The top has no clock tree.
+Its two registers take, as ideal latency, the middle of the block's clock
+tree path arcs at the session's corner, which is where a top tree balanced
+to the block would clock them.
+Without that, a top register at the clock port launches into ``q_valid``
+about 230 ps before the block's registers see the edge, and hold fails by
+110 ps even at SS.
+Each path must start and end at the expected pins and have one path on
+each side.
+The next table gives the paths in ps.
+
+======  ===============================  ========  ========  ========  ======
+Corner  Path                             Side      Arrival   Required  Slack
+======  ===============================  ========  ========  ========  ======
+SS      register to ``q_valid``          setup     300.4     765.5     465.1
+SS      ``out_valid`` to register        setup     571.1     1193.9    622.8
+FF      register to ``q_valid``          hold      167.6     123.2     44.5
+FF      ``out_valid`` to register        hold      234.1     164.3     69.8
+======  ===============================  ========  ========  ========  ======
+
+The registers took 229.5 ps at SS (tree path arcs of 176.2 and 282.9 ps)
+and 134.2 ps at FF (104.4 and 164.0 ps).
+
+7.3 Faulty abstract
+-------------------
+
+``make views-top-bad`` takes ``fill_data[100]`` (``TOP_BAD_PIN``) out of
+the built abstract with ``scripts/views_top_bad_lef.py``, into
+``VIEWS_DIR/top_bad``, and runs the layout session on it.
+The target passes only if that session fails and its report names the pin.
+Linking leaves the pin's net open with a warning only, and the session
+then failed on three faults, as the next lines give.
+
+.. code-block:: text
+
+   [WARNING ORD-2002] Liberty cell taranto_dsa pin fill_data[100] missing from LEF macro.
+   signal_pins      1405
+   routed_pins      1405
+   fault            block pin fill_data[100] of the timing model is missing from the abstract
+   fault            top net fill_data[100] has one pin only
+   fault            block has 1405 signal pins and its timing model 1406
+   result           FAIL
+
+8. Run times
 ============
 
-The views were built with 4 threads, one step at a time.
-The next table gives the time of each step.
+Every step ran with 4 threads, one at a time.
+The next table gives the time of each target and step.
 
-=====================  ========
-Step                   Time (s)
-=====================  ========
-GDS and SPEF copies    0.9
-abstract LEF           2.2
-netlist                1.9
-SS model               11.9
-FF model               12.9
-check_lef              6.6
-check_lib              4.0
-check_netlist          22.1
-=====================  ========
+===============================================  ========
+Step                                             Time (s)
+===============================================  ========
+``make views`` from an empty folder              82
+``make views`` with nothing changed              7
+one timing model                                 11 to 13
+check_shift                                      2
+``make views-top`` on built views                9
+``make views-top-bad`` on built views            5
+===============================================  ========
 
-A build from an empty folder took 52 to 57 s, and a run with nothing changed
-takes 5 to 6 s, which is the hashing of about 500 MB of inputs.
+With V1's rules a build from an empty folder took 67 s on the same machine,
+so the two shift models and check_shift add about 15 s.
+A run with nothing changed is mostly the hashing of about 500 MB of
+inputs.
 
-7. Not covered
+9. Not covered
 ==============
 
-No model is written for the shift mode, so shift timing across the
-boundary rests on the shift SDC alone.
+The top is routed globally only, with no detailed route, DRC or LVS, and
+its timing rests on the router's estimate from global routes.
+Its registers are clocked by an ideal latency in place of a tree, so the
+test holds the block's arcs and budgets and not a tree's skew.
+The supply check holds that the top's straps cover the block's supply
+pins, and no drop across the join was computed.
+The shift budgets for ``scan_en`` rest on a session outside the build.
 The input setup and hold tables were read but not compared with the flat
 layout.
-No top was built, so no router has yet read the abstract.
 Both SDC copies source the sign-off helper from ``/opt/signoff``, which a
 reader of them needs too.
