@@ -50,11 +50,11 @@ layout_run = OUT=$(abspath $(FLOW_BUILD)) $(layout_flow) run RUN_SCRIPT=$(CURDIR
 # ============================================================================
 
 EQCHECK_THREADS := 4
-EQCHECK_BUDGET  := 3600
+EQCHECK_BUDGET  := 600
 
-# equivalence_check NETLIST FOLDER SOURCES, with the folder resolved past
-# the build link, since eqcheck refuses paths through links
+# equivalence_check NETLIST PLACED FOLDER SOURCES, with the folder resolved
+# past the build link, since eqcheck refuses paths through links
 define equivalence_check
 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(EQCHECK_THREADS) BUDGET=$(EQCHECK_BUDGET) \
-  tools/eqcheck.sh $(1) $(2) $(abspath $(3))
+  tools/eqcheck.sh $(1) $(2) $(3) $(abspath $(4))
 endef
