@@ -182,8 +182,13 @@ scan-sim:
 four-state:
 	python3 scripts/four_state.py --build $(CHECKS)/four_state
 
+# The synthesized netlist is proved first, then the one written from the
+# placed database with its scan chains and repair buffers.
 equivalence:
-	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq,$(RTL_FILES))
+	@mkdir -p $(CHECKS)/eq/layout
+	PLACED_NETLIST=$(abspath $(CHECKS)/eq/layout/taranto_dsa.v) $(call layout_run,flow/placed_netlist.tcl) \
+	  LOG_DIR=$(abspath $(CHECKS)/eq/layout) NUM_CORES=$(EQCHECK_THREADS)
+	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq/layout/taranto_dsa.v,$(CHECKS)/eq,$(RTL_FILES))
 
 layout-targets:
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \

@@ -1,0 +1,95 @@
+..
+   ===========================================================================
+   equivalence.rst: the placed netlist proved against the RTL
+   ===========================================================================
+
+=============================================
+Run Record: Equivalence of the Placed Netlist
+=============================================
+
+1. Proofs
+=========
+
+``make equivalence`` now proves two netlists equal to the RTL: the
+netlist of synthesis, as before, and the netlist that
+``flow/placed_netlist.tcl`` writes from the placed database
+(``3_place.odb``) after ``make place``.
+The placed netlist carries the scan flops, the eight stitched chains, the
+tie cells and the buffers of placement repair.
+It is proved with ``scan_en`` and ``test_mode`` held at 0, and without
+``scan_out``, which the RTL ties low and the layout drives from the last
+flop of each chain.
+The run read the placed database of R3 (netlist ``bc28b21a1edc``,
+database ``7c90e15c1a56``) from a fresh build folder at 4 threads.
+The next table gives both proofs.
+
+=============  ======  ======  =======  ==========  =================  ======  ==========
+Netlist        Cells   Points  Outputs  Macro pins  Registers,         Time    Result
+                                                    netlist and RTL
+=============  ======  ======  =======  ==========  =================  ======  ==========
+synthesized    37,694  2,075   568      892         12,184 and 12,186  25 s    equal
+placed         41,072  2,067   560      892         12,184 and 12,186  27 s    equal
+=============  ======  ======  =======  ==========  =================  ======  ==========
+
+Both proofs ended with exit 0, dropped no instance, and compared the ten
+SRAM macros at their pins.
+The two registers of the RTL without a partner are read by nothing.
+The placed netlist holds every one of the 41,072 cells of the database
+that has a signal pin.
+They include 11,965 SDFH scan flops, 14 plain synchronizer flops, 205 clock
+gates, 130 TIEHI cells and 2,092 buffers that placement added
+(587 input, 568 output, 840 rebuffer, 55 slew and 42 hold buffers).
+The 4,297 tap cells have no signal pins and are left out.
+
+The whole ``make equivalence`` took 108 s, which the next table splits.
+The old target ran the same synthesis and the synthesized proof, about
+80 s of this, so the check adds about half a minute to CI.
+
+==================================  ======
+Step                                Time
+==================================  ======
+placed netlist written              1 s
+synthesis that keeps its stages     52 s
+two references                      1 s
+synthesized proof                   25 s
+placed proof (1.4 GB peak)          27 s
+whole target                        108 s
+==================================  ======
+
+A first trial of the placed proof without the stages of synthesis as a
+guide ended with no answer (exit 2) after 554 s, having found no relation
+between the registers.
+The stages are therefore kept for both proofs.
+
+2. Bad inputs
+=============
+
+Three copies of the placed netlist, each with one fault, were given to
+the same script in place of the placed netlist.
+The next table gives the results.
+In each, the synthesized proof passed, the placed proof failed, and the
+script printed ``1 passed, 1 failed`` and exited 1.
+
+=============  ===========================================  ====  =========================================  ======
+Copy           Fault                                        Exit  Result                                     Proof
+=============  ===========================================  ====  =========================================  ======
+gate swapped   ``_40871_`` made an ``OR2x2`` from an        1     not equal, first at the macro pin          126 s
+               ``AND2x2``                                         ``u_prep.u_ctx.u_ctx0.u_ram.wen_in``
+net cut        pin A of hold buffer ``hold4866`` left open  3     netlist refused, an open input pin with    3 s
+                                                                  no source
+scan enabled   SE of flop ``u_pass.east_stage[0]`` on a     1     not equal, first at ``act_e_data[0]``      107 s
+               TIEHI output
+=============  ===========================================  ====  =========================================  ======
+
+The tool's own lines for these runs are in the Equivalence Log Excerpts
+of the tools folder, section 2.
+
+3. Not checked
+==============
+
+Glitches and clock-domain crossings are not looked for, since the two
+clocks are asynchronous.
+The placed proof says nothing about scan shift (``scan_en`` at 1), which
+the scan shift simulation exercises.
+The netlists after the clock tree, routing and the final stage are not
+proved by this target.
