@@ -51,6 +51,7 @@ layout_run = OUT=$(abspath $(FLOW_BUILD)) $(layout_flow) run RUN_SCRIPT=$(CURDIR
 
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET  := 600
+PROOF_THREADS   := $(EQCHECK_THREADS)
 
 # equivalence_check NETLIST PLACED FOLDER SOURCES, with the folder resolved
 # past the build link, since eqcheck refuses paths through links
