@@ -187,7 +187,7 @@ four-state:
 equivalence:
 	@mkdir -p $(CHECKS)/eq/layout
 	PLACED_NETLIST=$(abspath $(CHECKS)/eq/layout/taranto_dsa.v) $(call layout_run,flow/placed_netlist.tcl) \
-	  LOG_DIR=$(abspath $(CHECKS)/eq/layout) NUM_CORES=$(EQCHECK_THREADS)
+	  LOG_DIR=$(abspath $(CHECKS)/eq/layout) NUM_CORES=$(PROOF_THREADS)
 	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq/layout/taranto_dsa.v,$(CHECKS)/eq,$(RTL_FILES))
 
 layout-targets:
