@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_prepare.tcl: clock wire values and SRAM clock pins off the tree
+# clock_prepare.tcl: clock wire values and macro clock arrival
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, far above the 19 of M5,
@@ -7,28 +7,27 @@
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Macro clock pins ahead of the registers
 # ----------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which arrives well
-# apart from the registers that feed and capture the macros. Their clock
-# pins leave the clock net here and join the register tree once it stands.
-set block [ord::get_db_block]
-set ::sram_clock_pins {}
-
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    set pin [get_pins -quiet [$inst getName]/$name]
-    if {$pin eq "" || ![get_property $pin is_clock]} continue
-    set net [$iterm getNet]
-    set port [lindex [$net getBTerms] 0]
-    if {$port eq ""} {
-      error "[$inst getName]/$name is not on a clock port's net"
+# Each macro input must hold 50 ps after the macro clock, and is launched
+# by a register about 20 ps after that register's clock, so a macro clocked
+# with its registers needs a hold cell on nearly every input. The tree
+# builds the macro clock pins MACRO_CLOCK_LEAD ahead of the registers
+# instead. The read paths gain that time, and the macro inputs, which have
+# about 500 ps of setup slack, lose it.
+set lead [expr {-$::env(MACRO_CLOCK_LEAD)}]
+set macros [get_cells -filter "ref_name =~ fake*" *]
+if {[llength $macros] != 10} {
+  error "expected 10 macros, found [llength $macros]"
+}
+set macro_clocks {}
+foreach inst $macros {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend macro_clocks $pin
     }
-    lappend ::sram_clock_pins [list [$inst getName] $name [$port getName]]
-    $iterm disconnect
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+set_clock_latency $lead $macro_clocks
+puts "Macro clock pins built $::env(MACRO_CLOCK_LEAD) ps ahead: [llength $macro_clocks]"
