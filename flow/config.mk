@@ -49,11 +49,15 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/pass_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY   = 0.60
+
+# Depth of the pass-through stages' bands along the west and east edges, um
+export PASS_STAGE_DEPTH = 12
 export TNS_END_PERCENT = 100
 
 # ----------------------------------------------------------------------------
