@@ -1,5 +1,5 @@
 # ============================================================================
-# route_prepare.tcl: global routing capacity by layer
+# route_prepare.tcl: routing capacity, hold cells and the crowded mouth
 # ============================================================================
 
 # The platform holds back a quarter of every layer. M2 and M3 keep that
@@ -9,3 +9,98 @@
 # standing.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# ----------------------------------------------------------------------------
+# Repair after global routing
+# ----------------------------------------------------------------------------
+
+# Hold is padded with margin at the tree, on placement estimates, and
+# checked again on the extracted routes. Here only ends that miss are
+# mended, since the global routes' estimate moves many short paths by a
+# few picoseconds either way.
+set ::env(HOLD_SLACK_MARGIN) -0.1
+unset_dont_use $::env(HOLD_CELLS)
+
+# ----------------------------------------------------------------------------
+# Pass-through bus on M6 and M7
+# ----------------------------------------------------------------------------
+
+# The 264 wires from the first pass-through stage at the west edge to the
+# second at the east edge, with their repeaters, are held to M6 and M7, so
+# they leave the centre band's low layers to the columns and lanes.
+set block [ord::get_db_block]
+set bus_nets {}
+foreach inst [$block getInsts] {
+  if {![string match u_pass.west_stage* [$inst getName]]} continue
+  set front [list [[$inst findITerm QN] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend bus_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master] && ![string match u_pass.* [$load getName]]} {
+        lappend front [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+set ::pass_bus_nets [get_nets $bus_nets]
+source $::env(ROUTE_LAYERS_TCL)
+puts "Pass-through nets held to M6 and M7: [llength $bus_nets]"
+
+# ----------------------------------------------------------------------------
+# Cells under short gcell edges
+# ----------------------------------------------------------------------------
+
+# A trial global route finds the gcell edges that stay short of tracks.
+# They lie where pins of many local nets crowd a few rows, at the mouths
+# of the bank channels and of the column gaps. The cells around each such
+# edge get a site of padding on both sides and are placed again, which
+# thins the pins there, and the trial is repeated up to ROUTE_SPREAD_ROUNDS
+# times.
+set reach [ord::microns_to_dbu $::env(ROUTE_SPREAD_REACH)]
+
+proc short_edges {report} {
+  set boxes {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> lx ly ux uy]} {
+      lappend boxes [lmap value [list $lx $ly $ux $uy] { ord::microns_to_dbu $value }]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+for {set round 1} {$round <= $::env(ROUTE_SPREAD_ROUNDS)} {incr round} {
+  set report $::env(REPORTS_DIR)/congestion_trial_$round.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $report
+  set boxes [short_edges $report]
+  puts "Trial global route $round: [llength $boxes] gcell edges short"
+  if {![llength $boxes]} break
+
+  set crowded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box lx ly ux uy
+      if {$x > $lx - $reach && $x < $ux + $reach && $y > $ly - $reach && $y < $uy + $reach} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
+  }
+  set cells [get_cells $crowded]
+  set_placement_padding -instances $cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  puts "Round $round: [llength $crowded] cells spread around the short edges"
+}
+check_placement

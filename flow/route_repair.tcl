@@ -8,6 +8,7 @@
 # corners and routed again.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics at both corners
