@@ -4,7 +4,7 @@
 
 FLOW_BUILD ?= build/flow
 
-include tools/flow.mk
+include tools/flow.mk tools/layout.mk
 
 RTL_FILES ?= rtl/dsa_pkg.sv $(filter-out rtl/dsa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES = $(wildcard rtl/*.svh)
@@ -48,9 +48,9 @@ FORCE:
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(THREADS) $(TOOL_VERSIONS)))
 $(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py,))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) constraints/func.sdc flow/config.mk tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl,))
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl,))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/pass_regions.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk,))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/final.mk flow/final_prepare.tcl,))
 
 $(STAMPS)/plan.sum:      $(NETLIST)
@@ -88,6 +88,7 @@ $(FLOW_BUILD)/place.def: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.def
 # so a change to its own settings reruns it and the stages after it only.
 $(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum $(FLOW_BUILD)/place.def
 	$(layout_flow) do-cts
+	cp $(RESULTS)/scan_chains_tree.txt $(FLOW_BUILD)/scan_chains_tree.txt
 	STAGE=cts ODB=4_cts.odb SDC=4_cts.sdc $(call layout_run,flow/report.tcl)
 	cat $(FLOW_BUILD)/reports/cts.txt
 
@@ -172,18 +173,27 @@ lanes:
 CHECKS      = build/checks
 LAYOUT_DEF  = $(firstword $(wildcard $(FLOW_BUILD)/final.def $(FLOW_BUILD)/route.def $(FLOW_BUILD)/cts.def) $(FLOW_BUILD)/place.def)
 LAYOUT_SPEF = $(wildcard $(RESULTS)/6_final.spef)
+SCAN_CHAINS = $(firstword $(wildcard $(FLOW_BUILD)/scan_chains_tree.txt) $(FLOW_BUILD)/scan_chains.txt)
 
-.PHONY: scan-sim four-state equivalence layout-targets
+.PHONY: scan-sim four-state equivalence layout-targets clock-report
 
 # These read the layout as it stands and never rebuild it.
 scan-sim:
-	python3 scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(FLOW_BUILD)/scan_chains.txt --build $(CHECKS)/scan
+	python3 scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) --build $(CHECKS)/scan
 
 four-state:
 	python3 scripts/four_state.py --build $(CHECKS)/four_state
 
 equivalence:
 	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq,$(RTL_FILES))
+
+# Clock arrival by branch class, macro path slacks and hold cells by end
+# pin, on the final layout at SS with its extracted parasitics
+clock-report:
+	@mkdir -p $(CHECKS)
+	CORNER=slow ODB=6_final.odb SDC=6_final.sdc SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  REPORT=$(abspath $(CHECKS))/clock_report.txt $(call layout_run,flow/clock_report.tcl) > $(CHECKS)/clock_report.log 2>&1
+	grep -v '^macro' $(CHECKS)/clock_report.txt
 
 layout-targets:
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
