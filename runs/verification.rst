@@ -17,6 +17,35 @@ The workload run measures 12,252 cycles against 11,520 conflict-free
 cycles, a sustained figure of 94.0% against the limit of 80%.
 The bench was seen to fail on a case file with one expected beat altered.
 
+``make test`` builds the bench with two checkers bound inside the design,
+which the sign-off bench may not do, so they run in neither the sign-off
+bench nor its gate-level and mutant runs.
+The next table gives them.
+Both pass in all ten runs in both simulators, and at ``LANES`` = 1, 2 and 4.
+
+======================  ==================  =================================================
+Assertion               Bound to            Property, at every rising edge of ``clk``
+======================  ==================  =================================================
+a_head_weight_in_time   sample_sequencer    the last sample of a head takes its weight
+                                            (``weight_load``) no later than four cycles after
+                                            its offset read
+a_ready_low_in_reset    taranto_dsa         ``q_ready``, ``fill_ready`` and ``out_valid`` are
+                                            0 while the compute logic reset ``rst`` is 1
+======================  ==================  =================================================
+
+Each was seen to fail on a broken copy of the RTL.
+A copy that reads the last sample of each head up to five cycles early, so
+that it waits in the window-check stage, fails ``a_head_weight_in_time``
+in nine runs, while its output beats stay correct.
+That copy also drops the sequencer's ``a_read_to_corner``, which would
+otherwise fire first.
+A copy whose reset synchronizer blocks the handshake one edge after the
+logic enters reset, the fault of row DR-20 of the Taranto-DSA Design
+Review, fails ``a_ready_low_in_reset`` in ``reset_compute`` and
+``passthrough`` and passes the bench without it.
+The second checker is needed because in no run is a valid high when
+``rst_n`` falls.
+
 2. Coverage and mutants
 =======================
 
@@ -29,7 +58,13 @@ Run          All draw        Control draw    Survivors
 ===========  ==============  ==============  ===========================
 before       28 of 30        15 of 20        8, 25, 91, 94, 96, 105, 109
 after        29 of 30        16 of 20        8, 91, 94, 96, 109
+checkers     29 of 30        16 of 20        8, 91, 94, 96, 109
 ===========  ==============  ==============  ===========================
+
+The last row is the mutant check run again after the checkers of section 1
+were added.
+It is unchanged, because the checkers are not in the sign-off bench, and
+mutant 109 moves no weight use, so ``a_head_weight_in_time`` holds on it too.
 
 Coverage after the new tests is 99.5% of lines and 98.5% of branches.
 
@@ -57,10 +92,23 @@ They stay listed, and the design is not changed for them.
 * 94, ``held_end`` inverted: the register flips every cycle and is read two
   cycles after the word is taken, so at ``LANES`` = 3 the flips cancel.
   The mutant would be visible at ``LANES`` = 1 or 2.
-* 109, port 1 always makes a side read: the extra read reloads the current
-  head's weight word, which differs only just after a head change, five
-  cycles after the head's last offset read, later than any use measured in
-  the runs (at most four cycles).
+* 109, port 1 always makes a side read: at each free read turn the port
+  rereads the high weight word (levels 2 and 3) of its current head.
+  The word differs only after a head change, and the first new word reaches
+  the weight register five cycles after the head's last offset read (the
+  port's next turn two cycles later, then three stages).
+  The last sample of the head takes its weight four cycles after its read,
+  which ``a_head_weight_in_time`` asserts.
+  The move out of the window-check stage cannot be later, for three
+  reasons.
+  The read is issued only when the request stage holds at most its last
+  channel group, due within two cycles (``ready_in`` of at most 5).
+  A lost grant costs one cycle, since the loser has priority at the next
+  collision.
+  ``lane_hold`` rises only at a head-end token or 40 words into a head, and
+  while it is high the walk cannot reach the head's last read.
+  With the broken copy of section 1 and mutant 109 together, eight runs fail
+  on output beats, so the mutant shows exactly when the bound is missed.
 
 4. Weaknesses known
 ===================
@@ -68,6 +116,12 @@ They stay listed, and the design is not changed for them.
 * The 8-cycle bound from a context read to the corner registers is checked
   by an assertion inside the sample sequencer, not by the bench, which
   cannot look inside the design.
+* The four-cycle bound of ``a_head_weight_in_time`` is checked in the runs
+  and argued in section 3, not proved.
+  At each head end of the ten runs (512) and of 100 seeds of ``random``
+  (5,600), the request stage took its last grant two cycles after the
+  head's last read, and no grant was lost in that window, so the case with
+  a lost grant rests on the argument.
 * Assertions of the sample sequencer and the ring node are disabled only
   while the reset is unknown, so from a random start they can fire before
   the reset has acted; the four-state check runs its random starts without
@@ -77,3 +131,49 @@ They stay listed, and the design is not changed for them.
   or the crossing stays unknown in four-state simulation (the integration
   notes give the order).
 * The preparation margin at ``LANES`` = 3 is 24 cycles (744 of 768).
+
+5. Planted faults of the own checks
+===================================
+
+Each own check is shown to fail by a fault that sign-off plants in a copy
+of the project and its build.
+A fault is a patch or a damaged built file, and its check must pass on a
+clean copy, fail on the damaged one and print the expected text.
+The entries are in ``signoff/taranto_dsa.toml`` and their patches and
+scripts in ``tests/faults/``.
+The next table gives each fault with its time (build and check) on the
+scratch copy.
+
+===================  ==============  ==========================================  ===============================================  ======
+Fault                Check           Bad input                                   Printed on failure                               Time
+===================  ==============  ==========================================  ===============================================  ======
+scan_input_rewired   scan-sim        chain 3, stage 701 takes the scan input     FAIL (128 of 256 cycles differ, first at         28 s
+                                     of stage 700 in the final DEF               cycle 1514)
+compute_reset_first  four-state      ``rst_n`` released ahead of ``ring_rst_n``  36 passed, 8 failed                              2 s
+slvt_third           layout-targets  every third LVT cell of the final DEF       SLVT share 36.6%                                 96 s
+                                     swapped to SLVT
+core_widened         layout-targets  floorplan DEF rows 10% longer               start utilization 46.8%                          89 s
+bank_flipped         check           bank n1 mirrored to FN in the placed DEF    bank n1 is FN: pins west, rd_out to the centre   4 s
+reset_bound_missing  flow-checks     ``func.sdc`` without the reset bound        FLOW CHECK FAIL func: (2 unconstrained ends)     4 s
+missing_port         flow-checks     ``func.sdc`` names the port ``ring_rst``    FLOW CHECK FAIL func: (port not found)           4 s
+macro_off_core       flow-checks     ``u_ctx0`` moved to the origin and          u_prep.u_ctx.u_ctx0.u_ram leaves the core        5 s
+                                     unpowered (``tests/cases/flow_checks``)
+cell_off_ground      flow-checks     one ring flop with its VSS pin cut          /VSS unconnected                                 6 s
+===================  ==============  ==========================================  ===============================================  ======
+
+The make targets that depend on the placed DEF are called with
+``-o build/flow/place.def``, and ``make -n`` in a scratch copy showed that
+they then run the check alone and remake no layout stage.
+The flow checks run with four threads.
+
+The scan fault reads the chain listing written after the tree, in which
+the chains are ordered by clock leaf.
+Both layout-target faults take over a minute and are planted only in a
+release run.
+No fault covers the layout-target skew item.
+
+On the closed layout (run P5 of runs/runs.csv), ``signoff run --only
+faults`` passed 7 of 7 faults in 50 s.
+It refuses ``--release`` with ``--only``, so the two release faults were run
+by hand on damaged copies of the final and floorplan DEFs, and each printed
+its text; sign-off judges them in the release run.
