@@ -516,6 +516,8 @@ their 2:1 selects, the hold buffers of the macro inputs, and its tap cells.
 That is about 550 flip-flops and up to about 1,500 hold buffers
 (``HB1xp67_ASAP7_75t_L``, five for each of the 296 inputs), about 310 µm² in
 a channel of about 1,960 µm².
+With the macros clocked ahead of their registers (section 8), the layout of
+run R10 holds 228 hold cells at all macro inputs together.
 The channel thus stays below 20% utilization and leaves its tracks to the
 256 read-data wires that enter it from its two columns.
 The kit's tap insertion leaves short rows beside a macro without taps, so
@@ -681,14 +683,18 @@ compute domain.
 ring node and its registers, about 1,400 flip-flops in the northeast.
 The two trees share no buffers.
 
-The macros are clocked with the registers that feed them and capture from
-them.
-The clock pins of the banks hang on the same leaf level as the address,
-write and corner registers in their channel, and those of the context macros
-on the level of the ingest, projection, softmax and sample read registers
-around them.
-A separate macro tree would clock the macros ahead of those registers, which
-costs hold buffers at the macro inputs and cycle time in the bank read loop.
+The macro clock pins are clocked 50 ps ahead of the mean register arrival.
+Each macro input must hold 50 ps after the macro clock, and the registers
+that launch into it give about 20 ps of clock-to-output at FF, so a macro
+clocked with its registers would need a hold cell on nearly every one of
+its 880 inputs.
+Clocked ahead, the bank read and the context read gain 50 ps, and the macro
+inputs, whose setup slack is about 500 ps, lose it.
+The macros stay on the register tree, and the tree builds their lead as
+skew, so the lead follows the tree at every corner.
+The registers, gated branches included, lie within 27 ps of each other at
+SS, and all clock pins of ``clk``, macros included, within 66 ps (run R10
+of the run records).
 
 Port registers sit next to their pins, and the tree clocks them close to the
 mean arrival that the port budgets count from.
@@ -709,9 +715,12 @@ scan flops (``SDFHx1_ASAP7_75t_L``) in the layout.
 Flops are swapped for scan flops after the floorplan and stitched by
 location after the first global placement into the eight chains of the next
 table.
+Once the clock tree stands, each chain keeps its flops and is ordered again
+by clock leaf, the latest leaf first and then from flop to nearest flop, so
+that no shift path captures on a later leaf than it launches from.
 
 ======  ============  =============================================
-Chain   Clock         Flip-flops (run F2)
+Chain   Clock         Flip-flops (runs F2 and R10)
 ======  ============  =============================================
 0 to 6  ``clk``       1,513 or 1,514 each, balanced within 10%
 7       ``ring_clk``  1,372

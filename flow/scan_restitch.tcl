@@ -4,9 +4,12 @@
 
 # Shift paths run from QN straight to SI, so a step between two branches of
 # the tree holds only if the launching branch is not the earlier one. Each
-# chain keeps its flops and its ends, and is walked leaf net by leaf net,
-# the latest leaf first, and within a leaf from flop to nearest flop. Every
-# step then goes to a leaf that is reached no later than the one it leaves.
+# chain keeps its flops, and its first and last flop stay in place, since
+# the wiring between those and the scan ports may be shared with logic. The
+# flops between them are walked leaf net by leaf net, the latest leaf
+# first, and within a leaf from flop to nearest flop, so every step but the
+# two at the ends goes to a leaf that is reached no later than the one it
+# leaves.
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -33,30 +36,6 @@ while {[gets $listing line] >= 0} {
   dict lappend members $index $inst
 }
 close $listing
-
-# The pin that takes the chain's last bit towards its scan output: the port
-# itself, or the input of the first buffer or inverter that repair put
-# before it
-proc chain_tail {port_out} {
-  set net [$port_out getNet]
-  set tail $port_out
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "[$port_out getName] has no driver"
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm SI] ne "NULL"} {
-      return $tail
-    }
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      error "[$port_out getName] is driven through [$inst getName] ($master)"
-    }
-    set tail [$inst findITerm A]
-    set net [$tail getNet]
-  }
-}
 
 proc location {inst} {
   lassign [[$inst findITerm CLK] getAvgXY] found x y
@@ -111,12 +90,6 @@ proc leaf_order {flops} {
   return $order
 }
 
-# A chain may not end on the first stage of a synchronizer, whose output is
-# metastable in capture.
-proc first_stage {inst} {
-  return [regexp {_sync\.meta} [$inst getName]]
-}
-
 # ----------------------------------------------------------------------------
 # Stitch again
 # ----------------------------------------------------------------------------
@@ -124,20 +97,16 @@ proc first_stage {inst} {
 set listing [open $::env(RESULTS_DIR)/scan_chains_tree.txt w]
 puts $listing "# chain scan_in scan_out flops, then the flops from scan_in to scan_out"
 dict for {index flops} $members {
-  set port_out [$block findBTerm "scan_out\[$index\]"]
-  set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail [chain_tail $port_out]
-  set order [leaf_order $flops]
-  if {[first_stage [lindex $order end]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set order [leaf_order [lrange $flops 1 end-1]]
+  set order [list $first {*}$order $last]
 
-  set net $head
-  foreach inst $order {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+  set previous $first
+  foreach inst [lrange $order 1 end] {
+    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    set previous $inst
   }
-  $tail connect $net
 
   puts $listing "chain $index [llength $order]"
   foreach inst $order {

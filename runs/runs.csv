@@ -17,3 +17,14 @@ R2,rtl,bc28b21a1edc,final,40.9,0.0,7.4,1,0,8571.1,52007,0.563,3.6,repair on extr
 F1,rtl,bc28b21a1edc,signoff,52.8,0.0,7.0,1,0,8445.8,52007,0.563,,whole sign-off of R2: FAIL on ir (VDD 4.29% VSS 4.37%) and record; all else passed
 R3,rtl,bc28b21a1edc,final,36.6,0.0,7.3,2,0,8666.4,53258,0.566,4.3,grid V6 (M5 0.216 um; M7 5.4 M8 10.8 M9 12.5 um pitch); flow drop 7.9 mV fed over all M9
 F2,rtl,bc28b21a1edc,signoff,45.2,0.0,7.1,2,0,8541.1,53258,0.566,4.3,whole sign-off of R3: SIGNOFF PASS; IR drop VDD 1.99% VSS 2.49%; runs/signoff.csv recorded
+C3,rtl,bc28b21a1edc,cts,35.9,0.0,7.1,,,8042.8,45117,0.543,5.6,macro clocks built 50 ps ahead; chains restitched by clock leaf; delay cells freed for hold; 2465 hold cells at the tree (9222 in C2)
+R4,rtl,bc28b21a1edc,final,42.1,0.0,9.5,3,0,,,,,C3 routed with the earlier route settings; 1675 hold cells added at global and detailed route
+R5,rtl,bc28b21a1edc,final,32.2,0.0,9.5,2,0,,,,,hold margin 0 at global route (still pads narrow ends); cells at the column gap mouth spread
+P1,rtl,bc28b21a1edc,place,58.0,0.0,-9.0,,,7613.2,41054,0.526,7.0,pass-through stages held to bands along their own edges
+C4,rtl,bc28b21a1edc,cts,26.3,0.0,7.2,,,7952.5,44508,0.539,5.0,C3's tree on P1; 1888 hold cells at the tree; registers within 25 ps and macros 46 ps ahead
+R6,rtl,bc28b21a1edc,final,38.7,0.0,7.2,7,0,,,,,hold margin -0.1 ps at global route; short edges moved to x 119.7 um above bank s2
+R7,rtl,bc28b21a1edc,final,39.4,0.0,7.8,10,0,,,,,cells spread around the short edges of two trial global routes; edges moved along the column; overflow of the first global route
+R8,rtl,bc28b21a1edc,final,39.9,0.0,7.7,4,0,,,,,pass-through bus held to M6 and M7; first-route overflow 35432 tracks
+R9,rtl,bc28b21a1edc,final,39.9,0.0,8.7,4,0,7997.1,45211,0.541,4.9,tool options in tools/; standard repair after detailed route (452 hold cells); 2599 hold cells in all
+F3,rtl,bc28b21a1edc,signoff,,,,4,0,7997.1,45211,0.541,4.9,whole sign-off of R9 stopped after FAIL on equiv (config_data[20] and ring_out_data[20]) and gatesim (5 of 10 final runs): the restitch moved a chain end that logic shared
+R10,rtl,bc28b21a1edc,final,44.7,0.0,8.5,6,0,8002.2,45346,0.541,5.3,closed layout: chain ends kept in place; sign-off equiv and gatesim pass; 2530 hold cells in all; clk skew 65.5 ps

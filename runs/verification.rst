@@ -172,7 +172,7 @@ Both layout-target faults take over a minute and are planted only in a
 release run.
 No fault covers the layout-target skew item.
 
-On the closed layout (run P5 of runs/runs.csv), ``signoff run --only
+On the closed layout (run R10 of the runs table), ``signoff run --only
 faults`` passed 7 of 7 faults in 50 s.
 It refuses ``--release`` with ``--only``, so the two release faults were run
 by hand on damaged copies of the final and floorplan DEFs, and each printed
