@@ -152,9 +152,10 @@ flow-checks: $(FLOW_BUILD)/place.def
 
 # The whole sign-off of the final layout, then the project's own checks.
 # Every result is rebuilt from committed files where its inputs changed.
-signoff: $(FLOW_BUILD)/taranto_dsa.gds
-	signoff run signoff/taranto_dsa.toml --out build/signoff/full
-	$(MAKE) --no-print-directory scan-sim four-state equivalence layout-targets check
+# SIGNOFF_ARGS=--release makes it the release run.
+signoff: $(FLOW_BUILD)/taranto_dsa.gds views
+	signoff run signoff/taranto_dsa.toml --out build/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory scan-sim four-state equivalence layout-targets check flow-checks views-top
 
 signoff-function:
 	signoff run signoff/taranto_dsa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
