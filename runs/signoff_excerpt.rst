@@ -4,7 +4,7 @@
    ===========================================================================
 
 =================================
-Run Record: Sign-off (F1, F2)
+Run Record: Sign-off (F1 to F4)
 =================================
 
 1. Runs
@@ -19,6 +19,10 @@ F2 ran on the layout of R3, whose grid was reworked for that drop
 ``runs/signoff.csv``.
 F1 took 36 minutes and F2 37, most of it in the timing audits of the two
 modes at SS.
+F3 ran on R9, the first layout of the reworked clock tree (Run Record:
+Clock Tree, Hold and Route Closure), and was stopped once its equivalence
+and gate-level checks had failed.
+F4 ran on the closed layout R10 with ``--record`` and took 36 minutes.
 
 2. Printed summary
 ==================
@@ -48,34 +52,65 @@ The last lines of F2:
    figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37684 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8541.1 wire_length_um=4.2489e+05 power_mw=71.838 period_ns=1 setup_slack_ns=0.045191 hold_slack_ns=0.007127
    SIGNOFF PASS taranto_dsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The failing lines of F3:
+
+.. code-block:: text
+
+   FAIL  gatesim      15 of 20 items passed, 482 s
+           fail final/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL ring: ring word ffe50018, expected fff50018 under mask ffffffff (2293.828 ns, cycle 2293)
+   FAIL  equiv        5 of 6 items passed, 750 s
+           fail registers: 2 of 11979 registers' next states differ from the synthesised netlist: u_prep.u_config.config_data[20], u_ring.ring_out_data[20]
+
+The last lines of F4:
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 2126 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 58 s
+           note: 2 faults are planted only at a release
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37684 die_area_um2=26958 core_area_um2=26211 cell_area_um2=7876.9 wire_length_um=4.6079e+05 power_mw=73.032 period_ns=1 setup_slack_ns=0.053822 hold_slack_ns=0.008211 timed_endpoints=50934 exceptions=16 excepted_endpoints=8146 max_delays_ns=1
+   SIGNOFF PASS taranto_dsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
 3. Figures
 ==========
 
-The next table gives the main figures of both runs from their
-``report.json``.
+The next table gives the main figures of the passing and failing runs
+from their ``report.json``.
 
-=============================  ============  ============
-Figure                         F1 (R2)       F2 (R3)
-=============================  ============  ============
-verdict                        FAIL          PASS
-placed cells                   52,007        53,258
-cell area (um2)                8,445.8       8,541.1
-utilization (%)                56.3          56.6
-wire length (um)               422,303       424,894
-router violations              0             0
-DRC violations                 0             0
-setup slack, func SS (ps)      +52.8         +45.2
-hold slack, func SS (ps)       +16.1         +25.0
-hold slack, FF (ps)            +7.0          +7.1
-setup slack, shift SS (ps)     +344.9        +371.1
-power (mW)                     71.75         71.84
-macro power (mW)               61.69         61.69
-IR drop, worst rail            4.37%         2.49% (VSS)
-=============================  ============  ============
+=============================  ============  ============  ============
+Figure                         F1 (R2)       F2 (R3)       F4 (R10)
+=============================  ============  ============  ============
+verdict                        FAIL          PASS          PASS
+placed cells                   52,007        53,258        45,346
+cell area (um2)                8,445.8       8,541.1       7,876.9
+utilization (%)                56.3          56.6          54.1
+wire length (um)               422,303       424,894       460,792
+router violations              0             0             0
+DRC violations                 0             0             0
+setup slack, func SS (ps)      +52.8         +45.2         +53.8
+hold slack, func SS (ps)       +16.1         +25.0         +25.5
+hold slack, FF (ps)            +7.0          +7.1          +8.2
+setup slack, shift SS (ps)     +344.9        +371.1        +253.0
+power (mW)                     71.75         71.84         73.03
+macro power (mW)               61.69         61.69         61.69
+clock power (mW)                                           2.33
+IR drop, worst rail            4.37%         2.49% (VSS)   2.39% (VSS)
+=============================  ============  ============  ============
 
 F2 also reports a clock latency of 267 ps, a skew of 47 ps, a port skew of
 16 ps and a largest clock slew of 28.8 ps at TT.
 The VDD rail of F2 drops 13.9 mV (1.99%).
+F4 reports a mean arrival of ``clk`` at its registers of 263.4 ps at SS,
+192.8 ps at TT and 152.5 ps at FF (``ring_clk`` 285.8, 212.2 and 169.4
+ps), a skew of 24.7 ps, a port skew of 12.6 ps and a largest clock slew of
+28.8 ps at TT.
+The VDD rail of F4 drops 14.2 mV (2.02%) and the VSS rail 16.7 mV (2.39%).
+Its worst setup path in the shift mode is not a shift path but the 1 ns
+bound on ``rst_n``, which ``test_mode`` passes straight to the registers,
+here into ``u_prep.u_projection.dot_term[1]``, at +253.0 ps.
 
 4. Notes
 ========
@@ -84,8 +119,9 @@ The VDD rail of F2 drops 13.9 mV (1.99%).
   specification to the Liberty power of the macros (2.8 mW for each bank
   and 5.5 mW for each context macro), so the figures rest on typical-only
   views and are estimates.
-- The rtl check rests on 20,000 random cycles for 684 of its 37,389
-  compare points, in the projection unit's multiplier.
+- The rtl check proves 36,702 of its 37,389 compare points on F4 and
+  rests on 64 random runs of 20,000 cycles for the other 687, in the
+  projection unit's multiplier (684 in F2).
 - DRC ran on 58 of the die's 288 windows and left 64,991 markers of rules
   that stock blocks break too.
 - Five mutants survive (one of all kinds, four of control), in the
