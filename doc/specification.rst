@@ -124,7 +124,7 @@ The plan estimated about 9,500 flip-flops, whose scan cells
 Cell area is therefore planned at 7,500 to 9,000 µm², and cells are counted
 at the first synthesis and at the first placement.
 Synthesis of the frozen RTL at ``LANES`` = 3, the netlist of the signed-off
-layout (run F2), gives 11,979 flip-flops, about 4,370 µm² as scan cells.
+layouts (runs F2 and R10), gives 11,979 flip-flops, about 4,370 µm² as scan cells.
 
 3. Memories
 ===========
@@ -610,8 +610,11 @@ take 25.2 µm.
 The floorplan gives ``act_w_data`` the west edge from the south corner up
 to the halo of the context macros, because those macros block M1 to M4 in
 the north of the edge, and ``act_e_data`` the whole east edge.
-In the signed-off layout (run F2) the placer put the west pins at y = 54.2
-to 79.4 µm and the east pins at y = 88.8 to 114.1 µm.
+In the layout of run F2 the placer put the west pins at y = 54.2 to
+79.4 µm and the east pins at y = 88.8 to 114.1 µm.
+With the two stages held to their edges (run R10) it spreads them over
+their whole spans, the west pins from y = 2.0 to 79.4 µm and the east pins
+from 2.0 to 114.1 µm.
 The context macros sit in the north of the west region, clear of the strip
 of the first pass-through stage, with their pins turned east towards the
 region's logic.
@@ -873,5 +876,5 @@ Figures that rest on the typical-only macro models are marked as estimates.
      - 21 mV per rail
      - 7
    * - longest scan chain
-     - 1,514 flops, 15.1 µs at 100 MHz (run F2)
+     - 1,514 flops, 15.1 µs at 100 MHz (runs F2 and R10)
      - 9
