@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================
-Run Record: Hand-off Views (V1, V2)
+Run Record: Hand-off Views (V1 to V3)
 =====================================
 
 1. Views
@@ -18,6 +18,11 @@ V1 and V2 were built from the layout of R3, whose ``final.def``
 V2 was built into ``build/views_h/views`` with
 ``make views VIEWS_DIR=build/views_h/views`` and ``-o`` on every layout
 stage.
+V3 was built by ``make views`` from the closed layout R10, whose whole
+sign-off is F4, and its four checks passed (LEF, Liberty, shift arcs with
+17 scan pins equal at SS and FF, and netlist with 45,356 cells).
+``make views-top`` passed on V3, with hold into ``q_valid`` at +41.6 ps
+and out of ``out_valid`` at +68.1 ps at FF.
 Each view is rebuilt only when the content of the files that it reads
 changes, and each check likewise.
 The next table lists the views.
