@@ -150,9 +150,9 @@ Fault                Check           Bad input                                  
 scan_input_rewired   scan-sim        chain 3, stage 701 takes the scan input     FAIL (128 of 256 cycles differ, first at         28 s
                                      of stage 700 in the final DEF               cycle 1514)
 compute_reset_first  four-state      ``rst_n`` released ahead of ``ring_rst_n``  36 passed, 8 failed                              2 s
-slvt_third           layout-targets  every third LVT cell of the final DEF       SLVT share 36.6%                                 96 s
+slvt_third           layout-targets  every third LVT cell of the final DEF       FAIL  SLVT share (36.8% on R10)                  96 s
                                      swapped to SLVT
-core_widened         layout-targets  floorplan DEF rows 10% longer               start utilization 46.8%                          89 s
+core_widened         layout-targets  floorplan DEF rows 10% longer               FAIL  start utilization 46.8%                    89 s
 bank_flipped         check           bank n1 mirrored to FN in the placed DEF    bank n1 is FN: pins west, rd_out to the centre   4 s
 reset_bound_missing  flow-checks     ``func.sdc`` without the reset bound        FLOW CHECK FAIL func: (2 unconstrained ends)     4 s
 missing_port         flow-checks     ``func.sdc`` names the port ``ring_rst``    FLOW CHECK FAIL func: (port not found)           4 s
@@ -177,3 +177,6 @@ faults`` passed 7 of 7 faults in 50 s.
 It refuses ``--release`` with ``--only``, so the two release faults were run
 by hand on damaged copies of the final and floorplan DEFs, and each printed
 its text; sign-off judges them in the release run.
+The first release run failed on ``slvt_third``, whose expected text was
+the share on R9 (36.6%) while R10 gives 36.8%; the entry now expects the
+failing line's own prefix, which does not follow the layout.
