@@ -96,4 +96,6 @@ global routing and the repair after detailed routing added 1,097 and
 About 4,500 of the hold buffers sit on scan shift paths between branches
 of different clock gates.
 Restitching the chains after the tree, by leaf net rather than by
-location, would save most of them, and was not tried.
+location, would save most of them, and was not tried in these runs.
+It was done later, with the macros clocked ahead of the registers (Run
+Record: Clock Tree, Hold and Route Closure).

@@ -29,3 +29,5 @@ R9,rtl,bc28b21a1edc,final,39.9,0.0,8.7,4,0,7997.1,45211,0.541,4.9,tool options i
 F3,rtl,bc28b21a1edc,signoff,,,,4,0,7997.1,45211,0.541,4.9,whole sign-off of R9 stopped after FAIL on equiv (config_data[20] and ring_out_data[20]) and gatesim (5 of 10 final runs): the restitch moved a chain end that logic shared
 R10,rtl,bc28b21a1edc,final,44.7,0.0,8.5,6,0,8002.2,45346,0.541,5.3,closed layout: chain ends kept in place; sign-off equiv and gatesim pass; 2530 hold cells in all; clk skew 65.5 ps
 F4,rtl,bc28b21a1edc,signoff,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,whole sign-off of R10 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.02% VSS 2.39%; power 73.0 mW; runs/signoff.csv recorded
+F5,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release run from a clean checkout of 9af865a: final.def equal to R10; FAIL on fault slvt_third (expected the share of R9)
+F6,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release 1.0 from a clean checkout of ff095e1: SIGNOFF PASS (30 passed) with --release; own checks pass

@@ -1,0 +1,70 @@
+..
+   ===========================================================================
+   release.rst: release runs from a clean checkout
+   ===========================================================================
+
+==================================
+Run Record: Release 1.0 (F5, F6)
+==================================
+
+1. Runs
+=======
+
+A release run starts from a fresh clone of the repository with an empty
+``build/`` and runs ``make signoff SIGNOFF_ARGS=--release``.
+That rebuilds the block from the RTL to GDS and the hand-off views, runs
+the whole sign-off with the release bars (every fault planted, the
+layout-target faults too), and then the own checks: scan shift, four-state
+reset, equivalence, layout targets, the floorplan check, the placed-flow
+checks and the test top of the views.
+
+F5 ran on commit ``9af865a``.
+The rebuilt ``final.def`` was byte for byte that of the closed layout R10
+(sha256 ``618abad2e795``), and every figure of the record was equal to
+F4's.
+It failed on one fault:
+
+.. code-block:: text
+
+   FAIL  faults       8 of 9 items passed, 220 s
+           fail slvt_third: the command exited with 2 and did not print 'SLVT share 36.6%'
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL taranto_dsa (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The check did fail on the planted fault, but printed a share of 36.8%: the
+expected text had been taken on R9, whose cells differ.
+Both layout-target faults now expect the failing line's own prefix
+(``FAIL  SLVT share``, ``FAIL  start utilization 46.8%``), and F6 ran on
+the commit that made that change.
+
+F6 ran on commit ``ff095e1`` and took 51 minutes, of which 7 rebuilt the
+block to GDS and the views, 38 were the sign-off and 6 the own checks.
+The rebuilt ``final.def`` was again that of R10, and the record's 17
+figures equalled F4's.
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 195 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks that followed printed these lines.
+
+.. code-block:: text
+
+   scan shift         9 passed, 0 failed
+   four-state reset   44 passed, 0 failed
+   equivalence        synth: 37694 cells, EQUIVALENT; place: 41064 cells, EQUIVALENT
+                      2 passed, 0 failed
+   layout targets     6 passed, 0 failed
+   floorplan check    0 failed
+   flow checks        func and shift, 0 failures each
+   test top           PASS at SS and FF
+
+2. Open at release
+==================
+
+The final global route of R10 has 6 gcell edges one track over the
+adjusted capacity, an own item of ``signoff/pending`` that the release
+bars do not judge (Run Record: Clock Tree, Hold and Route Closure).
+Detailed routing is clean.
