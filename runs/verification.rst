@@ -17,11 +17,13 @@ The workload run measures 12,252 cycles against 11,520 conflict-free
 cycles, a sustained figure of 94.0% against the limit of 80%.
 The bench was seen to fail on a case file with one expected beat altered.
 
-``make test`` builds the bench with two checkers bound inside the design,
-which the sign-off bench may not do, so they run in neither the sign-off
-bench nor its gate-level and mutant runs.
+``make test`` builds the bench with four checkers bound inside the design,
+which the sign-off bench may not do.
+Only the bank read checker also runs in sign-off, in an extra bench
+(section 2), and the others run in neither the sign-off bench nor its
+gate-level and mutant runs.
 The next table gives them.
-Both pass in all ten runs in both simulators, and at ``LANES`` = 1, 2 and 4.
+All pass in all ten runs in both simulators, and at ``LANES`` = 1, 2 and 4.
 
 ======================  ==================  =================================================
 Assertion               Bound to            Property, at every rising edge of ``clk``
@@ -31,9 +33,13 @@ a_head_weight_in_time   sample_sequencer    the last sample of a head takes its 
                                             its offset read
 a_ready_low_in_reset    taranto_dsa         ``q_ready``, ``fill_ready`` and ``out_valid`` are
                                             0 while the compute logic reset ``rst`` is 1
+a_bank_word_rate        fakeram_256x64      no bank reads one row in three cycles running
+a_lookup_in_phase       softmax_unit        the exp table is looked up only in the sum and
+                                            weight phases
 ======================  ==================  =================================================
 
-Each was seen to fail on a broken copy of the RTL.
+Each was seen to fail on a broken copy of the RTL, the last two on the
+mutants of section 3.
 A copy that reads the last sample of each head up to five cycles early, so
 that it waits in the window-check stage, fails ``a_head_weight_in_time``
 in nine runs, while its output beats stay correct.
@@ -59,12 +65,27 @@ Run          All draw        Control draw    Survivors
 before       28 of 30        15 of 20        8, 25, 91, 94, 96, 105, 109
 after        29 of 30        16 of 20        8, 91, 94, 96, 109
 checkers     29 of 30        16 of 20        8, 91, 94, 96, 109
+extra bench  30 of 30        16 of 20        91, 94, 96, 109
 ===========  ==============  ==============  ===========================
 
-The last row is the mutant check run again after the checkers of section 1
+Row checkers is the mutant check run again after the checkers of section 1
 were added.
 It is unchanged, because the checkers are not in the sign-off bench, and
 mutant 109 moves no weight use, so ``a_head_weight_in_time`` holds on it too.
+
+Row extra bench is the mutant check with the bank read and exp lookup checkers of
+section 3.
+Sign-off's design check refuses every ``bind`` and every reference through
+``dut`` in the main bench (item ``bench/inside``), a bind to a macro model
+or to the bench's own top included, so neither checker can go there.
+The bank read checker therefore runs in an extra bench, which is the main
+bench with the checker added and the same ten runs.
+An extra bench counts for coverage and mutants but not at a release, where
+the figures stay those of row checkers (sign-off prints 96.7% and 80.0%
+for the design's own bench alone).
+The exp lookup checker runs in ``make test`` only.
+The check run again just before them gave the figures of row checkers,
+and coverage is unchanged.
 
 Coverage after the new tests is 99.5% of lines and 98.5% of branches.
 
@@ -79,16 +100,52 @@ for its load.
 3. Survivors left, and why
 ==========================
 
-The remaining survivors change nothing that a port can show, by the
-reasoning below.
-They stay listed, and the design is not changed for them.
+The survivors of this section change nothing that a port can show, and
+the design is not changed for them.
+Mutant 8 is now caught in sign-off's extra bench, and 91 and 96 only in
+``make test``.
 
-* 8, port 0's reads reach the banks without a grant: port 1's address wins
-  the column's address select, a fill write wins over both ports, and a
-  corner register takes the bank output only one cycle after its own
-  granted read, so the extra read is never used.
-* 91 and 96, extra exp-table lookups outside the sum and weight phases:
-  nothing stores their result.
+* 8, port 0's reads reach the banks without a grant: the extra read is
+  never used, but the bank read checker, bound to every
+  ``fakeram_256x64``, catches it.
+  Its assertion ``a_bank_word_rate`` holds that no bank reads one row in
+  three cycles running.
+  A bank read serves one granted word of one port, a port's next word has
+  the next channel group, which is part of the row, and a port's words are
+  at least ``ceil(8 / LANES)`` cycles apart, which is two or more at every
+  supported ``LANES``.
+  The mutant drops the grant from port 0's read of the south bank of
+  column 2, so that bank reads port 0's current row in every cycle in which
+  the port's request register holds the bank, through each wait between
+  words and while the port is idle.
+  The run that sign-off records (``passthrough`` from an all-ones start)
+  fails at 111 ns, soon after the reset, because the request register has
+  no reset and holds the bank from the start.
+  From a zero start nine of the ten runs fail while sampling, the first at
+  1,689 ns, and ``passthrough`` passes because it samples nothing.
+  The design passes the ten runs with the checker at ``LANES`` = 1 to 4, in
+  the mutant check's netlist from zero, all-ones and random starts, and on
+  the synthesized netlist from all-ones and random starts.
+  At a release the extra bench does not count, and the mutant survives.
+* 91 and 96, exp-table lookups outside the sum and weight phases: with
+  either mutant ``lookup_issue`` is high in every state while
+  ``lookup_index`` is below 16.
+  The index is 16 after every weight phase and is cleared on entry to the
+  sum and weight phases, so the extra lookups are the 16 in the idle state
+  after each compute reset.
+  They change no register outside the exp pipeline, and a trace of every
+  macro pin at every edge equals the design's in all ten runs.
+  The exp lookup checker, bound to ``softmax_unit``, asserts
+  ``a_lookup_in_phase``: the table is looked up only while the unit sums a
+  head's exponentials or forms its weights.
+  On copies of the RTL with either mutant all ten runs fail at 108 ns, the
+  first edge after the compute reset ends, and the design passes.
+  The sign-off mutant check simulates a flattened netlist, in which only
+  the top and the macros remain modules, so a bind to ``softmax_unit`` has
+  nothing to attach to in any bench, and a reference to the unit's signals
+  does not elaborate.
+  No check at the ports or the macro pins can see these mutants, so they
+  stay survivors of the sign-off check.
 * 94, ``held_end`` inverted: the register flips every cycle and is read two
   cycles after the word is taken, so at ``LANES`` = 3 the flips cancel.
   The mutant would be visible at ``LANES`` = 1 or 2.

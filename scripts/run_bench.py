@@ -22,9 +22,11 @@ bench = design["bench"]
 files = sorted(f"models/{name}" for name in os.listdir("models") if name.endswith(".sv"))
 files += design["files"] + bench["files"]
 
-# Checkers bound inside the design run here only, because the sign-off bench
-# may not look inside the design.
-files += ["tb/head_weight_check.sv", "tb/reset_handshake_check.sv"]
+# Checkers bound inside the design run here, because the sign-off bench may
+# not look inside the design. Sign-off runs the bank read checker in a bench
+# of its own.
+files += ["tb/head_weight_check.sv", "tb/reset_handshake_check.sv", "tb/bank_read_check.sv",
+          "tb/exp_lookup_check.sv"]
 period = design["clocks"][0]["period_ns"]
 os.makedirs(args.build, exist_ok=True)
 
