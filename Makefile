@@ -48,7 +48,7 @@ FORCE:
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(THREADS) $(TOOL_VERSIONS)))
 $(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py,))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) constraints/func.sdc flow/config.mk tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/pass_regions.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/pass_regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/pins.tcl flow/place_repair.tcl flow/report.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk,))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/final.mk flow/final_prepare.tcl,))
@@ -155,7 +155,7 @@ flow-checks: $(FLOW_BUILD)/place.def
 # SIGNOFF_ARGS=--release makes it the release run.
 signoff: $(FLOW_BUILD)/taranto_dsa.gds views
 	signoff run signoff/taranto_dsa.toml --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory scan-sim four-state equivalence layout-targets check flow-checks views-top
+	$(MAKE) --no-print-directory scan-sim four-state equivalence layout-targets spare-check check flow-checks views-top
 
 signoff-function:
 	signoff run signoff/taranto_dsa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -176,7 +176,7 @@ LAYOUT_DEF  = $(firstword $(wildcard $(FLOW_BUILD)/final.def $(FLOW_BUILD)/route
 LAYOUT_SPEF = $(wildcard $(RESULTS)/6_final.spef)
 SCAN_CHAINS = $(firstword $(wildcard $(FLOW_BUILD)/scan_chains_tree.txt) $(FLOW_BUILD)/scan_chains.txt)
 
-.PHONY: scan-sim four-state equivalence layout-targets clock-report
+.PHONY: scan-sim four-state equivalence layout-targets clock-report spare-check spare-map
 
 # These read the layout as it stands and never rebuild it.
 scan-sim:
@@ -200,6 +200,16 @@ clock-report:
 	CORNER=slow ODB=6_final.odb SDC=6_final.sdc SPEF=$(abspath $(RESULTS))/6_final.spef \
 	  REPORT=$(abspath $(CHECKS))/clock_report.txt $(call layout_run,flow/clock_report.tcl) > $(CHECKS)/clock_report.log 2>&1
 	grep -v '^macro' $(CHECKS)/clock_report.txt
+
+# Spare cells of the final layout: planned masters, fixed, tied, unused,
+# out of the chains and within reach of every logic cell
+spare-check:
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $(RESULTS)/6_final.v \
+	  --chains $(SCAN_CHAINS) --lef $(LEFS)
+
+# The spare map of the integration notes, generated from the final layout
+spare-map: $(FLOW_BUILD)/final.def
+	python3 scripts/spare_map.py --def $< --plan $(PLAN) > doc/spare_map.rst
 
 layout-targets:
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \

@@ -101,6 +101,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![$master isSequential]} continue
+
+  # Spare flops have their clock pins tied low
+  if {[string match spare_* [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} continue
   lassign [branch_of $iterm] kind root levels

@@ -56,6 +56,13 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 export PLACE_DENSITY   = 0.60
 
+# Spare cell clusters after global placement: grid pitches and the
+# farthest a logic cell may lie from a cluster, um
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH_X         = 26.0
+export SPARE_PITCH_Y         = 22.8
+export SPARE_REACH           = 20.0
+
 # Depth of the pass-through stages' bands along the west and east edges, um
 export PASS_STAGE_DEPTH = 12
 export TNS_END_PERCENT = 100

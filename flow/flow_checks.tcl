@@ -35,6 +35,11 @@ foreach sdc [list $::env(CHECK_SDC)] {
     } elseif {[regexp {unconstrained|unclocked|no clock|loop} $line]} {
       set listing $line
     } elseif {$listing ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      # Spare flops have their clock pins tied low on purpose.
+      if {[regexp {^(spare_c\d+)_flop\d+/CLK$} $pin -> cluster]
+          && [get_full_name [get_nets -of_objects [get_pins $pin]]] eq "${cluster}_low"} {
+        continue
+      }
       # An endpoint whose only bound is a set_max_delay with no hold check
       # (the asynchronous resets) is listed too, so it passes when a
       # setup path with a slack reaches it.

@@ -284,9 +284,12 @@ def main():
     check(all(d == {"clk"} for d in domains[:7]) and domains[7] == {"ring_clk"},
           "chains 0 to 6 on clk, chain 7 on ring_clk")
 
-    scan_flops = {name for name, c in cells.items() if c[0].startswith("SDFH")}
+    # Spare flops stay out of the chains.
+    scan_flops = {name for name, c in cells.items() if c[0].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, c in cells.items() if c[0].startswith("SDFH") and name.startswith("spare_")}
     chained = {inst for chain in chains for inst in chain}
     check(scan_flops == chained, f"{len(chained)} of {len(scan_flops)} scan flops in chains")
+    check(not spare_flops & chained, f"{len(spare_flops)} spare flops, none in a chain")
     plain = [name for name, c in cells.items() if c[0].startswith("DFF")]
     check(all(re.search(r"\.(meta|q|held|logic_reset)\$", name) for name in plain),
           f"{len(plain)} plain flops, all synchronizer stages")

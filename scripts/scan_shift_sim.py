@@ -402,8 +402,9 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # Every scan flop of the netlist is in a chain
-    flops = len(re.findall(r"^\s*SDFH\w+\s", open(netlist).read(), re.M))
+    # Every scan flop of the netlist is in a chain, the spares aside
+    flops = len([name for name in re.findall(r"^\s*SDFH\w+\s+(\S+)", open(netlist).read(), re.M)
+                 if not name.startswith("spare_")])
     listed = sum(count for count, _ in chains)
     passed += flops == listed
     failed += flops != listed

@@ -100,6 +100,31 @@ def flip_bank(lines, args):
     sys.exit(f"damage_def: {args.instance} not found")
 
 
+def use_spare(lines, args):
+    """Joins a spare's output to the net of a logic cell, as a half-made
+    ECO would."""
+    start, end = section(lines, "NETS")
+    for i in range(start, end):
+        if lines[i].startswith("    - ") and not lines[i].startswith("    - spare_") and " ( " in lines[i]:
+            name = lines[i].split()[1]
+            lines[i] = lines[i].replace(f"- {name} ", f"- {name} ( {args.spare} Y ) ", 1)
+            print(f"{args.spare} Y joined to {name}")
+            return
+    sys.exit("damage_def: no net found")
+
+
+def resize_spare(lines, args):
+    """Gives a spare a stronger master, as a repair would."""
+    start, end = section(lines, "COMPONENTS")
+    for i in range(start, end):
+        match = re.match(rf"(\s+- {args.spare} )(\S+)x1_(ASAP7\S+)( .*)", lines[i])
+        if match:
+            lines[i] = f"{match.group(1)}{match.group(2)}x2_{match.group(3)}{match.group(4)}"
+            print(f"{args.spare}: {match.group(2)}x1 to x2")
+            return
+    sys.exit(f"damage_def: {args.spare} not found")
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
@@ -127,6 +152,16 @@ command = faults.add_parser("flip-bank")
 command.add_argument("def_file")
 command.add_argument("--instance", default=r"u_smp.u_col\[1\].u_bank_n.u_ram")
 command.set_defaults(action=flip_bank)
+
+command = faults.add_parser("use-spare")
+command.add_argument("def_file")
+command.add_argument("--spare", default="spare_c10_nand1")
+command.set_defaults(action=use_spare)
+
+command = faults.add_parser("resize-spare")
+command.add_argument("def_file")
+command.add_argument("--spare", default="spare_c20_nor1")
+command.set_defaults(action=resize_spare)
 
 args = parser.parse_args()
 text = lines_of(args.def_file)
