@@ -29,7 +29,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 12.5 -offset 1.500
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rails lie every 0.27 um and the M4 tracks every 0.048 um, so a stack's
+# M4 and M3 pads centred on a rail fall between tracks and take two each.
+# Snapped to the tracks they take one.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen spaces the V6 and V8 cuts closer than the rules allow, so their
