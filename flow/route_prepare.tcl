@@ -76,8 +76,15 @@ proc short_edges {report} {
 }
 
 for {set round 1} {$round <= $::env(ROUTE_SPREAD_ROUNDS)} {incr round} {
+  # The router writes no report when it stores no congestion markers, so a
+  # report left by an earlier build must not stand in for this one.
   set report $::env(REPORTS_DIR)/congestion_trial_$round.rpt
+  file delete -force $report
   global_route -congestion_iterations 30 -congestion_report_file $report
+  if {![file exists $report]} {
+    puts "Trial global route $round: no congestion markers"
+    break
+  }
   set boxes [short_edges $report]
   puts "Trial global route $round: [llength $boxes] gcell edges short"
   if {![llength $boxes]} break
