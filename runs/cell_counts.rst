@@ -10,7 +10,7 @@ Run Record: Cell Counts
 1. Counts
 =========
 
-The first counts of the full RTL at ``LANES`` = 2 come from run R7 (netlist
+The first counts of the full RTL at ``LANES`` = 2 come from run P6 (netlist
 hash ``8aa27e1ecba1``), the last placement made before this record.
 Cells exclude the ten macros and the tap cells; areas are LEF areas, with
 the flops after synthesis counted as plain flops and after placement as

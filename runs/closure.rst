@@ -62,7 +62,7 @@ C3 built this tree on the placement of R3.
 Its registers came within 11.6 ps of each other, but the mean register
 arrival rose from 267 to 324 ps, the tree builder having delayed the
 registers rather than advanced the macros.
-C4 is the same tree on the placement P1 of section 4, where the mean
+C4 is the same tree on the placement P7 of section 4, where the mean
 register arrival is 272 ps with the macros 46 ps ahead.
 The tables give the closed layout R10.
 
@@ -128,20 +128,20 @@ The placed cells are 45,346 with hold cells and 42,816 without, against
 The 1,052 more cells without hold cells are mostly repeaters of the
 pass-through bus, which now crosses the die between its stages.
 
-4. Pass-through stages and global routing (P1, R4 to R10)
+4. Pass-through stages and global routing (P7, R4 to R10)
 =========================================================
 
 Both stages of the pass-through bus had been placed near x = 175 um, so
 264 wires from the west pins crossed the whole centre band on M2 to M5.
 The plan puts the first stage at the west edge and the second at the east
 edge.
-Placement P1 holds each stage to a 12 um band along its own pins' edge
+Placement P7 holds each stage to a 12 um band along its own pins' edge
 (``pass_regions.tcl``).
 The overflow of the final global route moved with it.
-Before P1 the short gcell edges were at the mouth of the column gap
+Before P7 the short gcell edges were at the mouth of the column gap
 (x = 109 to 114 um, y = 61 to 68 um), among local nets and the
 ``act_w_data`` wires.
-After P1 they stand in one gcell column at x = 119.7 to 120.3 um,
+After P7 they stand in one gcell column at x = 119.7 to 120.3 um,
 y = 46 to 51 um, above the north-west corner of bank s2, where the
 horizontal capacity is 10 to 18 tracks against about 22 elsewhere in the
 band, beside a core-grid M5 strap pair.
@@ -162,7 +162,7 @@ Run    Change                                          Setup     Hold      Overf
 R4     C3 with the earlier route settings              +42.1     +9.5      3         1,675
 R5     hold margin 0 at global route; cells at the     +32.2     +9.5      2         1,590
        column gap mouth spread by a site
-R6     placement P1, tree C4                           +38.7     +7.2      7         418
+R6     placement P7, tree C4                           +38.7     +7.2      7         418
 R7     cells spread around the short edges of two      +39.4     +7.8      10        378
        trial global routes
 R8     pass-through bus held to M6 and M7              +39.9     +7.7      4         251

@@ -22,9 +22,9 @@ Run   sdc          constrained    exceptions     Verdict
 E1    17 of 23     17 of 19       2 of 3         FAIL
 E2    21 of 23     19 of 19       3 of 3         FAIL
 E3    23 of 23     19 of 19       3 of 3         PARTIAL (all run checks pass)
-E4    23 of 23     19 of 19       3 of 3         PARTIAL, on placement R4
-E5    23 of 23     19 of 19       3 of 3         PARTIAL, on placement R6
-E6    23 of 23     19 of 19       3 of 3         PARTIAL, on R7, project configuration
+E4    23 of 23     19 of 19       3 of 3         PARTIAL, on placement P3
+E5    23 of 23     19 of 19       3 of 3         PARTIAL, on placement P5
+E6    23 of 23     19 of 19       3 of 3         PARTIAL, on P6, project configuration
 ====  ===========  =============  =============  =====================================
 
 2. Findings and fixes

@@ -22,7 +22,7 @@ the W threshold).
 ==========
 
 The next table gives the figures at each value.
-Cells are placed cells without taps and macros, from runs R7 (``LANES`` = 2)
+Cells are placed cells without taps and macros, from runs P6 (``LANES`` = 2)
 and L3 (``LANES`` = 3) of the placement flow.
 The sustained figures come from ``make lanes``, which runs the bench on a
 copy of the RTL with each default.
@@ -48,4 +48,4 @@ projection schedule must be checked against it.
 =========
 
 Both placements met the clock with ideal clocks at SS: +63.7 ps at
-``LANES`` = 2 (R7) and +66.8 ps at ``LANES`` = 3 (L3), with TNS 0.
+``LANES`` = 2 (P6) and +66.8 ps at ``LANES`` = 3 (L3), with TNS 0.

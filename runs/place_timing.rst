@@ -4,13 +4,13 @@
    ===========================================================================
 
 =====================================
-Run Record: Placed Timing at SS (R7)
+Run Record: Placed Timing at SS (P6)
 =====================================
 
 1. Figures
 ==========
 
-Run R7 is the full RTL at ``LANES`` = 2, placed and repaired for setup,
+Run P6 is the full RTL at ``LANES`` = 2, placed and repaired for setup,
 timed at the SS and FF corners with the flow's placement parasitics, ideal
 clocks, scan flops in place, 5% OCV on cells and nets, 10% on the SRAMs and
 30 ps of setup uncertainty.

@@ -10,20 +10,28 @@ Run Record: Ring Reset on ring_out_valid
 1. Runs
 =======
 
-The first placements, of the stand-in (S1) and of the first full RTL (R1),
+The first placements, of the stand-in (S1) and of the first full RTL (P1),
 met the clk paths but reported one path far behind all others.
 The layout flow times with ``scan_en`` and ``test_mode`` free, so the reset
 bypass of ``reset_sync`` is live there, as it is in the ``shift`` mode.
+
+The placement runs were first numbered R1 to R7, and the routing runs
+that followed reused R1 to R7.
+The placement runs R1, R3, R4, R5, R6 and R7 are now P1 to P6 in that
+order, and the later placement with the pass-through stages held to bands,
+first named P1, is P7.
+The runs table keeps the old identifier of each renamed run in its column
+``former``.
 
 =====  ==========  ===============  ===============  ==========================
 Run    RTL         WNS (ps, SS)     clk group (ps)   Worst path
 =====  ==========  ===============  ===============  ==========================
 S1     stand-in    -3080.1          +72.2            ring_rst_n to ring_out_valid
-R1     full RTL    -3077.9          +142.4           ring_rst_n to ring_out_valid
-R3     full RTL    +64.9            +64.9            bilinear lane sum
+P1     full RTL    -3077.9          +142.4           ring_rst_n to ring_out_valid
+P2     full RTL    +64.9            +64.9            bilinear lane sum
 =====  ==========  ===============  ===============  ==========================
 
-The path of R1, from the placement report at the slow corner:
+The path of P1, from the placement report at the slow corner:
 
 .. code-block:: text
 
@@ -57,7 +65,7 @@ The path does not exist in ``func``, where ``test_mode`` is 0.
 The reset bound now ends at register data pins
 (``-to [all_registers -data_pins]``), which is what the reset synchronizers
 and the bypassed resets need in both modes.
-R3 and later runs have no such path in their reports.
+P2 and later runs have no such path in their reports.
 The gate itself comes from synthesis, not from the RTL, and was not
 changed; it makes ``ring_out_valid`` fall in the cycle in which the ring
 reset rises rather than one cycle later, which an equivalence check

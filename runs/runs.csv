@@ -1,33 +1,33 @@
-run,design,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization,slvt_pct,note
-S1,stand-in,standin,place,-3080.1,-3080.1,-11.8,,,7619.0,44543,0.522,14.3,clk group +72.2; ring_rst_n to ring_out_valid path; repair ran without the barred cells
-R1,rtl,first,place,-3077.9,-3077.9,-8.7,,,7409.5,39891,0.523,12.7,clk group +142.4; same reset path; logic_reset made a scan flop
-R3,rtl,,place,64.9,0.0,-10.6,,,7383.4,40053,0.527,6.1,reset bound to register data pins; synchronizer wrappers kept plain
-R4,rtl,,place,49.4,0.0,-10.4,,,7379.1,39611,0.522,2.8,early sign-off E4 PARTIAL with all checks passing
-R5,rtl,,place,62.7,0.0,-10.6,26,,7395.4,39961,0.523,5.1,global route 26 edges short at the west edge
-R6,rtl,18de60cbeeaf,place,63.6,0.0,-10.6,7,,7379.8,39761,0.522,4.6,act_w_data pins below the context macros
-R7,rtl,8aa27e1ecba1,place,63.7,0.0,-10.7,15,,7394.0,39947,0.523,4.0,last run; worst path step_count to lane product
-C1,rtl,bc28b21a1edc,cts,19.0,0.0,-7.1,,,8547.9,51200,0.562,4.4,LANES 3; hold margin 20 ps stopped at the buffer limit (9251); SRAMs on nearest ungated leaf nets
-C2,rtl,bc28b21a1edc,cts,51.7,0.0,5.7,,,8433.4,50429,0.558,4.9,hold margin 5 ps (8601 hold buffers); SRAMs on copies of the nearest ungated leaf buffer
-G1,rtl,bc28b21a1edc,grt,,,,5,,,,,,platform reserve 0.25 on M2-M7; edges at the column-gap mouth and under bank n3
-G2,rtl,bc28b21a1edc,grt,,,,3,,,,,,pass-through held to M6-M7; no change in M4 use; dropped
-G3,rtl,bc28b21a1edc,grt,,,,3,,,,,,soft blockages at the channel mouths; first routes 29074 tracks over; dropped
-G4,rtl,bc28b21a1edc,grt,,,,1,,,,,,0.25 on M2-M3 and 0.15 on M4-M7; one M2 edge one track over the reserve with free tracks
-R1,rtl,bc28b21a1edc,route,75.3,0.0,-29.5,1,15,,51577,,,M8/M9 straps 0.4 um apart (need 1.0); hold is the stale first reading after extraction
-R2,rtl,bc28b21a1edc,final,40.9,0.0,7.4,1,0,8571.1,52007,0.563,3.6,repair on extracted routes; sign-off slack +52.8 setup +7.0 hold
-F1,rtl,bc28b21a1edc,signoff,52.8,0.0,7.0,1,0,8445.8,52007,0.563,,whole sign-off of R2: FAIL on ir (VDD 4.29% VSS 4.37%) and record; all else passed
-R3,rtl,bc28b21a1edc,final,36.6,0.0,7.3,2,0,8666.4,53258,0.566,4.3,grid V6 (M5 0.216 um; M7 5.4 M8 10.8 M9 12.5 um pitch); flow drop 7.9 mV fed over all M9
-F2,rtl,bc28b21a1edc,signoff,45.2,0.0,7.1,2,0,8541.1,53258,0.566,4.3,whole sign-off of R3: SIGNOFF PASS; IR drop VDD 1.99% VSS 2.49%; runs/signoff.csv recorded
-C3,rtl,bc28b21a1edc,cts,35.9,0.0,7.1,,,8042.8,45117,0.543,5.6,macro clocks built 50 ps ahead; chains restitched by clock leaf; delay cells freed for hold; 2465 hold cells at the tree (9222 in C2)
-R4,rtl,bc28b21a1edc,final,42.1,0.0,9.5,3,0,,,,,C3 routed with the earlier route settings; 1675 hold cells added at global and detailed route
-R5,rtl,bc28b21a1edc,final,32.2,0.0,9.5,2,0,,,,,hold margin 0 at global route (still pads narrow ends); cells at the column gap mouth spread
-P1,rtl,bc28b21a1edc,place,58.0,0.0,-9.0,,,7613.2,41054,0.526,7.0,pass-through stages held to bands along their own edges
-C4,rtl,bc28b21a1edc,cts,26.3,0.0,7.2,,,7952.5,44508,0.539,5.0,C3's tree on P1; 1888 hold cells at the tree; registers within 25 ps and macros 46 ps ahead
-R6,rtl,bc28b21a1edc,final,38.7,0.0,7.2,7,0,,,,,hold margin -0.1 ps at global route; short edges moved to x 119.7 um above bank s2
-R7,rtl,bc28b21a1edc,final,39.4,0.0,7.8,10,0,,,,,cells spread around the short edges of two trial global routes; edges moved along the column; overflow of the first global route
-R8,rtl,bc28b21a1edc,final,39.9,0.0,7.7,4,0,,,,,pass-through bus held to M6 and M7; first-route overflow 35432 tracks
-R9,rtl,bc28b21a1edc,final,39.9,0.0,8.7,4,0,7997.1,45211,0.541,4.9,tool options in tools/; standard repair after detailed route (452 hold cells); 2599 hold cells in all
-F3,rtl,bc28b21a1edc,signoff,,,,4,0,7997.1,45211,0.541,4.9,whole sign-off of R9 stopped after FAIL on equiv (config_data[20] and ring_out_data[20]) and gatesim (5 of 10 final runs): the restitch moved a chain end that logic shared
-R10,rtl,bc28b21a1edc,final,44.7,0.0,8.5,6,0,8002.2,45346,0.541,5.3,closed layout: chain ends kept in place; sign-off equiv and gatesim pass; 2530 hold cells in all; clk skew 65.5 ps
-F4,rtl,bc28b21a1edc,signoff,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,whole sign-off of R10 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.02% VSS 2.39%; power 73.0 mW; runs/signoff.csv recorded
-F5,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release run from a clean checkout of 9af865a: final.def equal to R10; FAIL on fault slvt_third (expected the share of R9)
-F6,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release 1.0 from a clean checkout of ff095e1: SIGNOFF PASS (30 passed) with --release; own checks pass
+run,design,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization,slvt_pct,note,former
+S1,stand-in,standin,place,-3080.1,-3080.1,-11.8,,,7619.0,44543,0.522,14.3,clk group +72.2; ring_rst_n to ring_out_valid path; repair ran without the barred cells,
+P1,rtl,first,place,-3077.9,-3077.9,-8.7,,,7409.5,39891,0.523,12.7,clk group +142.4; same reset path; logic_reset made a scan flop,R1
+P2,rtl,,place,64.9,0.0,-10.6,,,7383.4,40053,0.527,6.1,reset bound to register data pins; synchronizer wrappers kept plain,R3
+P3,rtl,,place,49.4,0.0,-10.4,,,7379.1,39611,0.522,2.8,early sign-off E4 PARTIAL with all checks passing,R4
+P4,rtl,,place,62.7,0.0,-10.6,26,,7395.4,39961,0.523,5.1,global route 26 edges short at the west edge,R5
+P5,rtl,18de60cbeeaf,place,63.6,0.0,-10.6,7,,7379.8,39761,0.522,4.6,act_w_data pins below the context macros,R6
+P6,rtl,8aa27e1ecba1,place,63.7,0.0,-10.7,15,,7394.0,39947,0.523,4.0,last run; worst path step_count to lane product,R7
+C1,rtl,bc28b21a1edc,cts,19.0,0.0,-7.1,,,8547.9,51200,0.562,4.4,LANES 3; hold margin 20 ps stopped at the buffer limit (9251); SRAMs on nearest ungated leaf nets,
+C2,rtl,bc28b21a1edc,cts,51.7,0.0,5.7,,,8433.4,50429,0.558,4.9,hold margin 5 ps (8601 hold buffers); SRAMs on copies of the nearest ungated leaf buffer,
+G1,rtl,bc28b21a1edc,grt,,,,5,,,,,,platform reserve 0.25 on M2-M7; edges at the column-gap mouth and under bank n3,
+G2,rtl,bc28b21a1edc,grt,,,,3,,,,,,pass-through held to M6-M7; no change in M4 use; dropped,
+G3,rtl,bc28b21a1edc,grt,,,,3,,,,,,soft blockages at the channel mouths; first routes 29074 tracks over; dropped,
+G4,rtl,bc28b21a1edc,grt,,,,1,,,,,,0.25 on M2-M3 and 0.15 on M4-M7; one M2 edge one track over the reserve with free tracks,
+R1,rtl,bc28b21a1edc,route,75.3,0.0,-29.5,1,15,,51577,,,M8/M9 straps 0.4 um apart (need 1.0); hold is the stale first reading after extraction,
+R2,rtl,bc28b21a1edc,final,40.9,0.0,7.4,1,0,8571.1,52007,0.563,3.6,repair on extracted routes; sign-off slack +52.8 setup +7.0 hold,
+F1,rtl,bc28b21a1edc,signoff,52.8,0.0,7.0,1,0,8445.8,52007,0.563,,whole sign-off of R2: FAIL on ir (VDD 4.29% VSS 4.37%) and record; all else passed,
+R3,rtl,bc28b21a1edc,final,36.6,0.0,7.3,2,0,8666.4,53258,0.566,4.3,grid V6 (M5 0.216 um; M7 5.4 M8 10.8 M9 12.5 um pitch); flow drop 7.9 mV fed over all M9,
+F2,rtl,bc28b21a1edc,signoff,45.2,0.0,7.1,2,0,8541.1,53258,0.566,4.3,whole sign-off of R3: SIGNOFF PASS; IR drop VDD 1.99% VSS 2.49%; runs/signoff.csv recorded,
+C3,rtl,bc28b21a1edc,cts,35.9,0.0,7.1,,,8042.8,45117,0.543,5.6,macro clocks built 50 ps ahead; chains restitched by clock leaf; delay cells freed for hold; 2465 hold cells at the tree (9222 in C2),
+R4,rtl,bc28b21a1edc,final,42.1,0.0,9.5,3,0,,,,,C3 routed with the earlier route settings; 1675 hold cells added at global and detailed route,
+R5,rtl,bc28b21a1edc,final,32.2,0.0,9.5,2,0,,,,,hold margin 0 at global route (still pads narrow ends); cells at the column gap mouth spread,
+P7,rtl,bc28b21a1edc,place,58.0,0.0,-9.0,,,7613.2,41054,0.526,7.0,pass-through stages held to bands along their own edges,P1
+C4,rtl,bc28b21a1edc,cts,26.3,0.0,7.2,,,7952.5,44508,0.539,5.0,C3's tree on P7; 1888 hold cells at the tree; registers within 25 ps and macros 46 ps ahead,
+R6,rtl,bc28b21a1edc,final,38.7,0.0,7.2,7,0,,,,,hold margin -0.1 ps at global route; short edges moved to x 119.7 um above bank s2,
+R7,rtl,bc28b21a1edc,final,39.4,0.0,7.8,10,0,,,,,cells spread around the short edges of two trial global routes; edges moved along the column; overflow of the first global route,
+R8,rtl,bc28b21a1edc,final,39.9,0.0,7.7,4,0,,,,,pass-through bus held to M6 and M7; first-route overflow 35432 tracks,
+R9,rtl,bc28b21a1edc,final,39.9,0.0,8.7,4,0,7997.1,45211,0.541,4.9,tool options in tools/; standard repair after detailed route (452 hold cells); 2599 hold cells in all,
+F3,rtl,bc28b21a1edc,signoff,,,,4,0,7997.1,45211,0.541,4.9,whole sign-off of R9 stopped after FAIL on equiv (config_data[20] and ring_out_data[20]) and gatesim (5 of 10 final runs): the restitch moved a chain end that logic shared,
+R10,rtl,bc28b21a1edc,final,44.7,0.0,8.5,6,0,8002.2,45346,0.541,5.3,closed layout: chain ends kept in place; sign-off equiv and gatesim pass; 2530 hold cells in all; clk skew 65.5 ps,
+F4,rtl,bc28b21a1edc,signoff,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,whole sign-off of R10 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.02% VSS 2.39%; power 73.0 mW; runs/signoff.csv recorded,
+F5,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release run from a clean checkout of 9af865a: final.def equal to R10; FAIL on fault slvt_third (expected the share of R9),
+F6,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release 1.0 from a clean checkout of ff095e1: SIGNOFF PASS (30 passed) with --release; own checks pass,

@@ -10,7 +10,7 @@ Run Record: West-edge Congestion at Place
 1. Finding
 ==========
 
-A global route of placement R5, with the layers and adjustment of the
+A global route of placement P4, with the layers and adjustment of the
 flow (M2 to M7, 0.25), left 26 gcell edges short of tracks.
 Most lay in a strip 8 um wide between the west die edge and ``u_ctx0``,
 at y = 94 to 115 um, where the ``act_w_data`` and ``q_data`` nets crowd
@@ -42,12 +42,12 @@ The next table gives the global route of each placement.
 ====  ===================  ==============  ===========  ==============
 Run   act_w_data pins      Edges short     M6 usage     Wire (um)
 ====  ===================  ==============  ===========  ==============
-R5    whole west edge      26              35.6%        511,543
-R6    below the contexts   7               30.2%        498,789
-R7    below the contexts   15              31.1%        504,084
+P4    whole west edge      26              35.6%        511,543
+P5    below the contexts   7               30.2%        498,789
+P6    below the contexts   15              31.1%        504,084
 ====  ===================  ==============  ===========  ==============
 
-All edges left in R6 and R7 but one lie in the centre band between bank
+All edges left in P5 and P6 but one lie in the centre band between bank
 columns 1 and 2 (x = 109 to 120 um), on M4, where the crossbar and the
 fill bus cross.
 They are few enough for placement; a partial blockage at the mouth of that
