@@ -23,12 +23,12 @@ Runs C1 and C2 are the first trees on the placement of the ``LANES`` = 3
 netlist (``bc28b21a1edc``, 41,019 placed cells).
 The next table gives the tree as the tree builder reported it in C2.
 
-=========  =================  =========  =================  ==========
+=========  =================  =========  ==================  ==========
 Clock      Latency (ps, SS)   Skew (ps)  Slew at a register  Wire (um)
-=========  =================  =========  =================  ==========
+=========  =================  =========  ==================  ==========
 clk        242.2 to 270.1     27.9       39.3 ps             25,540
 ring_clk   268.5 to 281.3     12.8       32.8 ps             3,325
-=========  =================  =========  =================  ==========
+=========  =================  =========  ==================  ==========
 
 By the timer, with derates, the registers of ``clk`` lie 64.6 ps apart.
 The spread is between gated and ungated branches: ``clk`` reaches a clock
@@ -78,12 +78,12 @@ other logic                 524
 The next table gives the tree stage of both runs, timed with placement
 parasitics and propagated clocks.
 
-=====  ==========  ===========  ============  ============  =======  ============
+=====  ===========  ===========  ============  ============  =======  ============
 Run    Hold margin  WNS SS (ps)  Hold SS (ps)  Hold FF (ps)  Cells    Hold buffers
-=====  ==========  ===========  ============  ============  =======  ============
+=====  ===========  ===========  ============  ============  =======  ============
 C1     20 ps        +19.0        -7.1          +1.3          51,200   9,251
 C2     5 ps         +51.7        +13.9         +5.7          50,429   8,601
-=====  ==========  ===========  ============  ============  =======  ============
+=====  ===========  ===========  ============  ============  =======  ============
 
 The tree stage of the final run R3, on the reworked grid, gave +37.4 ps
 at SS, hold +18.9 ps at SS and +3.6 ps at FF, with 9,222 hold buffers;

@@ -42,23 +42,23 @@ below sign-off's, whose workload power is higher.
 =======  ===================================================  ==========
 Variant  Change from the first grid                           Worst (mV)
 =======  ===================================================  ==========
-V0       none                                                 19.3
-V3       M7 5.4 um, M8 10.8 um, M9 12.5 um pitch               12.9
-V4       V3 and M5 at a 2.7 um pitch                          9.5
-V5       V3 and M6 at a 2.7 um pitch                          11.3
-V6       V3 and M5 0.216 um wide                              10.9
+grid 0   none                                                 19.3
+grid 3   M7 5.4 um, M8 10.8 um, M9 12.5 um pitch               12.9
+grid 4   grid 3 and M5 at a 2.7 um pitch                      9.5
+grid 5   grid 3 and M6 at a 2.7 um pitch                      11.3
+grid 6   grid 3 and M5 0.216 um wide                          10.9
 =======  ===================================================  ==========
 
-V6 was taken over V4: it keeps the number of M2 to M5 via stacks, which
+Grid 6 was taken over grid 4: it keeps the number of M2 to M5 via stacks, which
 block M3 and M4, the layers on which the banks' pins are reached.
-Scaling sign-off's tiles by V6's ratios gives about 13 mV (1.9%).
+Scaling sign-off's tiles by grid 6's ratios gives about 13 mV (1.9%).
 The M9 pitch of 12.5 um is a quarter of the bump pitch, so every pad still
 covers a strap pair of its rail.
 
 3. Result
 =========
 
-The routed layout with grid V6 (R3) routed clean, with +36.6 ps of setup
+The routed layout with grid 6 (R3) routed clean, with +36.6 ps of setup
 and +7.3 ps of hold (FF) in the flow's final report and 53,258 cells.
 The flow's own drop, fed over every M9 strap, fell from 21.3 to 7.9 mV.
 The sign-off figure of R3 is in the sign-off excerpt.

@@ -55,14 +55,14 @@ quarter counted them twice.
 G4 keeps the reserve of a quarter on M2 and M3, where the cells' pins are
 reached, and takes 0.15 on M4 to M7.
 
-=====  ==============================  ===================  ==============
+=====  ==============================  ====================  ==============
 Run    Change                          First-route overflow  Edges over
-=====  ==============================  ===================  ==============
+=====  ==============================  ====================  ==============
 G1     platform reserve (0.25)         17,239 tracks         8, then 5
 G2     pass-through on M6 and M7       17,455 tracks         9, then 3
 G3     G2 and soft blockages           29,074 tracks         10, then 3
 G4     0.25 on M2-M3, 0.15 on M4-M7    12,684 tracks         1
-=====  ==============================  ===================  ==============
+=====  ==============================  ====================  ==============
 
 The one edge left in G4 is on M2 at the mouth of the column gap
 (119.7, 63.3 um), one track over the reserve with free tracks; M2 at 0.20

@@ -15,7 +15,7 @@ G4,rtl,bc28b21a1edc,grt,,,,1,,,,,,0.25 on M2-M3 and 0.15 on M4-M7; one M2 edge o
 R1,rtl,bc28b21a1edc,route,75.3,0.0,-29.5,1,15,,51577,,,M8/M9 straps 0.4 um apart (need 1.0); hold is the stale first reading after extraction,
 R2,rtl,bc28b21a1edc,final,40.9,0.0,7.4,1,0,8571.1,52007,0.563,3.6,repair on extracted routes; sign-off slack +52.8 setup +7.0 hold,
 F1,rtl,bc28b21a1edc,signoff,52.8,0.0,7.0,1,0,8445.8,52007,0.563,,whole sign-off of R2: FAIL on ir (VDD 4.29% VSS 4.37%) and record; all else passed,
-R3,rtl,bc28b21a1edc,final,36.6,0.0,7.3,2,0,8666.4,53258,0.566,4.3,grid V6 (M5 0.216 um; M7 5.4 M8 10.8 M9 12.5 um pitch); flow drop 7.9 mV fed over all M9,
+R3,rtl,bc28b21a1edc,final,36.6,0.0,7.3,2,0,8666.4,53258,0.566,4.3,grid 6 (M5 0.216 um; M7 5.4 M8 10.8 M9 12.5 um pitch); flow drop 7.9 mV fed over all M9,
 F2,rtl,bc28b21a1edc,signoff,45.2,0.0,7.1,2,0,8541.1,53258,0.566,4.3,whole sign-off of R3: SIGNOFF PASS; IR drop VDD 1.99% VSS 2.49%; runs/signoff.csv recorded,
 C3,rtl,bc28b21a1edc,cts,35.9,0.0,7.1,,,8042.8,45117,0.543,5.6,macro clocks built 50 ps ahead; chains restitched by clock leaf; delay cells freed for hold; 2465 hold cells at the tree (9222 in C2),
 R4,rtl,bc28b21a1edc,final,42.1,0.0,9.5,3,0,,,,,C3 routed with the earlier route settings; 1675 hold cells added at global and detailed route,
