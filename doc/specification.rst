@@ -439,14 +439,14 @@ shows.
 
     north:  q_ pins           clk     fill_ pins over the bank block     ring_ pins (NE)
           +-----------------+------------------------------------+-----------------+
-          | ctx0 ctx1       | N0 |ch A| N1  N2 |ch B| N3         | ring node,      |
+          | ctx0 ctx1       | n0 |ch A| n1  n2 |ch B| n3         | ring node,      |
           | query ingest    | north banks, pins into channels    | configuration,  |
   act_w ->| softmax         | pass-through bus on M6 and M7      | projection      |-> act_e
           +-----------------+------------------------------------+-----------------+
           | sequencers,     | arbiter, column selects,           | lanes,          |
           | address gen     | corner registers                   | accumulators    |
           +-----------------+------------------------------------+-----------------+
-          |                 | S0 |ch A| S1  S2 |ch B| S3         | output stage    |
+          |                 | s0 |ch A| s1  s2 |ch B| s3         | output stage    |
           +-----------------+------------------------------------+-----------------+
     south:  scan_ pins                                              out_ pins
 
@@ -623,6 +623,86 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 LVT is the main cell flavour, and SLVT may replace at most 25% of the cells
 where timing needs it.
 
+6.7 Spare cells
+---------------
+
+The base layers carry clusters of spare cells, so that a logic fix found
+after tape-out can be made in the metal layers alone.
+One cluster serves one small fix, and a larger fix takes the clusters
+around it.
+The fixes that an ECO of this block is expected to need, and the cells that
+each takes, are given in the next table.
+
+========================================================  ==========================================
+Fix                                                       Cells
+========================================================  ==========================================
+changed condition in a sample sequencer or the arbiter     NAND2 or NOR2, AOI21 or OAI21, inverter
+inverted or extra term in a state machine                  inverter or XOR2, NAND2 or NOR2
+one more register bit in the ring node                     scan flop, AOI22 as load select, inverter,
+                                                           NAND2 to decode the write
+changed select in the output stage                         AOI21 or OAI21, inverter, BUFx4 to drive
+                                                           the select's 256 loads
+========================================================  ==========================================
+
+A cluster holds the cells of the two most frequent fixes together, from
+the cells that synthesis already uses, as the next table gives.
+All are LVT, and the flop is the scan flop of the design.
+
+=========================  =====  =========================================
+Cell                       Count  Use
+=========================  =====  =========================================
+``INVx2_ASAP7_75t_L``      2      inversion, small drive
+``BUFx4_ASAP7_75t_L``      1      drive of a wide select
+``NAND2x1_ASAP7_75t_L``    2      terms, write decode
+``NOR2x1_ASAP7_75t_L``     2      terms
+``AOI21x1_ASAP7_75t_L``    1      conditions
+``OAI21x1_ASAP7_75t_L``    1      conditions
+``AOI22x1_ASAP7_75t_L``    1      2:1 select, register load
+``XOR2x2_ASAP7_75t_L``     1      inverted term, compare
+``SDFHx1_ASAP7_75t_L``     1      register bit
+``TIEHIx1_ASAP7_75t_L``    1      constant 1 for a fix
+``TIELOx1_ASAP7_75t_L``    1      holds the cluster's inputs, constant 0
+=========================  =====  =========================================
+
+That is 13 spares and one tie cell, 2.97 x 0.54 µm in two rows.
+Every input of a spare is tied to the cluster's tie-low cell, and every
+output is left open.
+The flop's clock, data, scan enable and scan input are tied low, and it is
+kept out of the scan chains.
+The gates and tie cells are dont_touch, so no repair resizes, moves or
+uses them.
+The flop is left free, because the tree builder stops on a flop it may not
+touch, and its clock pin is tied, so the tree never reaches it.
+
+The clusters lie on a base grid of 26 x 22.8 µm over the whole core (nine
+columns by five rows), which puts every point of the core within 17.3 µm
+of a grid point.
+A second grid, offset by half a pitch in both directions, adds points in
+the centre band between the bank rows and east of the bank block, where
+the sample path and the lanes make the logic densest.
+There every point is within 13 µm of a grid point.
+A point that falls in a macro or its 2 µm halo, in a keep-out, or in a
+pass-through band with its halo takes the nearest legal two-row box within
+half a pitch, and is dropped when there is none.
+Of the 61 points, the two over banks n2 and s2 are dropped.
+The next table gives what the plan reaches in the layout of run R12.
+
+==============================================  ================
+Item                                            Value
+==============================================  ================
+clusters (base grid, offset grid)               59 (43, 16)
+spares                                          767
+tie cells                                       59
+spares, share of the placed cells               1.6%
+farthest logic cell from a cluster              19.3 µm
+limit                                           20 µm
+==============================================  ================
+
+The clusters are created after global placement and placed fixed, so
+detailed placement legalizes the logic around them.
+The Taranto-DSA Integration Notes, section 15, give the map of the
+clusters.
+
 7. Power grid
 =============
 
@@ -653,6 +733,13 @@ current per feature bank                        4.3 mA
 drop budget per rail                            21 mV
 M1 rail drop between straps 5.4 µm apart        under 0.2 mV
 ==============================================  ================
+
+The M5 straps reach the M2 rails through stacked vias at every rail.
+The rails lie every 0.27 µm and the M4 tracks every 0.048 µm, so a stack's
+M4 pad centred on its rail falls between two tracks and blocks both.
+The stacks are built with their M3 and M4 pads on the routing grid, where
+each pad blocks one M4 track, which adds 2.3% to the M4 capacity of global
+routing (run R11).
 
 With the M5 straps of each rail 5.4 µm apart, the M1 rails take almost none
 of the budget, which is left to the vias and to the M5 to M9 straps between
