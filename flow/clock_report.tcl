@@ -116,7 +116,10 @@ foreach inst [$block getInsts] {
   dict lappend classes "$root $kind" $value
 }
 
-puts $out "class count min mean max (ps, $corner, no derates)"
+# Arrivals start at the SDC's driving cell on each clock port, so they lie
+# about 20 to 25 ps above the insertion delays of the layout-target check,
+# which times the port with an ideal edge; skews are the same.
+puts $out "class count min mean max (ps, $corner, no derates, from the SDC's port driver)"
 dict for {class values} $classes {
   puts $out "arrival $class [summary $values]"
 }
