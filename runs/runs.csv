@@ -31,3 +31,7 @@ R10,rtl,bc28b21a1edc,final,44.7,0.0,8.5,6,0,8002.2,45346,0.541,5.3,closed layout
 F4,rtl,bc28b21a1edc,signoff,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,whole sign-off of R10 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.02% VSS 2.39%; power 73.0 mW; runs/signoff.csv recorded,
 F5,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release run from a clean checkout of 9af865a: final.def equal to R10; FAIL on fault slvt_third (expected the share of R9),
 F6,rtl,bc28b21a1edc,release,53.8,0.0,8.2,6,0,7876.9,45346,0.541,5.3,release 1.0 from a clean checkout of ff095e1: SIGNOFF PASS (30 passed) with --release; own checks pass,
+R11,rtl,bc28b21a1edc,final,38.1,0.0,7.1,1,0,8156.0,47060,0.547,6.0,59 spare clusters (767 spares and 59 tie cells); M2-M5 stacks with M3 and M4 pads on the routing grid (M4 capacity +2.3%); trial routes read R10's stale reports,
+F7,rtl,bc28b21a1edc,signoff,44.5,0.0,5.0,1,0,8030.7,47060,0.547,6.0,whole sign-off of R11: FAIL on design (a checker bound in the main bench then tried) and faults (spare flops listed as unclocked by the flow checks); setup below +45 ps,
+R12,rtl,bc28b21a1edc,final,50.0,0.0,8.2,0,0,8156.3,46987,0.547,5.0,R11 with a setup margin of 50 ps after detailed routing and trial routes that ignore stale reports; global route without overflow; final.def 64f56e4030f6 from an empty folder,
+F8,rtl,bc28b21a1edc,signoff,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,whole sign-off of R12 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.03% VSS 2.39%; power 73.3 mW; own checks pass with the spare check,

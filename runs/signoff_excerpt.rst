@@ -3,9 +3,9 @@
    signoff_excerpt.rst: whole sign-off runs of the routed block
    ===========================================================================
 
-=================================
-Run Record: Sign-off (F1 to F4)
-=================================
+==========================================
+Run Record: Sign-off (F1 to F4, F7, F8)
+==========================================
 
 1. Runs
 =======
@@ -23,6 +23,9 @@ F3 ran on R9, the first layout of the reworked clock tree (Run Record:
 Clock Tree, Hold and Route Closure), and was stopped once its equivalence
 and gate-level checks had failed.
 F4 ran on the closed layout R10 with ``--record`` and took 36 minutes.
+F7 ran on R11, the first layout with spare cells, and F8 on R12, the
+closed layout of release 1.1, with ``--record`` (Run Record: Spare Cells
+and Layout R12).
 
 2. Printed summary
 ==================
@@ -74,31 +77,52 @@ The last lines of F4:
    figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37684 die_area_um2=26958 core_area_um2=26211 cell_area_um2=7876.9 wire_length_um=4.6079e+05 power_mw=73.032 period_ns=1 setup_slack_ns=0.053822 hold_slack_ns=0.008211 timed_endpoints=50934 exceptions=16 excepted_endpoints=8146 max_delays_ns=1
    SIGNOFF PASS taranto_dsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+The failing lines of F7:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 63 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/bank_read_check.sv:52 bind fakeram_256x64, tb/exp_lookup_check.sv:28 bind softmax_unit
+           error cell_off_ground: the command fails without the fault: make[1]: *** [/opt/orfs/flow/Makefile:839: run] Error 1; see /var/cache/taranto_dsa/build/signoff/s1/faults/clean-fb15ebdc.log
+   SIGNOFF FAIL taranto_dsa (not signed off): 28 passed; failed: design, faults; not applicable: frozen, antenna, rebuilt, levels
+
+The last lines of F8:
+
+.. code-block:: text
+
+   PASS  sdc          23 of 23 items passed, 1172 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 34 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37684 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8031 wire_length_um=4.6599e+05 power_mw=73.279 period_ns=1 setup_slack_ns=0.056335 hold_slack_ns=0.005971 timed_endpoints=50934 exceptions=16 excepted_endpoints=8146 max_delays_ns=1
+   SIGNOFF PASS taranto_dsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
 3. Figures
 ==========
 
 The next table gives the main figures of the passing and failing runs
 from their ``report.json``.
 
-=============================  ============  ============  ============
-Figure                         F1 (R2)       F2 (R3)       F4 (R10)
-=============================  ============  ============  ============
-verdict                        FAIL          PASS          PASS
-placed cells                   52,007        53,258        45,346
-cell area (um2)                8,445.8       8,541.1       7,876.9
-utilization (%)                56.3          56.6          54.1
-wire length (um)               422,303       424,894       460,792
-router violations              0             0             0
-DRC violations                 0             0             0
-setup slack, func SS (ps)      +52.8         +45.2         +53.8
-hold slack, func SS (ps)       +16.1         +25.0         +25.5
-hold slack, FF (ps)            +7.0          +7.1          +8.2
-setup slack, shift SS (ps)     +344.9        +371.1        +253.0
-power (mW)                     71.75         71.84         73.03
-macro power (mW)               61.69         61.69         61.69
-clock power (mW)                                           2.33
-IR drop, worst rail            4.37%         2.49% (VSS)   2.39% (VSS)
-=============================  ============  ============  ============
+=============================  ============  ============  ============  ============
+Figure                         F1 (R2)       F2 (R3)       F4 (R10)      F8 (R12)
+=============================  ============  ============  ============  ============
+verdict                        FAIL          PASS          PASS          PASS
+placed cells                   52,007        53,258        45,346        46,987
+cell area (um2)                8,445.8       8,541.1       7,876.9       8,031.0
+utilization (%)                56.3          56.6          54.1          54.7
+wire length (um)               422,303       424,894       460,792       465,995
+router violations              0             0             0             0
+DRC violations                 0             0             0             0
+setup slack, func SS (ps)      +52.8         +45.2         +53.8         +56.3
+hold slack, func SS (ps)       +16.1         +25.0         +25.5         +25.3
+hold slack, FF (ps)            +7.0          +7.1          +8.2          +6.0
+setup slack, shift SS (ps)     +344.9        +371.1        +253.0        +242.9
+power (mW)                     71.75         71.84         73.03         73.28
+macro power (mW)               61.69         61.69         61.69         61.69
+clock power (mW)                                           2.33          2.57
+IR drop, worst rail            4.37%         2.49% (VSS)   2.39% (VSS)   2.39% (VSS)
+=============================  ============  ============  ============  ============
 
 F2 also reports a clock latency of 267 ps, a skew of 47 ps, a port skew of
 16 ps and a largest clock slew of 28.8 ps at TT.
@@ -111,6 +135,13 @@ The VDD rail of F4 drops 14.2 mV (2.02%) and the VSS rail 16.7 mV (2.39%).
 Its worst setup path in the shift mode is not a shift path but the 1 ns
 bound on ``rst_n``, which ``test_mode`` passes straight to the registers,
 here into ``u_prep.u_projection.dot_term[1]``, at +253.0 ps.
+F8 reports a mean arrival of ``clk`` at its registers of 304.8 ps at SS,
+225.1 ps at TT and 179.4 ps at FF (``ring_clk`` 285.8, 209.2 and 165.2
+ps), a skew of 18.4 ps, a port skew of 9.7 ps and a largest clock slew of
+28.1 ps at TT.
+The VDD rail of F8 drops 14.2 mV (2.03%) and the VSS rail 16.8 mV (2.39%).
+Its worst setup path at SS runs in a lane of port 1's accumulator, from
+``product[3][1]`` to ``sum[16]``.
 
 4. Notes
 ========
