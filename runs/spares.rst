@@ -175,7 +175,7 @@ global route overflow (edges)          6                1                0
 static drop, VDD and VSS               2.02%, 2.39%     2.03%, 2.39%     2.03%, 2.39%
 power on the workload                  73.0 mW          73.3 mW          73.3 mW
 skew of clk, registers and macros      65.5 ps          73.1 ps          70.3 ps
-port skew, clk                         12.6 ps          not read         9.6 ps
+port skew, clk                         12.6 ps          not read         9.7 ps
 sign-off                               PASS             FAIL             PASS
 =====================================  ===============  ===============  ===============
 

@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================
-Run Record: Hand-off Views (V1 to V3)
+Run Record: Hand-off Views (V1 to V4)
 =====================================
 
 1. Views
@@ -23,6 +23,31 @@ sign-off is F4, and its four checks passed (LEF, Liberty, shift arcs with
 17 scan pins equal at SS and FF, and netlist with 45,356 cells).
 ``make views-top`` passed on V3, with hold into ``q_valid`` at +41.6 ps
 and out of ``out_valid`` at +68.1 ps at FF.
+V4 was built in F8, the whole sign-off of the closed layout R12
+(``final.def`` ``64f56e4030f6``, with spare cells), by the ``views``
+target on which ``make signoff`` depends.
+Its four checks passed (LEF, Liberty with both FF clock-to-output figures
+below SS at all 568 outputs, shift arcs with 17 scan pins equal at SS and
+FF, and netlist with 46,997 cells).
+``make views-top`` passed on V4 among the own checks of F8, with hold into
+``q_valid`` at +45.9 ps and out of ``out_valid`` at +78.5 ps at FF, and
+the top's registers at 257.8 ps at SS and 156.8 ps at FF.
+The next lines are from the log of F8.
+
+.. code-block:: text
+
+   routed_pins      1406
+   supply_straps    38 of 38 under a top strap
+   result           PASS
+   corner           slow
+   into     max  u_q_valid_reg/QN     u_block/q_valid          324.0     780.8     456.8
+   out_of   max  u_block/out_valid    u_out_valid_reg/D        545.7    1219.5     673.8
+   result           PASS
+   corner           fast
+   into     min  u_q_valid_reg/QN     u_block/q_valid          187.5     141.6      45.9
+   out_of   min  u_block/out_valid    u_out_valid_reg/D        265.4     186.9      78.5
+   result           PASS
+
 Each view is rebuilt only when the content of the files that it reads
 changes, and each check likewise.
 The next table lists the views.
