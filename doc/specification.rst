@@ -644,8 +644,9 @@ changed select in the output stage                         AOI21 or OAI21, inver
                                                            the select's 256 loads
 ========================================================  ==========================================
 
-A cluster holds the cells of the two most frequent fixes together, from
-the cells that synthesis already uses, as the next table gives.
+A cluster holds enough cells for any one fix of the table, or for two of
+the gate-only fixes at once, from the cells that synthesis already uses,
+as the next table gives.
 All are LVT, and the flop is the scan flop of the design.
 
 =========================  =====  =========================================
@@ -680,11 +681,12 @@ of a grid point.
 A second grid, offset by half a pitch in both directions, adds points in
 the centre band between the bank rows and east of the bank block, where
 the sample path and the lanes make the logic densest.
-There every point is within 13 µm of a grid point.
+There every point is within 11.5 µm of a grid point.
 A point that falls in a macro or its 2 µm halo, in a keep-out, or in a
 pass-through band with its halo takes the nearest legal two-row box within
 half a pitch, and is dropped when there is none.
-Of the 61 points, the two over banks n2 and s2 are dropped.
+Of the 61 points, the two on the keep-out between columns 1 and 2
+(x = 118.1 µm) in the north and south bank rows are dropped.
 The next table gives what the plan reaches in the layout of run R12.
 
 ==============================================  ================
@@ -782,8 +784,8 @@ Clocked ahead, the bank read and the context read gain 50 ps, and the macro
 inputs, whose setup slack is about 500 ps, lose it.
 The macros stay on the register tree, and the tree builds their lead as
 skew, so the lead follows the tree at every corner.
-The registers, gated branches included, lie within 27 ps of each other at
-SS, and all clock pins of ``clk``, macros included, within 66 ps (run R10
+The registers, gated branches included, lie within 18 ps of each other at
+SS, and all clock pins of ``clk``, macros included, within 71 ps (run R12
 of the run records).
 
 Port registers sit next to their pins, and the tree clocks them close to the
