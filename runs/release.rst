@@ -3,9 +3,9 @@
    release.rst: release runs from a clean checkout
    ===========================================================================
 
-==================================
-Run Record: Release 1.0 (F5, F6)
-==================================
+==================================================
+Run Record: Releases 1.0 (F5, F6) and 1.1 (F9)
+==================================================
 
 1. Runs
 =======
@@ -68,3 +68,45 @@ The final global route of R10 has 6 gcell edges one track over the
 adjusted capacity, an own item of ``signoff/pending`` that the release
 bars do not judge (Run Record: Clock Tree, Hold and Route Closure).
 Detailed routing is clean.
+
+3. Release 1.1
+==============
+
+Release 1.1 adds the spare cells of the Taranto-DSA Specification,
+section 6.7, and is the layout R12 (Run Record: Spare Cells and Layout
+R12).
+F9 ran on commit ``b672318`` from a fresh clone with an empty ``build/``
+and took 27 minutes, of which about 6 rebuilt the block to GDS and the
+views and 18 were the sign-off.
+The rebuilt ``final.def`` was byte for byte that of R12 (sha256
+``64f56e4030f6``), and the record's 17 figures equalled F8's.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 370 s
+           note: survivor 8 (all): rtl/bank_arbiter.sv:50: u_smp.u_arb.port_grant[0] stuck at 1 in 'port_grant[p] & port_mask[p][h][j]', in the logic of u_smp.u_arb.read_bank
+   PASS  faults       11 of 11 items passed, 132 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+At a release the extra bench does not count, so mutant 8 survives there
+and the mutant figures are 29 of 30 and 16 of 20, against 30 of 30 and 16
+of 20 in F8.
+All eleven planted faults failed their checks, the two of the spare check
+among them.
+The own checks that followed printed these lines.
+
+.. code-block:: text
+
+   scan shift         9 passed, 0 failed
+   four-state reset   44 passed, 0 failed
+   equivalence        synth: 37694 cells, EQUIVALENT; place: 42180 cells, EQUIVALENT
+                      2 passed, 0 failed
+   layout targets     6 passed, 0 failed
+   spare check        767 spares and 59 tie cells, spares 1.63% of 46987 placed cells; 0 failed
+   floorplan check    0 failed
+   flow checks        func and shift, 0 failures each
+   test top           1406 of 1406 pins routed, PASS at SS and FF
+
+Nothing stood in ``signoff/pending`` at release 1.1.
+

@@ -35,3 +35,4 @@ R11,rtl,bc28b21a1edc,final,38.1,0.0,7.1,1,0,8156.0,47060,0.547,6.0,59 spare clus
 F7,rtl,bc28b21a1edc,signoff,44.5,0.0,5.0,1,0,8030.7,47060,0.547,6.0,whole sign-off of R11: FAIL on design (a checker bound in the main bench then tried) and faults (spare flops listed as unclocked by the flow checks); setup below +45 ps,
 R12,rtl,bc28b21a1edc,final,50.0,0.0,8.2,0,0,8156.3,46987,0.547,5.0,R11 with a setup margin of 50 ps after detailed routing and trial routes that ignore stale reports; global route without overflow; final.def 64f56e4030f6 from an empty folder,
 F8,rtl,bc28b21a1edc,signoff,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,whole sign-off of R12 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.03% VSS 2.39%; power 73.3 mW; own checks pass with the spare check,
+F9,rtl,bc28b21a1edc,release,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,release 1.1 from a clean checkout of b672318: final.def equal to R12; SIGNOFF PASS (30 passed) with --release; own checks pass with the spare check,
