@@ -211,6 +211,13 @@ spare-check:
 spare-map: $(FLOW_BUILD)/final.def
 	python3 scripts/spare_map.py --def $< --plan $(PLAN) > doc/spare_map.rst
 
+.PHONY: ring-mutants
+
+# Hand-written mutants of the ring node's packet-dropped logic against the
+# ring bench runs
+ring-mutants:
+	python3 scripts/ring_mutants.py --build build/ring_mutants
+
 layout-targets:
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF)) \
 	  --start-def $(FLOW_BUILD)/floorplan.def --build $(CHECKS)/layout

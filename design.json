@@ -47,6 +47,7 @@
       "+test=windows",
       "+test=extremes",
       "+test=ring",
+      "+test=ring_drop",
       "+test=reset_compute",
       "+test=reset_ring",
       "+test=passthrough"

@@ -370,7 +370,8 @@ ordering above.
 The ring carries packets of exactly two contiguous valid words, the header
 and the data, each packet followed by at least one idle cycle.
 A run of valid words of any other length is an incomplete packet and is
-dropped whole.
+dropped whole, and the drop sets the sticky packet-dropped bit, STATUS
+bit 4 (section 7.3).
 
 =========  ===========  =====================================================
 Bits       Field        Meaning
@@ -411,11 +412,13 @@ Unmapped addresses read 0 and ignore writes.
 ============================  ===========  ======  ==========  ===================================================
 Address                       Name         Access  Reset       Contents
 ============================  ===========  ======  ==========  ===================================================
-0x000                         ID           RO      0x7D5A0100  identification
+0x000                         ID           RO      0x7D5A0101  identification: [31:8] 0x7D5A01, the design and its
+                                                               base layers; [7:0] metal revision, 0x01
 0x001                         STATUS       RO/W1C  0           bit 0 commit pending,
                                                                bit 1 write dropped (sticky, write 1 to clear),
                                                                bit 2 configuration written since the last commit,
-                                                               bit 3 compute copy valid
+                                                               bit 3 compute copy valid,
+                                                               bit 4 packet dropped (sticky, write 1 to clear)
 0x002                         COMMIT       WO      0           any write requests a commit; reads 0
 0x004                         WINDOW_BASE  RW      0           [15:0] base_x, [31:16] base_y, signed
 0x008 + l (l = 0 to 3)        LEVEL_l      RW      0           [7:0] width_l, [15:8] height_l, pixels
@@ -427,6 +430,31 @@ WINDOW_BASE, LEVEL_l and M_c_r_k are the configuration registers.
 Unused high bits read 0.
 STATUS bit 3 is the compute domain's copy-valid flag brought into the ring
 domain through a two-flop synchronizer.
+
+ID's lowest byte is the metal revision. It was 0x00 (ID 0x7D5A0100) in the
+first layout and is 0x01 from the first metal-only fix, which added STATUS
+bit 4, so software can tell the two revisions apart.
+
+STATUS bit 4, packet dropped, tells a ring controller that a packet was
+lost rather than slow:
+
+* It is set in the cycle that the node drops a run of valid words as an
+  incomplete packet (section 7.1): the cycle in which the run's first word
+  is in the node's second input stage, once for each dropped run, whatever
+  its header holds (hops, done, write and address alike).
+* Words that the node ignores while its reset is asserted, or after its
+  release up to the next idle cycle (section 7.2), are not a dropped run
+  and do not set it.
+* A write to STATUS with data bit 4 set clears it; the write's other bits
+  act as before.
+* ``ring_rst_n`` clears it.
+* When a drop and a clearing write meet in one cycle, the bit stays set.
+  With the framing of section 7.1 they never do: the drop is decided on a
+  run's first word and the write on a whole packet's second word, and the
+  two cannot be in the same stage at once. The closest they come is a
+  drop two cycles after a clearing write, which leaves the bit set; a
+  clearing write in a run that is itself dropped is not executed, so that
+  drop too leaves the bit set.
 
 7.4 Commit and configuration copy
 ---------------------------------
@@ -459,7 +487,8 @@ is held high through a compute reset, so a commit written during a
 compute reset stays pending, and writes are dropped, until the reset has
 ended and the copy has been taken.
 
-``ring_rst_n`` clears commit pending, the written flag and the sticky bit.
+``ring_rst_n`` clears commit pending, the written flag and the sticky
+write-dropped bit.
 The configuration registers take their reset values as soon as no
 transfer is in progress, that is, at once unless the request is high, and
 otherwise when the acknowledge has been seen.

@@ -29,7 +29,7 @@ WINDOW_WIDTH = 8
 WINDOW_HEIGHT = 4
 BANK_ROWS = 256
 
-ID_VALUE = 0x7D5A0100
+ID_VALUE = 0x7D5A0101
 ADDR_ID = 0x000
 ADDR_STATUS = 0x001
 ADDR_COMMIT = 0x002
@@ -45,6 +45,7 @@ STATUS_PENDING = 1 << 0
 STATUS_DROPPED = 1 << 1
 STATUS_WRITTEN = 1 << 2
 STATUS_COPY_VALID = 1 << 3
+STATUS_PACKET_DROPPED = 1 << 4
 
 
 
@@ -719,6 +720,7 @@ class RingRegisters:
         self.pending = False
         self.dropped = False
         self.written = False
+        self.packet_dropped = False
         self.request = False
         self.snapshot = None
 
@@ -731,6 +733,7 @@ class RingRegisters:
             return ID_VALUE, 0xFFFFFFFF
         if addr == ADDR_STATUS:
             value = int(bool(self.pending)) | (int(self.dropped) << 1) | (int(self.written) << 2)
+            value |= int(self.packet_dropped) << 4
             mask = 0xFFFFFFFF
             if self.pending is None:
                 mask &= ~STATUS_PENDING
@@ -747,6 +750,8 @@ class RingRegisters:
         if addr == ADDR_STATUS:
             if data & STATUS_DROPPED:
                 self.dropped = False
+            if data & STATUS_PACKET_DROPPED:
+                self.packet_dropped = False
         elif addr == ADDR_COMMIT:
             self.pending = True
             self.written = False
@@ -758,6 +763,16 @@ class RingRegisters:
             else:
                 self.config[addr] = data & register_mask(addr)
                 self.written = True
+
+    def drop_packet(self):
+        self.packet_dropped = True
+
+    def update(self, write=None, drop=False):
+        """One cycle's changes. The write goes first, so a drop wins over a clearing write."""
+        if write is not None:
+            self.write(*write)
+        if drop:
+            self.drop_packet()
 
     def commit_done(self):
         """The copy has been taken and the acknowledge seen."""
@@ -824,8 +839,13 @@ class RingNode:
         if item.valid:
             self.run.append((t, item.word))
             return
+        # A run is judged at its closing idle cycle, after the node has decided
+        # on its first word, but no read or write can fall between the two.
         run, self.run = self.run, []
+        if not run:
+            return
         if len(run) != 2:
+            self.regs.update(drop=True)
             return
         (t0, header), (t1, data) = run
         addr = header & 0xFFF
@@ -839,7 +859,7 @@ class RingNode:
             self._emit(t1, data)
             return
         if header & WRITE_BIT:
-            self.regs.write(addr, data)
+            self.regs.update(write=(addr, data))
             self._emit(t0, header | DONE_BIT)
             self._emit(t1, data)
         else:

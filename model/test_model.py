@@ -191,7 +191,7 @@ def test_framing_idle_after_early_last():
 def test_ring_register_reads():
     regs = model.RingRegisters()
     regs.copy_valid = True
-    assert regs.read(model.ADDR_ID)[0] == 0x7D5A0100
+    assert regs.read(model.ADDR_ID)[0] == 0x7D5A0101
     assert regs.read(model.ADDR_STATUS)[0] == 0x8
     regs.write(model.ADDR_LEVEL, 0xFFFFFFFF)
     assert regs.read(model.ADDR_LEVEL)[0] == 0xFFFF
@@ -255,6 +255,142 @@ def test_ring_incomplete_packet_dropped():
     assert not node.expectation(3).valid
     assert node.expectation(7).word == write | model.DONE_BIT
     assert node.expectation(8).word == 9
+
+
+
+# Packet-dropped flag
+
+def _idle(count=1):
+    return [model.RingCycle(False, 0)] * count
+
+
+def _run(*words):
+    return [model.RingCycle(True, word) for word in words] + _idle()
+
+
+def _packet(header, data):
+    return _run(header, data)
+
+
+def _status_read(node, items):
+    """Read STATUS after the items; returns the expected read value and its mask."""
+    start = node.cycle + len(items)
+    for item in items + _packet(model.ring_header(model.ADDR_STATUS, False), 0x10):
+        node.step(item)
+    expected = node.expectation(start + 1 + model.RING_LATENCY)
+    assert expected.valid
+    return expected.word & expected.mask, expected.mask
+
+
+def _flag(node, items=()):
+    value, mask = _status_read(node, list(items))
+    assert mask & model.STATUS_PACKET_DROPPED
+    return bool(value & model.STATUS_PACKET_DROPPED)
+
+
+def test_id_metal_revision():
+    assert model.RingRegisters().read(model.ADDR_ID) == (0x7D5A0101, 0xFFFFFFFF)
+
+
+def test_whole_packets_leave_flag_clear():
+    node = model.RingNode(model.RingRegisters())
+    items = _idle(2)
+    items += _packet(model.ring_header(model.ADDR_LEVEL, True), 5)
+    items += _packet(model.ring_header(model.ADDR_ID, False, hops=3), 0)
+    items += _packet(model.ring_header(model.ADDR_ID, True, done=True), 0)
+    assert not _flag(node, items)
+
+
+def test_runs_of_one_three_four_set_flag():
+    write_base = model.ring_header(model.ADDR_WINDOW_BASE, True)
+    for length in (1, 3, 4):
+        node = model.RingNode(model.RingRegisters())
+        assert _flag(node, _idle(2) + _run(*[write_base] + [0x1234] * (length - 1)))
+        assert node.regs.config_value(model.ADDR_WINDOW_BASE) == 0
+        assert not any(node.expectation(t).valid for t in range(2, 2 + length + model.RING_LATENCY))
+
+
+def test_any_header_sets_flag():
+    headers = [model.ring_header(model.ADDR_STATUS, False, hops=7),
+               model.ring_header(model.ADDR_ID, True, done=True),
+               model.ring_header(model.ADDR_COMMIT, True, hops=0xFF, done=True),
+               model.ring_header(0xFFF, False, reserved=0x3FF),
+               0xFFFFFFFF, 0]
+    for header in headers:
+        node = model.RingNode(model.RingRegisters())
+        assert _flag(node, _idle(2) + _run(header, header, header))
+
+
+def test_flag_sticky_and_read_does_not_clear():
+    node = model.RingNode(model.RingRegisters())
+    assert _flag(node, _idle(2) + _run(0))
+    assert _flag(node)
+    assert _flag(node, _packet(model.ring_header(model.ADDR_LEVEL, True), 3))
+    assert _flag(node)
+
+
+def test_flag_write_one_to_clear():
+    node = model.RingNode(model.RingRegisters())
+    write_status = model.ring_header(model.ADDR_STATUS, True)
+    assert _flag(node, _idle(2) + _run(1, 2, 3, 4))
+    for data in (0x0, 0x2, 0x8, 0xFFFFFFEF):
+        assert _flag(node, _packet(write_status, data))
+    assert not _flag(node, _packet(write_status, 0x10))
+    assert _flag(node, _run(write_status))
+    node.regs.dropped = True
+    assert not _flag(node, _packet(write_status, 0x12))
+    assert not node.regs.dropped
+
+
+def test_flag_clear_on_other_address_ignored():
+    node = model.RingNode(model.RingRegisters())
+    assert _flag(node, _idle(2) + _run(9))
+    for addr in (model.ADDR_ID, model.ADDR_COMMIT, 0x011, 0x101):
+        assert _flag(node, _packet(model.ring_header(addr, True), 0x10))
+    assert _flag(node, _packet(model.ring_header(model.ADDR_STATUS, True, hops=1), 0x10))
+    assert _flag(node, _packet(model.ring_header(model.ADDR_STATUS, True, done=True), 0x10))
+
+
+def test_drop_right_after_clearing_write():
+    node = model.RingNode(model.RingRegisters())
+    write_status = model.ring_header(model.ADDR_STATUS, True)
+    assert _flag(node, _idle(2) + _run(7))
+    assert _flag(node, _packet(write_status, 0x10) + _run(write_status))
+
+
+def test_clearing_write_inside_dropped_run():
+    node = model.RingNode(model.RingRegisters())
+    write_status = model.ring_header(model.ADDR_STATUS, True)
+    assert _flag(node, _idle(2) + _run(write_status, 0x10, 0x10))
+    assert not _flag(node, _packet(write_status, 0x10))
+    assert _flag(node, _run(write_status, 0x10, 0x10))
+
+
+def test_drop_wins_over_clear_in_one_cycle():
+    regs = model.RingRegisters()
+    regs.update(write=(model.ADDR_STATUS, 0x10), drop=True)
+    assert regs.packet_dropped
+    regs.update(write=(model.ADDR_STATUS, 0x10))
+    assert not regs.packet_dropped
+
+
+def test_ring_reset_clears_flag():
+    node = model.RingNode(model.RingRegisters())
+    assert _flag(node, _idle(2) + _run(1, 2, 3))
+    reset = [model.RingCycle(False, 0, rst_n=False)] * 4
+    assert not _flag(node, reset + _idle(4))
+
+
+def test_ignored_words_leave_flag_clear():
+    read_id = model.ring_header(model.ADDR_ID, False)
+    node = model.RingNode(model.RingRegisters())
+    during = [model.RingCycle(i % 3 != 2, read_id, rst_n=False) for i in range(6)]
+    assert not _flag(node, _idle(2) + during + _idle(4))
+    straddle = [model.RingCycle(True, read_id, rst_n=False)] * 4 + [model.RingCycle(True, read_id)] * 5
+    assert not _flag(node, straddle + _idle(2))
+    after = [model.RingCycle(False, 0, rst_n=False)] * 4 + _idle(1) + [model.RingCycle(True, read_id)] * 3
+    assert not _flag(node, after + _idle(2))
+    assert _flag(node, _run(read_id))
 
 
 # Window buffer ordering

@@ -23,7 +23,7 @@ module ring_node
   input  logic                copy_valid
 );
 
-  localparam logic [31:0] ID_VALUE  = 32'h7D5A_0100;
+  localparam logic [31:0] ID_VALUE  = 32'h7D5A_0101;  // [7:0] metal revision
   localparam int          LEVELS    = 4;
   localparam int          M_ENTRIES = 72;
 
@@ -116,6 +116,13 @@ module ring_node
                         !stage_data[1][HDR_DONE];
   assign data_here    = stage_valid[1] && (stage_pos[1] == 2'd1) && keep_data;
 
+  // A run whose first word reaches the second stage without making a whole
+  // packet is dropped here, once per run. Runs ignored during and after the
+  // reset never reach the second stage.
+  logic run_dropped;
+
+  assign run_dropped  = header_here && !packet_whole;
+
   // A packet for a node further on passes with its hop count decreased.
   logic pass_on;
 
@@ -167,6 +174,7 @@ module ring_node
   logic        commit_pending;
   logic        write_dropped;
   logic        written;
+  logic        packet_dropped;
   logic        default_hold;
   logic        load_defaults;
 
@@ -197,7 +205,8 @@ module ring_node
     if (exec_addr == ADDR_ID) begin
       read_value = ID_VALUE;
     end else if (exec_addr == ADDR_STATUS) begin
-      read_value = {28'd0, copy_valid_seen, written, write_dropped, commit_pending};
+      read_value = {27'd0, packet_dropped, copy_valid_seen, written, write_dropped,
+                    commit_pending};
     end else if (exec_addr == ADDR_BASE) begin
       read_value = window_base;
     end else if (exec_addr[11:2] == ADDR_LEVEL[11:2]) begin
@@ -270,6 +279,20 @@ module ring_node
       end else if (write_strobe && (exec_addr == ADDR_STATUS) && write_value[1]) begin
         write_dropped <= 1'b0;
       end
+    end
+  end
+
+  // Packet-dropped flag: sticky, write 1 to clear. A drop and a clearing
+  // write never fall in one cycle (the drop is decided on a run's first
+  // word, the write on a packet's second), but where they would, the drop
+  // wins and the flag stays set.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      packet_dropped <= 1'b0;
+    end else if (run_dropped) begin
+      packet_dropped <= 1'b1;
+    end else if (write_strobe && (exec_addr == ADDR_STATUS) && write_value[4]) begin
+      packet_dropped <= 1'b0;
     end
   end
 

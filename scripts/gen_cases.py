@@ -334,10 +334,22 @@ class Run:
             reserved = self.rng.randrange(1024)
         self.ring_packet(M.ring_header(addr, True, reserved=reserved), data)
 
-    def ring_read(self, addr, reserved=None):
+    def ring_read(self, addr, reserved=None, data=None):
         if reserved is None:
             reserved = self.rng.randrange(1024)
-        self.ring_packet(M.ring_header(addr, False, reserved=reserved), self.rng.getrandbits(32))
+        if data is None:
+            data = self.rng.getrandbits(32)
+        self.ring_packet(M.ring_header(addr, False, reserved=reserved), data)
+
+    def ring_run(self, words):
+        for word in words:
+            self.ring_cycle(True, word)
+        self.ring_cycle(False)
+
+    def ring_reset(self, cycles, valid=()):
+        """ring_rst_n low for the given cycles, with valid words in the cycles listed."""
+        for i in range(cycles):
+            self.ring_cycle(i in valid, self.rng.getrandbits(32), rst_n=False)
 
     def ring_poll(self, addr, value, mask):
         self.ring.append(["poll", M.ring_header(addr, False), value, mask])
@@ -1194,6 +1206,130 @@ def run_reset_ring():
     return run
 
 
+def run_ring_drop():
+    run = Run("ring_drop", 1111)
+    rng = run.rng
+    cfg = base_config(rng, cameras=(0,))
+    run.start(cfg, 40000)
+    status = M.ADDR_STATUS
+    write_status = M.ring_header(status, True)
+    clear = M.STATUS_PACKET_DROPPED
+
+    # identification, flag clear after whole packets
+    run.ring_read(M.ADDR_ID)
+    run.ring_read(status)
+
+    # runs of one, three and four words, each followed by a whole packet
+    run.ring_run([M.ring_header(status, False)])
+    run.ring_read(status)
+    run.ring_write(status, clear)
+    run.ring_read(status)
+    run.ring_run([M.ring_header(M.ADDR_LEVEL + 1, True, hops=2), rng.getrandbits(32), rng.getrandbits(32)])
+    run.ring_read(M.ADDR_ID)
+    run.ring_read(status)
+    run.ring_write(status, clear)
+    run.ring_run([M.ring_header(M.ADDR_WINDOW_BASE, True, done=True)] + [rng.getrandbits(32) for _ in range(3)])
+    run.ring_write(M.ADDR_LEVEL + 1, 0x0C0D)
+    run.ring_read(M.ADDR_LEVEL + 1)
+    run.ring_read(status)
+
+    # writes without data bit 4, reads, and clearing writes that this node
+    # does not execute leave the flag set
+    for data in (0xFFFFFFEF, M.STATUS_DROPPED, 0x0000000F):
+        run.ring_write(status, data)
+        run.ring_read(status)
+    run.ring_read(status, data=0xFFFFFFFF)
+    run.ring_read(status)
+    run.ring_write(M.ADDR_ID, clear)
+    run.ring_write(M.ADDR_COMMIT | 0x010, clear)
+    run.ring_write(status | 0x010, clear)
+    run.ring_write(status | 0x100, clear)
+    run.ring_packet(M.ring_header(status, True, hops=1), clear)
+    run.ring_packet(M.ring_header(status, True, done=True), clear)
+    run.ring_idle(20)
+    run.ring_read(status)
+
+    # clearing write, then a clear flag on two reads
+    run.ring_write(status, 0xFFFFFFFF)
+    run.ring_read(status)
+    run.ring_read(status)
+
+    # a drop as soon after a clearing write as the framing allows, and a
+    # clearing write as soon after a drop
+    run.ring_write(status, clear)
+    run.ring_run([rng.getrandbits(32)])
+    run.ring_read(status)
+    run.ring_run([M.ring_header(M.ADDR_ID, False)])
+    run.ring_write(status, clear)
+    run.ring_read(status)
+
+    # clearing writes inside dropped runs are not executed
+    run.ring_write(status, clear)
+    run.ring_run([write_status, clear, clear])
+    run.ring_read(status)
+    run.ring_run([write_status, clear, rng.getrandbits(32)])
+    run.ring_read(status)
+
+    # the write-dropped bit and the flag clear apart
+    run.ring_write(M.ADDR_COMMIT, rng.getrandbits(32))
+    run.ring_write(M.ADDR_LEVEL + 2, 0x0505)
+    run.regs.pending = None
+    run.ring_read(status)
+    run.ring_poll(status, M.STATUS_COPY_VALID, M.STATUS_COPY_VALID | M.STATUS_PENDING)
+    run.cfg = run.regs.commit_done()
+    run.ring_read(status)
+    run.ring_write(status, clear)
+    run.ring_read(status)
+    run.ring_run([rng.getrandbits(32)] * 4)
+    run.ring_write(status, M.STATUS_DROPPED)
+    run.ring_read(status)
+    run.ring_write(status, M.STATUS_DROPPED | clear)
+    run.ring_read(status)
+
+    # ring reset clears the flag
+    run.ring_run([rng.getrandbits(32)] * 3)
+    run.ring_read(status)
+    run.ring_idle(2)
+    run.ring_reset(5)
+    run.ring_idle(4)
+    run.ring_read(M.ADDR_ID)
+    run.ring_read(status)
+
+    # runs in the reset and across its release set nothing
+    run.ring_run([rng.getrandbits(32)])
+    run.ring_read(status)
+    read_id = M.ring_header(M.ADDR_ID, False)
+    run.ring_cycle(True, read_id)
+    run.ring_cycle(True, read_id)
+    run.ring_reset(10, valid=(0, 2, 3, 4, 6, 8, 9))
+    run.ring_run([read_id] * 4)
+    run.ring_idle(2)
+    run.ring_read(status)
+    run.ring_idle(2)
+
+    # runs from the first cycles after the release up to the next idle
+    # set nothing, and the first run after that idle counts
+    run.ring_reset(4)
+    run.ring_idle(1)
+    run.ring_run([read_id] * 4)
+    run.ring_idle(2)
+    run.ring_read(status)
+    run.ring_idle(2)
+    run.ring_reset(4)
+    run.ring_idle(3)
+    run.ring_run([read_id] * 3)
+    run.ring_idle(2)
+    run.ring_read(status)
+    run.ring_idle(2)
+    run.ring_reset(4)
+    run.ring_idle(5)
+    run.ring_run([read_id])
+    run.ring_read(status)
+    run.ring_read(M.ADDR_ID)
+    run.ring_go()
+    return run
+
+
 def run_passthrough():
     run = Run("passthrough", 1010)
     cfg = base_config(run.rng, cameras=(0,))
@@ -1234,7 +1370,7 @@ def run_passthrough():
 
 
 RUNS = [run_workload, run_random, run_lockstep, run_bounds, run_windows, run_extremes, run_ring,
-        run_reset_compute, run_reset_ring, run_passthrough]
+        run_ring_drop, run_reset_compute, run_reset_ring, run_passthrough]
 
 
 def main():
