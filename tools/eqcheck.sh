@@ -110,13 +110,29 @@ grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/in/ref.findings" &&
 
 cp "$netlist" "$folder/in/synth_netlist.v"
 
-# The copy of the placed netlist loses scan_out from its port list, and
-# the chain ends stay as plain wires.
-python3 - "$placed" "$folder/in/placed_func.v" << 'EOF' || fail "scan_out was not taken off $placed"
+# The copy of the layout netlist loses scan_out from its port list, and
+# the chain ends stay as plain wires. A spare flop that a metal patch put
+# to use takes the name of the register it holds (REGISTERS lists them),
+# since the proof pairs registers by name first; the pairing is proved,
+# never assumed.
+python3 - "$placed" "$folder/in/placed_func.v" "$netlist" "${REGISTERS:-}" << 'EOF' || fail "the functional copy of $placed was not written"
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+if sys.argv[4]:
+    reference = open(sys.argv[3]).read()
+    for line in open(sys.argv[4]):
+        if not line.strip() or line.startswith('#'):
+            continue
+        flop, register = line.split()
+        names = re.findall(r'^\s*\S+\s+\\(' + re.escape(register) + r'\$\S+)\s', reference, re.M)
+        if len(names) != 1:
+            sys.exit(f'{register}: {len(names)} registers of that name in {sys.argv[3]}')
+        text, count = re.subn(r'^(\s*SDF\w+\s+)' + re.escape(flop) + r'(\s)', lambda m: m.group(1) + '\\' + names[0] + ' ' + m.group(2), text, flags=re.M)
+        if count != 1:
+            sys.exit(f'{flop}: {count} flops of that name in {sys.argv[1]}')
+        print(f'note  {flop} proved as {names[0]}')
 header = re.search(r'^module\s+taranto_dsa\s*\((.*?)\);', text, re.M | re.S)
 ports = [port.strip() for port in header.group(1).split(',')]
 if 'scan_out' not in ports:
@@ -186,7 +202,7 @@ prove() {
 }
 
 prove synth ref synth_netlist.v "{}"
-prove place ref_func placed_func.v "{scan_en: 0, test_mode: 0}"
+prove layout ref_func placed_func.v "{scan_en: 0, test_mode: 0}"
 
 echo "equivalence took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
