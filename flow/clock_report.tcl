@@ -102,10 +102,10 @@ foreach inst [$block getInsts] {
   }
   if {![$master isSequential]} continue
 
-  # Spare flops have their clock pins tied low
-  if {[string match spare_* [$inst getName]]} continue
+  # Unused spare flops have their clock pins tied low
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} continue
+  if {[string match spare_* [$inst getName]] && [string match spare_*_low [[$iterm getNet] getName]]} continue
   lassign [branch_of $iterm] kind root levels
   set value [arrival $inst CLK]
   if {$kind eq "gated"} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_spares.py: spare cells of the layout, unused and tied
+# check_spares.py: spare cells of the layout, tied or as patched
 # ============================================================================
 
 import argparse
@@ -11,6 +11,7 @@ from collections import defaultdict
 
 SHARE = (1.0, 2.0)
 OTHER_CELLS = ("TAPCELL", "FILLER", "DECAP", "FILLERxp5")
+NEW_NET = "eco_"
 
 failures = []
 
@@ -90,17 +91,42 @@ def read_mix(path):
 
 
 def read_chains(path):
-    return {line.strip().replace("\\", "") for line in open(path)
-            if line.strip() and not line.startswith(("#", "chain "))}
+    """Scan chain of each flop"""
+    chained, chain = {}, None
+    for line in open(path):
+        header = re.match(r"chain (\d+)", line)
+        if header:
+            chain = int(header.group(1))
+        elif line.strip() and not line.startswith("#"):
+            chained[line.strip().replace("\\", "")] = chain
+    return chained
 
 
-def read_netlist(path):
-    """Spare instances of a Verilog netlist: master and pin to net"""
+def read_netlist(path, named=()):
+    """Spare instances and the named others of a Verilog netlist: master and
+    pin to net"""
     text = open(path).read()
-    spares = {}
-    for master, name, body in re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", text, re.M | re.S):
-        spares[name] = (master, dict(re.findall(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)", body)))
-    return spares
+    instances = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        name = name.replace("\\", "")
+        if name.startswith("spare_") or name in named:
+            pins = re.findall(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)", body)
+            instances[name] = (master, {pin: net.replace("\\", "") for pin, net in pins})
+    return instances
+
+
+def read_patch(path):
+    """Rows of a patch plan: instance, pin and net, with their line numbers"""
+    rows, unread = [], []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) == 3:
+            rows.append((number, *fields))
+        else:
+            unread.append((number, line.strip()))
+    return rows, unread
 
 
 # ----------------------------------------------------------------------------
@@ -116,13 +142,31 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--mix", default="flow/spares.tcl")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--patch")
     args = parser.parse_args()
+
+    # Patch plan
+    planned, rows = {}, []
+    if args.patch:
+        try:
+            rows, unread = read_patch(args.patch)
+        except OSError as error:
+            print(f"FAIL  patch plan {args.patch} cannot be read: {error.strerror}")
+            return 1
+        for number, line in unread:
+            check(False, f"{args.patch} line {number} is not instance, pin and net: {line}")
+        for number, instance, pin, net in rows:
+            if (instance, pin) in planned:
+                check(False, f"{args.patch} line {number} connects {instance} {pin} a second time")
+            planned[(instance, pin)] = net
+        check(rows, f"{len(rows)} connections in {args.patch}")
+    used = {instance for instance, _ in planned if instance.startswith("spare_")}
 
     components, nets = read_def(args.def_file)
     sizes, directions = read_lef(args.lef)
     mix, tie_master = read_mix(args.mix)
     chained = read_chains(args.chains)
-    netlist = read_netlist(args.netlist)
+    netlist = read_netlist(args.netlist, {instance for instance, _ in planned})
     reach = float(re.search(r"SPARE_REACH\s*=\s*(\S+)", open(args.config).read()).group(1))
 
     pin_net = {}
@@ -156,23 +200,71 @@ def main():
             if kind != "tie":
                 spares.append(name)
 
-    # No spare drives a net; every input sits on its own cluster's tie net
+    # Plan rows name cells and pins of the layout
+    differences = []
+
+    def differ(message):
+        differences.append(message)
+        check(False, message)
+
+    for instance in sorted({instance for instance, _ in planned}):
+        if instance not in components:
+            differ(f"{instance} of the plan is not in the layout")
+        elif instance.startswith("spare_") and instance not in spares:
+            differ(f"{instance} of the plan is no spare gate or flop")
+    for (instance, pin), net in sorted(planned.items()):
+        if instance in components and pin not in directions.get(components[instance][0], {}):
+            differ(f"{instance} of the plan has no pin {pin}")
+
+    # Spare pins, tied and open or as planned
+    unlisted = "unlisted " if args.patch else ""
     driving, floating, chain_members = [], [], []
     for name in spares:
         master = components[name][0]
-        cluster = re.match(r"(spare_c\d+)_", name).group(1)
+        cluster, kind = re.match(r"(spare_c\d+)_(\w+)", name).groups()
         tie_net = f"{cluster}_low"
         for pin, direction in directions.get(master, {}).items():
             net = pin_net.get((name, pin))
-            if direction == "OUTPUT" and net is not None:
+            if (name, pin) in planned:
+                if net != planned[(name, pin)]:
+                    differ(f"{name} {pin} on {net or 'no net'}, planned {planned[(name, pin)]}: "
+                           "not connected as the plan says")
+            elif name in used:
+                if direction == "OUTPUT" and net is not None:
+                    differ(f"{name} {pin} drives {net}, which the plan does not name")
+                elif direction == "INPUT" and net != tie_net:
+                    differ(f"{name} {pin} on {net or 'no net'}, not {tie_net}: unplanned input of a used spare")
+            elif direction == "OUTPUT" and net is not None:
                 driving.append(f"{name} {pin} drives {net}")
             elif direction == "INPUT" and net != tie_net:
                 floating.append(f"{name} {pin} on {net or 'no net'}, not {tie_net}")
-        if name in chained:
+        if name in used and kind.rstrip("0123456789") == "flop":
+            if name in chained:
+                check(True, f"{name} in scan chain {chained[name]}")
+            else:
+                differ(f"{name} is a planned flop in no scan chain")
+        elif name in chained:
             chain_members.append(name)
-    check(not driving, f"no spare output drives a net" + (f" (first: {driving[0]}, {len(driving)} in all)" if driving else ""))
-    check(not floating, f"every spare input is tied" + (f" (first: {floating[0]}, {len(floating)} in all)" if floating else ""))
-    check(not chain_members, f"no spare in a scan chain" + (f" (first: {chain_members[0]})" if chain_members else ""))
+    check(not driving, f"no {unlisted}spare output drives a net"
+          + (f" (first: {driving[0]}, {len(driving)} in all)" if driving else ""))
+    check(not floating, f"every {unlisted}spare input is tied"
+          + (f" (first: {floating[0]}, {len(floating)} in all)" if floating else ""))
+    check(not chain_members, "no spare in a scan chain" + (" but the planned flops" if args.patch else "")
+          + (f" (first: {chain_members[0]})" if chain_members else ""))
+
+    # Rewired pins of logic cells
+    for (instance, pin), net in sorted(planned.items()):
+        if instance.startswith("spare_") or instance not in components:
+            continue
+        found = pin_net.get((instance, pin))
+        if found != net and pin in directions.get(components[instance][0], {}):
+            differ(f"{instance} {pin} on {found or 'no net'}, planned {net}: not connected as the plan says")
+
+    # New nets join exactly the planned pins
+    for net in sorted({net for net in planned.values() if net.startswith(NEW_NET)}):
+        members = {member for member, value in planned.items() if value == net}
+        for instance, pin in sorted(set(nets.get(net, [])) - members):
+            differ(f"{net} also reaches {instance} {pin}, which the plan does not name")
 
     # Each tie net joins its own tie cell to its own cluster's inputs
     foreign = []
@@ -184,14 +276,34 @@ def main():
     check(not foreign, "tie nets stay inside their clusters" + (f" (first: {foreign[0]})" if foreign else ""))
 
     # The netlist agrees with the layout
-    differ = [name for name in clusters_names(clusters) if name not in netlist or netlist[name][0] != components[name][0]]
-    differ += [name for name in netlist if name not in components]
-    check(not differ, f"{len(netlist)} spare cells in the netlist, same masters as the layout"
-          + (f" (first difference: {differ[0]})" if differ else ""))
-    used = [f"{name} {pin} on {net}" for name in spares if name in netlist
-            for pin, net in netlist[name][1].items()
-            if net and directions.get(netlist[name][0], {}).get(pin) == "OUTPUT"]
-    check(not used, "no spare output connected in the netlist" + (f" (first: {used[0]})" if used else ""))
+    netlist_spares = [name for name in netlist if name.startswith("spare_")]
+    mismatch = [name for name in clusters_names(clusters) if name not in netlist or netlist[name][0] != components[name][0]]
+    mismatch += [name for name in netlist_spares if name not in components]
+    check(not mismatch, f"{len(netlist_spares)} spare cells in the netlist, same masters as the layout"
+          + (f" (first difference: {mismatch[0]})" if mismatch else ""))
+    connected = [f"{name} {pin} on {net}" for name in spares if name in netlist
+                 for pin, net in netlist[name][1].items()
+                 if net and (name, pin) not in planned
+                 and directions.get(netlist[name][0], {}).get(pin) == "OUTPUT"]
+    check(not connected, f"no {unlisted}spare output connected in the netlist"
+          + (f" (first: {connected[0]})" if connected else ""))
+    for (instance, pin), net in sorted(planned.items()):
+        if instance not in netlist:
+            if instance in components:
+                differ(f"{instance} of the plan is not in the netlist")
+            continue
+        found = netlist[instance][1].get(pin)
+        if found != net and pin in directions.get(netlist[instance][0], {}):
+            differ(f"netlist {instance} {pin} on {found or 'no net'}, planned {net}: not connected as the plan says")
+
+    # Used spares against the plan
+    if args.patch:
+        listed = used & set(spares)
+        taken = {re.match(r"(spare_c\d+)_", name).group(1) for name in listed}
+        count = f"{len(listed)} of {len(spares)} in {len(taken)} clusters"
+        noun = "difference" if len(differences) == 1 else "differences"
+        check(not differences, f"spares used {count}, as planned" if not differences
+              else f"spares planned {count}, {len(differences)} {noun} from the plan")
 
     # Every logic cell has a cluster within reach
     centres = []

@@ -402,9 +402,10 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # Every scan flop of the netlist is in a chain, the spares aside
-    flops = len([name for name in re.findall(r"^\s*SDFH\w+\s+(\S+)", open(netlist).read(), re.M)
-                 if not name.startswith("spare_")])
+    # Every scan flop of the netlist is in a chain, but for spare flops whose
+    # clock is still on their cluster's tie net
+    flops = len([name for name, clock in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(\s*\.CLK\(([^)\s]+)", open(netlist).read(), re.M)
+                 if not (name.startswith("spare_") and re.fullmatch(r"spare_c\d+_low", clock))])
     listed = sum(count for count, _ in chains)
     passed += flops == listed
     failed += flops != listed

@@ -8,4 +8,4 @@ THREADS := 4
 .PHONY: damage-placed
 
 damage-placed:
-	BAD_ODB=$(abspath $(RESULTS)/3_place.odb) $(call layout_run,$(SCRIPT))
+	BAD_ODB=$(abspath $(BASE_RESULTS)/3_place.odb) $(call base_layout_run,$(SCRIPT))

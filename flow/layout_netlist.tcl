@@ -1,11 +1,11 @@
 # ============================================================================
-# placed_netlist.tcl: netlist of the placed database
+# layout_netlist.tcl: netlist of a layout database
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(ODB)
 
 set block   [ord::get_db_block]
-set netlist $::env(PLACED_NETLIST)
+set netlist $::env(LAYOUT_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Cells without signal pins
