@@ -705,6 +705,78 @@ detailed placement legalizes the logic around them.
 The Taranto-DSA Integration Notes, section 15, give the map of the
 clusters.
 
+6.8 Metal patch of release 1.2
+------------------------------
+
+Release 1.2 adds STATUS bit 4, packet dropped, and the metal revision 0x01
+in ID (Taranto-DSA Interface Specification, section 7.3) to the layout of
+release 1.1 in the metal layers alone.
+The base layers are those of run R12, and the patch is the one change of
+the RTL after freeze.
+It is written from R12's final netlist, so each term below is a net that
+R12 already has.
+The next table gives the nets that the patch reads.
+
+============  ===================================================  ================
+Net           Function in R12                                      Driver
+============  ===================================================  ================
+``_13050_``   the first word of a run is in the second stage       AND3x2
+``_15469_``   no whole packet (the inverse of ``packet_whole``)    OR3x1
+``net5369``   ring reset, active high                              INVx2
+``_13783_``   write strobe                                         INVx1
+``_15553_``   write data bit 4                                     INVx1
+``_14735_``   STATUS not addressed                                 INVx1
+``_14734_``   STATUS addressed                                     AND3x1
+``_14741_``   ID not addressed                                     INVx1
+``_13052_``   a read is being answered                             INVx1
+``_13051_``   no read is being answered                            OR2x2
+``_14968_``   inverse of the old next value of read data bit 4     OA211x2
+``_14785_``   inverse of the old next value of read data bit 0     OA332x1
+============  ===================================================  ================
+
+The flag is held in the spare flop of cluster c18 and made by four spare
+gates.
+With ``b`` for the flag and ``drop`` for the first net of the table and
+the inverse of the second, its next value is::
+
+    not reset and (drop or (b and not (STATUS addressed and write strobe
+    and write data bit 4)))
+
+Read data bit 4 takes ``b`` where a read of STATUS is answered, and read
+data bit 0 takes 1 where a read of ID is answered.
+The two read terms replace the data inputs of ``ring_out_data[4]`` and
+``ring_out_data[0]``, whose old drivers stay in place with their outputs
+open.
+The next table gives every spare that the patch takes.
+An AOI21 ANDs its first two inputs and an OAI21 ORs them.
+
+===================  ======  =======================================================  =====================
+Spare                Cell    Inputs                                                   Output
+===================  ======  =======================================================  =====================
+``spare_c13_nand1``  NAND2   ``_13783_``, ``_15553_``                                 ``eco_clear_n``
+``spare_c13_nor1``   NOR2    ``_14735_``, ``eco_clear_n``                             ``eco_clear``
+``spare_c18_nor1``   NOR2    ``eco_dropped_n``, ``eco_clear``                         ``eco_hold``
+``spare_c18_aoi1``   AOI21   ``_13050_`` and ``_15469_``, ``eco_hold``                ``eco_next_n``
+``spare_c18_nor2``   NOR2    ``net5369``, ``eco_next_n``                              ``eco_next``
+``spare_c18_flop1``  SDFHx1  D ``eco_next``, SI ``_00533_``, SE ``net3741``           ``eco_dropped_n``
+``spare_c13_nand2``  NAND2   ``_13052_``, ``_14734_``                                 ``eco_status_read_n``
+``spare_c13_oai1``   OAI21   ``eco_status_read_n`` or ``eco_dropped_n``, ``_14968_``  ``eco_read_data4``
+``spare_c44_oai1``   OAI21   ``_13051_`` or ``_14741_``, ``_14785_``                  ``eco_read_data0``
+===================  ======  =======================================================  =====================
+
+Cluster c18 (90.6, 80.7 µm) lies beside the ring node's framing logic and
+c13 (58.6, 80.7 µm) beside its read multiplexer, and c44 (77.5, 69.4 µm)
+lies between that multiplexer and ``ring_out_data[0]``.
+The flop is clocked from ``clknet_leaf_17_ring_clk``, the leaf of
+``ring_out_data[4]`` and its neighbours 0.4 µm from it, and its scan
+enable comes from ``net3741``, the ``scan_en`` buffer of the same flops.
+It joins chain 7 between ``ring_out_data[4]`` and ``ring_out_data[6]``:
+its scan input takes the former's output, and the latter's scan input
+takes the new flop's output, which is also the flag's inverse.
+No cell is added, removed, moved or resized.
+The plan is the file ``flow/eco/status_drop.plan``, from which both the
+patch and the spare check read it.
+
 7. Power grid
 =============
 
@@ -812,10 +884,10 @@ by clock leaf, the latest leaf first and then from flop to nearest flop, so
 that no shift path captures on a later leaf than it launches from.
 
 ======  ============  =============================================
-Chain   Clock         Flip-flops (runs F2 and R10)
+Chain   Clock         Flip-flops (runs R12 and R13)
 ======  ============  =============================================
 0 to 6  ``clk``       1,513 or 1,514 each, balanced within 10%
-7       ``ring_clk``  1,372
+7       ``ring_clk``  1,373 (1,372 in R12)
 ======  ============  =============================================
 
 No chain ends on the first stage of a synchronizer.
