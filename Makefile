@@ -200,6 +200,20 @@ spare-check:
 spare-map: $(FLOW_BUILD)/final.def
 	python3 scripts/spare_map.py --def $< --plan $(PLAN) --patch $(ECO_PLAN) --release 1.2 > doc/spare_map.rst
 
+# Setup and hold of every path into a flop pin that the patch connects, and
+# out of its new flop, at each corner in each mode, on the final layout
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/eco_paths.txt
+	for corner in slow fast; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc ODB=6_final.odb \
+	  SPEF=$(abspath $(RESULTS))/6_final.spef ECO_PLAN=$(abspath $(ECO_PLAN)) REPORT=$(abspath $(CHECKS))/eco_paths.txt \
+	  $(call layout_run,flow/eco_paths.tcl) > $(CHECKS)/eco_paths_$${corner}_$$mode.log 2>&1 || exit 1; \
+	done; done
+	cat $(CHECKS)/eco_paths.txt
+
 .PHONY: ring-mutants
 
 # Hand-written mutants of the ring node's packet-dropped logic against the

@@ -42,6 +42,25 @@ puts "ECO plan: [llength $rows] connections"
 
 # Nets that gain or lose a pin lose their wires and are routed again. The
 # spares' tie nets are among them.
+# The pass-through nets' layer range (set_net_routing) is lifted while the
+# patch is routed and set again after. Most of those nets reach a pin just
+# off their layers, and the detailed router otherwise routes some of them
+# again, anywhere on the die.
+set routing_report $::env(REPORTS_DIR)/6_0_eco_net_routing.txt
+report_net_routing > $routing_report
+set ranges [dict create]
+set file [open $routing_report]
+gets $file
+while {[gets $file line] >= 0} {
+  if {[llength $line] == 8} {
+    dict lappend ranges [lindex $line 1] [lindex $line 0]
+  }
+}
+close $file
+dict for {layers names} $ranges {
+  set_net_routing -reset [get_nets $names]
+}
+
 set touched [dict create]
 set held [dict create]
 global_route -start_incremental
@@ -112,6 +131,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 if {![design_is_routed]} {
   error "ECO: unrouted nets remain"
+}
+
+dict for {layers names} $ranges {
+  set_net_routing -layers $layers [get_nets $names]
+  puts "ECO: layer range $layers set again on [llength $names] nets"
 }
 
 # ----------------------------------------------------------------------------
