@@ -32,7 +32,7 @@ PLAN = $(BASE_BUILD)/plan/floorplan.tcl
 # base_layout_run SCRIPT, in the flow's environment on R12's databases
 base_layout_run = $(call layout_run,$(1)) WORK_HOME=$(abspath $(BASE_BUILD)/orfs) FLOW_VARIANT=base
 
-.PHONY: synth floorplan place cts route final gds check picture route-picture clean
+.PHONY: synth floorplan place cts route final gds check picture route-picture patch-picture clean
 .DELETE_ON_ERROR:
 
 # The stages up to routing are R12's.
@@ -113,6 +113,19 @@ $(FLOW_BUILD)/place.png: $(BASE_BUILD)/place.def flow/picture.tcl
 $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	DEF=$< PNG=$@.full.png CELLS=1 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/route_picture.log 2>&1
 	convert $@.full.png -colors 32 PNG8:$@
+	rm $@.full.png
+
+# The ring node's corner of the patched layout, with its used spares boxed
+# and the patch's new nets highlighted
+PATCH_AREA = 50 62 98 90
+
+patch-picture: $(FLOW_BUILD)/patch.png
+
+$(FLOW_BUILD)/patch.png: $(FLOW_BUILD)/final.def $(ECO_PLAN) flow/picture_patch.tcl scripts/mark_spares.py
+	@mkdir -p $(FLOW_BUILD)/reports
+	DEF=$< PNG=$@.full.png AREA='$(PATCH_AREA)' ECO_PLAN=$(ECO_PLAN) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/picture_patch.tcl > $(FLOW_BUILD)/reports/patch_picture.log 2>&1
+	python3 scripts/mark_spares.py --png $@.full.png --out $@ --def $< --plan $(ECO_PLAN) --area '$(PATCH_AREA)' --resolution 0.06
 	rm $@.full.png
 
 clean:
@@ -199,6 +212,12 @@ spare-check:
 # The spare map of the integration notes, generated from the final layout
 spare-map: $(FLOW_BUILD)/final.def
 	python3 scripts/spare_map.py --def $< --plan $(PLAN) --patch $(ECO_PLAN) --release 1.2 > doc/spare_map.rst
+
+# Nets whose wiring the patch changed, and their length by layer
+.PHONY: route-change
+
+route-change: $(FLOW_BUILD)/final.def
+	python3 scripts/route_change.py --start $(BASE_BUILD)/final.def --final $< --plan $(ECO_PLAN)
 
 # Setup and hold of every path into a flop pin that the patch connects, and
 # out of its new flop, at each corner in each mode, on the final layout

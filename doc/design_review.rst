@@ -295,3 +295,36 @@ sections named.
      - Section 2 gives the latency while ``scan_en`` is low, during either
        reset too, and states that the stages shift scan data in ``shift``.
      - ``passthrough``, ``make scan-sim``
+
+4. Changes after freeze
+=======================
+
+The RTL has changed once after freeze, for release 1.2, in the metal
+layers alone.
+The next table gives the change with its reason and the runs that cover
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-23
+     - The ring node drops an incomplete packet whole and without trace
+       (Interface Specification, section 7.1), so a ring controller cannot
+       tell a lost packet from a slow one except by a time-out. After a
+       fix in the metal layers, software cannot tell the two revisions
+       apart either, since ID is fixed.
+     - medium
+     - STATUS bit 4, packet dropped: sticky, set once for each run dropped
+       as an incomplete packet, write 1 to clear, cleared by
+       ``ring_rst_n``. ID's lowest byte is the metal revision, 0x01 from
+       this change (section 7.3). Made from nine spares of layout R12
+       (Specification, section 6.8).
+     - ``ring_drop``, ``ring``, ``reset_ring``; ``make ring-mutants``;
+       the sign-off checks ``equiv``, ``rtl``, ``frozen`` and ``gatesim``
+       of run F10
