@@ -937,6 +937,11 @@ Its runs are given in the next table, and all of them together take under
    * - ``ring``
      - register map, reads and writes, packets for another node, incomplete
        packets, a commit in mid-query, a write during a pending commit
+   * - ``ring_drop``
+     - STATUS bit 4: runs of 1, 3 and 4 words each before a whole packet,
+       headers of every kind in dropped runs, writes that do and do not
+       clear it, a clearing write next to a drop and inside a dropped run,
+       runs during and just after the ring reset, and reads of ID
    * - ``reset_compute``
      - ``rst_n`` alone in mid-query, mid-load and mid-burst under
        back-pressure, an access in the first cycle after release, and a
@@ -970,7 +975,11 @@ The further checks of the next table complete the plan.
    * - ``LANES`` runs
      - the bench at ``LANES`` = 1 to 4, outside sign-off
    * - Equivalence
-     - the last netlist of the flow in CI against the RTL
+     - the last netlist of the flow in CI against the RTL, which for
+       release 1.2 is the patched final netlist
+   * - Ring mutants
+     - hand-written mutants of the packet-dropped logic against the ring
+       runs (``make ring-mutants``)
 
 The run records say which of these runs have been made and what they gave.
 

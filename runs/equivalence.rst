@@ -91,5 +91,35 @@ Glitches and clock-domain crossings are not looked for, since the two
 clocks are asynchronous.
 The placed proof says nothing about scan shift (``scan_en`` at 1), which
 the scan shift simulation exercises.
-The netlists after the clock tree, routing and the final stage are not
-proved by this target.
+Up to release 1.1 the netlists after the clock tree, routing and the final
+stage were not proved by this target.
+
+4. The patched final netlist of release 1.2
+===========================================
+
+From release 1.2 the second proof reads the final netlist of the patched
+layout R13, written from its ``6_final.odb`` by ``flow/layout_netlist.tcl``,
+so it covers the clock trees, the hold and repair buffers and the patch.
+The next table gives the runs on it, each with the budget of 600 s and
+four threads.
+
+==========================================  ==========================  ======
+Register list                               Verdict                     Time
+==========================================  ==========================  ======
+none                                        INCONCLUSIVE (exit 2)       501 s
+``spare_c18_flop1`` as                      EQUIVALENT (exit 0)         18 s
+``u_ring.packet_dropped``
+``spare_c18_flop1`` as a register absent    script stops                0 s
+from the synthesized netlist
+``spare_c18_flop1`` as ``u_ring.written``   REJECTED (exit 3)           0 s
+==========================================  ==========================  ======
+
+Without a name the new flop, a spare by name, had no partner, and the
+search ended with "2 points rest on registers without partner" and no
+relation found.
+The passing proof compared 2,067 points, 560 outputs and 892 macro pins,
+with 12,243 registers in the netlist against 12,187 in the reference, as
+the tool counts them (12,243 against 12,186 for R12 below).
+The same proof of R12's own final netlist against the RTL of release 1.1
+ended EQUIVALENT in 18 s.
+

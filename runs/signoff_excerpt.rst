@@ -3,9 +3,9 @@
    signoff_excerpt.rst: whole sign-off runs of the routed block
    ===========================================================================
 
-==========================================
-Run Record: Sign-off (F1 to F4, F7, F8)
-==========================================
+================================================
+Run Record: Sign-off (F1 to F4, F7, F8, F10)
+================================================
 
 1. Runs
 =======
@@ -26,6 +26,9 @@ F4 ran on the closed layout R10 with ``--record`` and took 36 minutes.
 F7 ran on R11, the first layout with spare cells, and F8 on R12, the
 closed layout of release 1.1, with ``--record`` (Run Record: Spare Cells
 and Layout R12).
+F10 ran on R13, R12 with the metal patch of release 1.2, with ``--record``
+and the ``[frozen]`` check against R12's final DEF, and took 21 minutes
+(Run Record: Metal Patch of Release 1.2).
 
 2. Printed summary
 ==================
@@ -104,29 +107,49 @@ The last lines of F8:
 The next table gives the main figures of the passing and failing runs
 from their ``report.json``.
 
-=============================  ============  ============  ============  ============
-Figure                         F1 (R2)       F2 (R3)       F4 (R10)      F8 (R12)
-=============================  ============  ============  ============  ============
-verdict                        FAIL          PASS          PASS          PASS
-placed cells                   52,007        53,258        45,346        46,987
-cell area (um2)                8,445.8       8,541.1       7,876.9       8,031.0
-utilization (%)                56.3          56.6          54.1          54.7
-wire length (um)               422,303       424,894       460,792       465,995
-router violations              0             0             0             0
-DRC violations                 0             0             0             0
-setup slack, func SS (ps)      +52.8         +45.2         +53.8         +56.3
-hold slack, func SS (ps)       +16.1         +25.0         +25.5         +25.3
-hold slack, FF (ps)            +7.0          +7.1          +8.2          +6.0
-setup slack, shift SS (ps)     +344.9        +371.1        +253.0        +242.9
-power (mW)                     71.75         71.84         73.03         73.28
-macro power (mW)               61.69         61.69         61.69         61.69
-clock power (mW)                                           2.33          2.57
-IR drop, worst rail            4.37%         2.49% (VSS)   2.39% (VSS)   2.39% (VSS)
-=============================  ============  ============  ============  ============
+=============================  ============  ============  ============  ============  ============
+Figure                         F1 (R2)       F2 (R3)       F4 (R10)      F8 (R12)      F10 (R13)
+=============================  ============  ============  ============  ============  ============
+verdict                        FAIL          PASS          PASS          PASS          PASS
+placed cells                   52,007        53,258        45,346        46,987        46,987
+cell area (um2)                8,445.8       8,541.1       7,876.9       8,031.0       8,031.0
+utilization (%)                56.3          56.6          54.1          54.7          54.7
+wire length (um)               422,303       424,894       460,792       465,995       466,182
+router violations              0             0             0             0             0
+DRC violations                 0             0             0             0             0
+setup slack, func SS (ps)      +52.8         +45.2         +53.8         +56.3         +56.3
+hold slack, func SS (ps)       +16.1         +25.0         +25.5         +25.3         +25.3
+hold slack, FF (ps)            +7.0          +7.1          +8.2          +6.0          +6.3
+setup slack, shift SS (ps)     +344.9        +371.1        +253.0        +242.9        +242.8
+power (mW)                     71.75         71.84         73.03         73.28         73.28
+macro power (mW)               61.69         61.69         61.69         61.69         61.69
+clock power (mW)                                           2.33          2.57          2.57
+IR drop, worst rail            4.37%         2.49% (VSS)   2.39% (VSS)   2.39% (VSS)   2.39% (VSS)
+=============================  ============  ============  ============  ============  ============
 
 F2 also reports a clock latency of 267 ps, a skew of 47 ps, a port skew of
 16 ps and a largest clock slew of 28.8 ps at TT.
 The VDD rail of F2 drops 13.9 mV (1.99%).
+The frozen, goals and last lines of F10:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 215 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 215 s
+   PASS  gatesim      22 of 22 items passed, 472 s
+   PASS  rtl          7 of 7 items passed, 658 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 38 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37953 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8031 wire_length_um=4.6618e+05 power_mw=73.279 period_ns=1 setup_slack_ns=0.056335 hold_slack_ns=0.006273 timed_endpoints=50938 exceptions=16 excepted_endpoints=8148 max_delays_ns=1
+   SIGNOFF PASS taranto_dsa: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goals that bound the frozen figures (cells added, removed, resized and
+moved at 0, and the count of rerouted nets) were added after F10 and run
+with ``--only frozen,goals,bench,size,placement --record``, which passed
+7 of 7 goals and wrote ``patch_nets=38`` to ``runs/signoff.csv``.
+
 F4 reports a mean arrival of ``clk`` at its registers of 263.4 ps at SS,
 192.8 ps at TT and 152.5 ps at FF (``ring_clk`` 285.8, 212.2 and 169.4
 ps), a skew of 24.7 ps, a port skew of 12.6 ps and a largest clock slew of
@@ -142,6 +165,9 @@ ps), a skew of 18.4 ps, a port skew of 9.7 ps and a largest clock slew of
 The VDD rail of F8 drops 14.2 mV (2.03%) and the VSS rail 16.8 mV (2.39%).
 Its worst setup path at SS runs in a lane of port 1's accumulator, from
 ``product[3][1]`` to ``sum[16]``.
+F10 reports the same clock arrivals, skew, port skew and slew as F8, and
+the same worst setup path; its worst hold path at FF runs from
+``act_w_data[185]`` into the west pass-through stage.
 
 4. Notes
 ========

@@ -10,7 +10,7 @@ Run Record: Bench and Mutants
 1. Bench
 ========
 
-All ten runs of the testbench pass on the RTL at ``LANES`` = 3, in the
+All eleven runs of the testbench pass on the RTL at ``LANES`` = 3, in the
 simulator that sign-off uses (about 2 s in all) and in the team's
 simulator.
 The workload run measures 12,252 cycles against 11,520 conflict-free
@@ -216,11 +216,19 @@ missing_port         flow-checks     ``func.sdc`` names the port ``ring_rst``   
 macro_off_core       flow-checks     ``u_ctx0`` moved to the origin and          u_prep.u_ctx.u_ctx0.u_ram leaves the core        5 s
                                      unpowered (``tests/cases/flow_checks``)
 cell_off_ground      flow-checks     one ring flop with its VSS pin cut          /VSS unconnected                                 6 s
+spare_output_used    spare-check     ``spare_c10_nand1`` Y joined to a logic     FAIL  no unlisted spare output drives a net
+                                     net in the final DEF
+spare_resized        spare-check     ``spare_c20_nor1`` made NOR2x2              ... planned NOR2x1_ASAP7_75t_L: resized
+spare_unlisted_used  spare-check     ``spare_c18_nand1``, unlisted in a used     FAIL  no unlisted spare output drives a net
+                                     cluster, joined to ``_13050_``
+spare_plan_broken    spare-check     ``spare_c18_aoi1`` A1 moved back to its     ... not connected as the plan says
+                                     tie net
 ===================  ==============  ==========================================  ===============================================  ======
 
-The make targets that depend on the placed DEF are called with
-``-o build/flow/place.def``, and ``make -n`` in a scratch copy showed that
-they then run the check alone and remake no layout stage.
+The floorplan and flow checks read R12's databases in ``build/base``, for
+which the Makefile has no rule, so their targets run the check alone and
+remake no layout stage.
+The four spare faults were timed only within F10's 38 s for all faults.
 The flow checks run with four threads.
 
 The scan fault reads the chain listing written after the tree, in which
@@ -237,3 +245,40 @@ its text; sign-off judges them in the release run.
 The first release run failed on ``slvt_third``, whose expected text was
 the share on R9 (36.6%) while R10 gives 36.8%; the entry now expects the
 failing line's own prefix, which does not follow the layout.
+
+6. Mutants of the packet-dropped logic
+======================================
+
+``make ring-mutants`` applies each of 22 hand-written mutants of the ring
+node's new logic (``tests/cases/ring_mutants/mutants.toml``) to a copy of
+the RTL and runs ``ring``, ``ring_drop`` and ``reset_ring`` against it.
+A mutant is caught when a run fails; one listed as equivalent must pass
+every run, for the reason given with it.
+On the RTL of release 1.2 it reports 19 caught, 3 equivalent and none
+surviving, in about 4 minutes.
+The next table gives the three that no run can catch.
+
+=========================  ====================================================
+Mutant                     Why no port shows it
+=========================  ====================================================
+drop_on_every_word_of_run  the later words of a dropped run pass before any
+                           clearing write can arrive, and the bit is sticky
+clear_wins_over_drop       a drop and a clearing write never fall in one cycle
+drop_wins_over_reset       a drop can come only in the reset's first cycle, and
+                           a reset of four cycles or more clears the bit after
+=========================  ====================================================
+
+Run on a mutant that changes only a comment, the check failed as it must:
+
+.. code-block:: text
+
+   comment_only  SURVIVED        every run passes
+   0 caught, 0 equivalent, 1 survived, 1 mutants
+   RING MUTANTS FAIL  1 of 1 mutants survived, gave no result or contradict their listing
+
+A STATUS read comes at least three cycles after the first word of any
+dropped run reaches the second stage, so a flag set up to two cycles late
+would pass every run.
+Sign-off's own mutant draw in F10 caught 30 of 30 and 16 of 20, with the
+same survivors as F8 (91, 94, 96 and 109).
+
