@@ -40,8 +40,10 @@ while {[gets $file line] >= 0} {
 close $file
 puts "ECO plan: [llength $rows] connections"
 
-# Nets that gain or lose a pin lose their wires and are routed again. The
-# spares' tie nets are among them.
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
 # The pass-through nets' layer range (set_net_routing) is lifted while the
 # patch is routed and set again after. Most of those nets reach a pin just
 # off their layers, and the detailed router otherwise routes some of them
@@ -61,6 +63,8 @@ dict for {layers names} $ranges {
   set_net_routing -reset [get_nets $names]
 }
 
+# Nets that gain or lose a pin lose their wires and are routed again. The
+# spares' tie nets are among them.
 set touched [dict create]
 set held [dict create]
 global_route -start_incremental
