@@ -189,19 +189,24 @@ The views of R13 (run V5, ``make views``) against those of R12 (V4) give
 the chip's side of the change (``scripts/compare_views.py``).
 The LEF is identical byte for byte.
 In Liberty, 9 of the 2,238 arcs at SS and 3 at FF moved by 0.5 ps or more,
-as the next table gives.
+as the next table gives, each arc at its worst point of the table.
 
-=====================  ============  ==============  =========  =========
-Pin                    Arc           Corner          V4 (ps)    V5 (ps)
-=====================  ============  ==============  =========  =========
-``ring_in_valid``      setup         SS              133.87     147.70
-``ring_in_valid``      setup         FF              74.20      81.34
-``ring_out_data[4]``   clock to out  SS              790.58     792.16
-``ring_out_data[10]``  clock to out  SS              770.30     771.81
-``ring_out_data[3]``   clock to out  SS              665.81     664.57
-``fill_data[92]``      setup         SS              6.27       7.80
-``fill_data[92]``      hold          SS              242.48     241.68
-=====================  ============  ==============  =========  =========
+=====================  ============  ======  =======  =======
+Pin                    Arc           Corner  V4 (ps)  V5 (ps)
+=====================  ============  ======  =======  =======
+``ring_in_valid``      setup         SS      133.87   147.70
+``ring_out_data[4]``   clock to out  SS      790.58   792.16
+``fill_data[92]``      setup         SS      6.27     7.80
+``ring_out_data[10]``  clock to out  SS      770.30   771.81
+``ring_out_data[3]``   clock to out  SS      665.81   664.57
+``fill_data[92]``      hold          SS      242.48   241.68
+``ring_out_data[5]``   clock to out  SS      804.53   805.07
+``ring_in_data[22]``   setup         SS      -38.90   -39.41
+``ring_out_data[25]``  clock to out  SS      771.44   771.95
+``ring_in_valid``      setup         FF      74.20    81.34
+``fill_data[92]``      setup         FF      0.49     1.19
+``fill_data[92]``      hold          FF      149.13   148.62
+=====================  ============  ======  =======  =======
 
 ``ring_in_valid`` now also reaches the new flop, through the drop term.
 Its setup stays far inside the ring's 4 ns budget, and no hold arc of a

@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================
-Run Record: Hand-off Views (V1 to V4)
+Run Record: Hand-off Views (V1 to V5)
 =====================================
 
 1. Views
@@ -47,6 +47,8 @@ The next lines are from the log of F8.
    into     min  u_q_valid_reg/QN     u_block/q_valid          187.5     141.6      45.9
    out_of   min  u_block/out_valid    u_out_valid_reg/D        265.4     186.9      78.5
    result           PASS
+
+V5, the views of layout R13 of release 1.2, is recorded in section 9.
 
 Each view is rebuilt only when the content of the files that it reads
 changes, and each check likewise.
@@ -420,8 +422,116 @@ so the two shift models and check_shift add about 15 s.
 A run with nothing changed is mostly the hashing of about 500 MB of
 inputs.
 
-9. Not covered
-==============
+9. Views of R13 (V5)
+====================
+
+9.1 Build and checks
+--------------------
+
+V5 was built by ``make views`` from R13, the layout of release 1.2
+(``final.def`` ``f81d9de91080``), whose whole sign-off is F10.
+The rules, scripts and checks are those of V4.
+All four checks passed, and the next lines are from the beginning of
+their reports.
+
+.. code-block:: text
+
+   size_um        232.200 x 116.100
+   signal_pins    1406
+   pins_on_edge   1406
+   supply_pins    2 on M9
+   obstructions   M1 M2 M3 M4 M5 M6 M7 M8
+   result         PASS
+   ss ports          1406
+   ff ports          1406
+   outputs           568
+   ff_below_ss       1136 of 1136
+   result            PASS
+   ss   scan_pins 17, equal 17, arcs 32
+   ff   scan_pins 17, equal 17, arcs 32
+   result    PASS
+   ports               1406
+   cells               46997
+   nets                50250
+   unlinked_cells      0
+   physical_cells      0
+   unannotated         894 drivers, 0 of them loaded
+   result              PASS
+
+The netlist has the 46,997 cells of V4 and 9 nets more (50,241 in V4),
+the nets ``eco_*`` of the patch, and 7 fewer drivers without annotation,
+none of them loaded in either.
+The arc sets of both models are those of V4, and no value of the clock
+tree path arcs moved by more than 0.05 ps (``clk`` 219.9 to 295.7 ps at
+SS, 134.5 to 179.2 ps at FF).
+
+9.2 Test top
+------------
+
+``make views-top`` passed on V5.
+Its layout report and global route equal those of V4 (1,406 routed pins,
+38 of 38 straps under a top strap, 1,408 nets and 15,599 µm without
+overflow).
+The registers took 257.8 ps at SS and 156.8 ps at FF, and the judged
+paths are given in ps in the next table.
+
+======  ===============================  ========  ========  ========  ======
+Corner  Path                             Side      Arrival   Required  Slack
+======  ===============================  ========  ========  ========  ======
+SS      register to ``q_valid``          setup     324.0     780.8     456.8
+SS      ``out_valid`` to register        setup     545.7     1219.5    673.8
+FF      register to ``q_valid``          hold      187.5     141.6     45.9
+FF      ``out_valid`` to register        hold      265.4     186.9     78.5
+======  ===============================  ========  ========  ========  ======
+
+Every figure of the table equals V4's.
+Of the sides that are only reported, the two hold arrivals at SS are
+0.1 ps later than on V4 (316.4 and 457.4 ps).
+
+The top was also timed with its registers at zero latency, by its timing
+script without the latency, outside the build.
+Hold into ``q_valid`` then fails by 129.2 ps at SS and 99.2 ps at FF on
+V5, and by 129.2 and 99.1 ps on V4.
+The integration notes of release 1.1 gave 140.7 and 110.9 ps on V4, from
+a session whose settings were not recorded, so the difference lies in the
+session and not in the views.
+
+9.3 Against V4
+--------------
+
+``scripts/compare_views.py`` compares V5 with V4, which the flow of
+release 1.1 built and this release keeps unchanged.
+The LEF is identical byte for byte (sha256 ``0eca9464feb9``), and so are
+both SDC copies, while the GDS, the SPEF, the netlist and both Liberty
+views differ.
+The script takes the largest value of each arc's tables.
+Of the 2,238 arcs of each model, 9 at SS and 3 at FF moved by 0.5 ps or
+more, as the next table gives.
+
+=====================  ============  ===============  ======  =======  =======  ===========
+Pin                    Clock         Arc              Corner  V4 (ps)  V5 (ps)  Change (ps)
+=====================  ============  ===============  ======  =======  =======  ===========
+``ring_in_valid``      ``ring_clk``  setup            SS      133.87   147.70   +13.83
+``ring_out_data[4]``   ``ring_clk``  clock to output  SS      790.58   792.16   +1.58
+``fill_data[92]``      ``clk``       setup            SS      6.27     7.80     +1.53
+``ring_out_data[10]``  ``ring_clk``  clock to output  SS      770.30   771.81   +1.51
+``ring_out_data[3]``   ``ring_clk``  clock to output  SS      665.81   664.57   -1.24
+``fill_data[92]``      ``clk``       hold             SS      242.48   241.68   -0.80
+``ring_out_data[5]``   ``ring_clk``  clock to output  SS      804.53   805.07   +0.54
+``ring_in_data[22]``   ``ring_clk``  setup            SS      -38.90   -39.41   -0.51
+``ring_out_data[25]``  ``ring_clk``  clock to output  SS      771.44   771.95   +0.51
+``ring_in_valid``      ``ring_clk``  setup            FF      74.20    81.34    +7.14
+``fill_data[92]``      ``clk``       setup            FF      0.49     1.19     +0.70
+``fill_data[92]``      ``clk``       hold             FF      149.13   148.62   -0.51
+=====================  ============  ===============  ======  =======  =======  ===========
+
+Read by the check of the views, with a sharp clock edge and 5 fF, the
+clock-to-output of no output moved by more than 1.8 ps (``ring_out_data[4]``,
+early at SS), and the least and greatest over the 568 outputs moved by
+0.1 ps at most.
+
+10. Not covered
+===============
 
 The top is routed globally only, with no detailed route, DRC or LVS, and
 its timing rests on the router's estimate from global routes.
@@ -434,3 +544,17 @@ The input setup and hold tables were read but not compared with the flat
 layout.
 Both SDC copies source the sign-off helper from ``/opt/signoff``, which a
 reader of them needs too.
+
+For V5 the following was not checked.
+
+* ``make views-top-bad`` was not run on V5.
+* The comparison with V4 looks at the largest value of each arc's tables,
+  so a change below 0.5 ps there can hide a larger one elsewhere in the
+  same table.
+* The GDS carries the date of its writing in its headers.
+  The patch stage was run again after F10 and gave the same final DEF,
+  and the GDS of V5 is a copy of the GDS of that run, whose checksum
+  (``607ce422ad68``) differs from the one that F10 recorded
+  (``9db756abc9ca``).
+  The earlier GDS was not kept, so it was not shown that only the dates
+  differ.
