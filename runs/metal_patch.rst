@@ -53,6 +53,9 @@ every net that gains or loses a pin, routes those nets again by an
 incremental global route and a detailed route, and puts the new flop into
 chain 7.
 The flow's own final report and GDS steps follow.
+On this platform the flow's fill step only copies the routed database, as
+it did for R12 (no density fill rules; the filler cells were placed before
+routing and stay), so the patch writes the fill stage's database itself.
 The stage takes 50 seconds and gives the same final DEF on every run
 (sha256 ``f81d9de91080``); the layout is run R13.
 Its log reads:

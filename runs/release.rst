@@ -3,9 +3,9 @@
    release.rst: release runs from a clean checkout
    ===========================================================================
 
-==================================================
-Run Record: Releases 1.0 (F5, F6) and 1.1 (F9)
-==================================================
+==============================================================
+Run Record: Releases 1.0 (F5, F6), 1.1 (F9) and 1.2 (F11)
+==============================================================
 
 1. Runs
 =======
@@ -109,4 +109,56 @@ The own checks that followed printed these lines.
    test top           1406 of 1406 pins routed, PASS at SS and FF
 
 Nothing stood in ``signoff/pending`` at release 1.1.
+
+4. Release 1.2
+==============
+
+Release 1.2 is layout R13: R12 with the metal patch for STATUS bit 4 and
+the metal revision in ID (Run Record: Metal Patch of Release 1.2).
+Its release run no longer rebuilds the block from its RTL.
+``make signoff`` first rebuilds R12 from commit ``b672318``, taken out of
+the history with ``git archive``, then runs the patch stage on R12's
+final database, synthesizes the current RTL as sign-off's reference, and
+builds the views.
+F11 ran on commit ``5190980`` from a fresh clone with an empty ``build/``
+and took 34 minutes, of which about 6 built R12, the patch and the views,
+21 were the sign-off and 6 the own checks.
+The rebuilt R12 had R12's final DEF byte for byte (sha256
+``64f56e4030f6``), and the patched layout R13's (sha256
+``f81d9de91080``).
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 242 s
+   PASS  equiv        6 of 6 items passed, 243 s
+   PASS  mutants      2 of 2 items passed, 258 s
+           note: survivor 8 (all): rtl/bank_arbiter.sv:50: u_smp.u_arb.port_grant[0] stuck at 1 in 'port_grant[p] & port_mask[p][h][j]', in the logic of u_smp.u_arb.read_bank
+   PASS  gatesim      22 of 22 items passed, 482 s
+   PASS  rtl          7 of 7 items passed, 670 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 124 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 31 passed; not applicable: antenna, rebuilt, levels
+
+As at release 1.1, the extra bench does not count at a release, so
+mutant 8 survives there and the mutant figures are 29 of 30 and 16 of 20.
+All thirteen planted faults failed their checks, the four of the spare
+check and the two layout-target faults of a release among them, and the
+record's 18 figures equalled those of F10 and its goals run.
+The own checks that followed printed these lines.
+
+.. code-block:: text
+
+   scan shift         9 passed, 0 failed (chain 7 at 1,373)
+   four-state reset   44 passed, 0 failed
+   equivalence        synth: 37963 cells, EQUIVALENT; layout: 46997 cells, EQUIVALENT
+                      2 passed, 0 failed
+   layout targets     6 passed, 0 failed
+   spare check        spares used 9 of 767 in 3 clusters, as planned; 0 failed
+   floorplan check    0 failed
+   flow checks        func and shift, 0 failures each
+   test top           PASS at SS and FF
+   ring mutants       19 caught, 3 equivalent, 0 survived
+
+Nothing stood in ``signoff/pending`` at release 1.2.
 
