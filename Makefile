@@ -219,6 +219,12 @@ spare-map: $(FLOW_BUILD)/final.def
 route-change: $(FLOW_BUILD)/final.def
 	python3 scripts/route_change.py --start $(BASE_BUILD)/final.def --final $< --plan $(ECO_PLAN)
 
+# LEF and Liberty arcs of the patched layout's views against R12's
+.PHONY: views-compare
+
+views-compare: views base-views
+	python3 scripts/compare_views.py --old $(BASE_BUILD)/views --new $(VIEWS_DIR)
+
 # Setup and hold of every path into a flop pin that the patch connects, and
 # out of its new flop, at each corner in each mode, on the final layout
 .PHONY: eco-paths

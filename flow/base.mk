@@ -45,3 +45,17 @@ $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def &: $(BASE_MARKER) FORCE
 	  FLOW_BUILD=$(abspath $(BASE_BUILD)) gds
 
 $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def: MAKEOVERRIDES :=
+
+# ----------------------------------------------------------------------------
+# Hand-off views of R12
+# ----------------------------------------------------------------------------
+
+# The views of release 1.1, made by that release's own rules, so that the
+# views of the patched layout can be compared with them.
+.PHONY: base-views
+
+base-views: $(BASE_BUILD)/final.def
+	$(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
+	  FLOW_BUILD=$(abspath $(BASE_BUILD)) views
+
+base-views: MAKEOVERRIDES :=

@@ -188,8 +188,11 @@ the other 3 as equivalent with their reasons (section 5).
 4. Views
 ========
 
-The views of R13 (run V5, ``make views``) against those of R12 (V4) give
-the chip's side of the change (``scripts/compare_views.py``).
+The views of R13 (run V5, ``make views``) against those of R12 give the
+chip's side of the change (``make views-compare``, which builds R12's
+views by the rules of release 1.1 and runs ``scripts/compare_views.py``).
+R12's views rebuilt so gave the same comparison as V4, the views of
+release 1.1's own build.
 The LEF is identical byte for byte.
 In Liberty, 9 of the 2,238 arcs at SS and 3 at FF moved by 0.5 ps or more,
 as the next table gives, each arc at its worst point of the table.
@@ -230,9 +233,6 @@ The test top of the views (``make views-top``) passes on V5.
   set up to two cycles late would pass the bench.
 * The two inverters that drove the old read-data inputs remain with open
   outputs, since a metal-only patch cannot remove them.
-* The views of R12 that the table of section 4 compares were built by the
-  flow of release 1.1 (run V4) and are not rebuilt by this release's
-  ``make``.
 
 .. image:: patch.png
    :width: 600
