@@ -447,7 +447,9 @@ lost rather than slow:
   and do not set it.
 * A write to STATUS with data bit 4 set clears it; the write's other bits
   act as before.
-* ``ring_rst_n`` clears it.
+* ``ring_rst_n`` clears it, and a run whose first word reaches the second
+  stage in a cycle in which the ring's internal reset is asserted does not
+  set it.
 * When a drop and a clearing write meet in one cycle, the bit stays set.
   With the framing of section 7.1 they never do: the drop is decided on a
   run's first word and the write on a whole packet's second word, and the

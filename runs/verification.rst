@@ -17,16 +17,21 @@ The workload run measures 12,252 cycles against 11,520 conflict-free
 cycles, a sustained figure of 94.0% against the limit of 80%.
 The bench was seen to fail on a case file with one expected beat altered.
 
-``make test`` builds the bench with four checkers bound inside the design,
+``make test`` builds the bench with five checkers bound inside the design,
 which the sign-off bench may not do.
 Only the bank read checker also runs in sign-off, in an extra bench
 (section 2), and the others run in neither the sign-off bench nor its
 gate-level and mutant runs.
-The next table gives them.
-All pass in all ten runs in both simulators, and at ``LANES`` = 1, 2 and 4.
+The next table gives their assertions, which the ring drop checker judges
+at every rising edge of ``ring_clk`` and the others at every rising edge of
+``clk``.
+The first four checkers pass in all ten runs in both simulators, and at
+``LANES`` = 1, 2 and 4.
+The ring drop checker passes in the eleven runs of ``make test`` and was
+run in no other simulator and at no other ``LANES``.
 
 ======================  ==================  =================================================
-Assertion               Bound to            Property, at every rising edge of ``clk``
+Assertion               Bound to            Property
 ======================  ==================  =================================================
 a_head_weight_in_time   sample_sequencer    the last sample of a head takes its weight
                                             (``weight_load``) no later than four cycles after
@@ -36,10 +41,26 @@ a_ready_low_in_reset    taranto_dsa         ``q_ready``, ``fill_ready`` and ``ou
 a_bank_word_rate        fakeram_256x64      no bank reads one row in three cycles running
 a_lookup_in_phase       softmax_unit        the exp table is looked up only in the sum and
                                             weight phases
+a_drop_sets_flag        ring_node           STATUS bit 4 is set in the cycle after a run's
+                                            first word is in the second input stage without
+                                            the rest of a whole packet behind it
+a_flag_rises_on_drop    ring_node           the bit rises in no other cycle
+a_drop_once_per_run     ring_node           ``run_dropped`` is high in at most one cycle of a
+                                            run of valid words
+a_flag_falls_on_clear   ring_node           the bit falls only after a cycle of the ring
+                                            reset ``ring_rst`` or of a STATUS write with data
+                                            bit 4 set and no drop
+a_write_clears_flag     ring_node           such a write clears the bit
+a_reset_clears_flag     ring_node           every cycle of ``ring_rst`` clears the bit
 ======================  ==================  =================================================
 
-Each was seen to fail on a broken copy of the RTL, the last two on the
-mutants of section 3.
+The ring drop checker takes the drop and the clearing write from the
+framing of the Taranto-DSA Interface Specification, section 7.1, applied
+to the input stages, and reads only ``run_dropped`` from the node's own
+decision.
+Each checker was seen to fail on a broken copy of the RTL, the bank read
+and exp lookup checkers on the mutants of section 3 and the ring drop
+checker on those of section 6.
 A copy that reads the last sample of each head up to five cycles early, so
 that it waits in the window-check stage, fails ``a_head_weight_in_time``
 in nine runs, while its output beats stay correct.
@@ -249,24 +270,79 @@ failing line's own prefix, which does not follow the layout.
 6. Mutants of the packet-dropped logic
 ======================================
 
-``make ring-mutants`` applies each of 22 hand-written mutants of the ring
+``make ring-mutants`` applies each of 23 hand-written mutants of the ring
 node's new logic (``tests/cases/ring_mutants/mutants.toml``) to a copy of
 the RTL and runs ``ring``, ``ring_drop`` and ``reset_ring`` against it.
-A mutant is caught when a run fails; one listed as equivalent must pass
-every run, for the reason given with it.
-On the RTL of release 1.2 it reports 19 caught, 3 equivalent and none
+The runs are built by the bench script of ``make test``, so the checkers of
+section 1 are bound in them.
+A mutant is caught when a run fails, at a bench check or at a checker, and
+one listed as equivalent must pass every run, for the reason given with it.
+On the RTL of release 1.2 it reports 21 caught, 2 equivalent and none
 surviving, in about 4 minutes.
-The next table gives the three that no run can catch.
+The next table gives each mutant with the runs that fail and the first
+failure in the first of them.
+
+=========================  ===========================  ========================================
+Mutant                     Runs failed                  First failure
+=========================  ===========================  ========================================
+drop_inverted              ring, ring_drop, reset_ring  a_flag_rises_on_drop
+drop_stuck_low             ring, ring_drop, reset_ring  a_drop_sets_flag
+drop_stuck_high            ring, ring_drop, reset_ring  a_flag_rises_on_drop
+whole_term_lost            ring, ring_drop, reset_ring  a_flag_rises_on_drop
+drop_on_any_word           ring, ring_drop, reset_ring  a_flag_rises_on_drop
+drop_needs_zero_hops       ring_drop                    a_drop_sets_flag
+drop_needs_done_clear      ring_drop                    a_drop_sets_flag
+drop_on_discarded_words    ring_drop, reset_ring        a_flag_rises_on_drop
+drop_on_every_word_of_run  ring, ring_drop              a_drop_once_per_run
+set_one_cycle_late         ring, ring_drop, reset_ring  a_drop_sets_flag
+sticky_lost                ring, ring_drop              a_flag_falls_on_clear
+clear_on_bit_1             ring, ring_drop              a_flag_falls_on_clear
+clear_ignores_bit_4        ring, ring_drop              a_flag_falls_on_clear
+clear_at_commit            ring_drop                    a_write_clears_flag
+clear_address_low_bits     ring_drop                    a_flag_falls_on_clear
+clear_by_read              ring, ring_drop              a_flag_falls_on_clear
+reset_keeps_flag           ring_drop, reset_ring        a_reset_clears_flag
+clear_wins_over_drop       none                         equivalent
+drop_wins_over_reset       none                         equivalent
+status_bit_3               ring, ring_drop, reset_ring  STATUS read 0x14, expected 0x04
+status_bit_5               ring, ring_drop              STATUS read 0x2C, expected 0x14
+id_revision_00             ring, ring_drop, reset_ring  ID read 0x7D5A0100, expected 0x7D5A0101
+id_revision_03             ring, ring_drop, reset_ring  ID read 0x7D5A0103, expected 0x7D5A0101
+=========================  ===========================  ========================================
+
+Two mutants are caught only by the ring drop checker.
+``drop_on_every_word_of_run`` decides a drop on every word of a dropped
+run, which changes no STATUS read because the bit is already set, and
+fails ``a_drop_once_per_run`` in the runs that drop runs of two or more
+words.
+It was listed as equivalent before the checker.
+``set_one_cycle_late`` sets the bit from a registered copy of the drop
+condition.
+A STATUS read comes at least three cycles after the first word of any
+dropped run reaches the second stage, so without the checker a bit set up
+to two cycles late passes every run.
+With it, the mutant fails ``a_drop_sets_flag`` in all three runs.
+
+The next table gives the two mutants that no run catches.
 
 =========================  ====================================================
-Mutant                     Why no port shows it
+Mutant                     Why no run shows it
 =========================  ====================================================
-drop_on_every_word_of_run  the later words of a dropped run pass before any
-                           clearing write can arrive, and the bit is sticky
 clear_wins_over_drop       a drop and a clearing write never fall in one cycle
 drop_wins_over_reset       a drop can come only in the reset's first cycle, and
                            a reset of four cycles or more clears the bit after
 =========================  ====================================================
+
+``clear_wins_over_drop`` is equivalent at every signal, because a drop
+needs a run's first word in the second stage and a write a whole packet's
+second word.
+``drop_wins_over_reset`` is not.
+It sets the bit for one cycle inside the reset when a dropped run's first
+word is in the second stage at the reset's first edge, and
+``a_reset_clears_flag`` then fails.
+A bench of the ring node alone with that timing failed the assertion on the
+mutant at 115 ns and passed on the RTL, but no run of the testbench drops a
+run at that edge, so the mutant stays listed as equivalent.
 
 Run on a mutant that changes only a comment, the check failed as it must:
 
@@ -276,9 +352,7 @@ Run on a mutant that changes only a comment, the check failed as it must:
    0 caught, 0 equivalent, 1 survived, 1 mutants
    RING MUTANTS FAIL  1 of 1 mutants survived, gave no result or contradict their listing
 
-A STATUS read comes at least three cycles after the first word of any
-dropped run reaches the second stage, so a flag set up to two cycles late
-would pass every run.
 Sign-off's own mutant draw in F10 caught 30 of 30 and 16 of 20, with the
 same survivors as F8 (91, 94, 96 and 109).
-
+The ring drop checker is not in sign-off's benches, whose design check
+refuses every ``bind`` (section 2).

@@ -73,6 +73,8 @@ def mutate(mutant):
     return "".join(lines), None
 
 
+# The bench script binds the checkers that make test binds, so a checker that
+# fires fails its run here too.
 def run_variant(name, text):
     """Bench results of one variant: (failed runs, first failure line), or None if it did not build."""
     folder = Path(args.build) / name
@@ -100,11 +102,20 @@ def run_variant(name, text):
     first = ""
     for run in failed:
         log = folder / f"test={run}.log"
-        lines = [line for line in log.read_text().splitlines() if "BENCH FAIL" in line] if log.exists() else []
+        log_lines = log.read_text().splitlines() if log.exists() else []
+        lines = [failure(line) for line in log_lines if "BENCH FAIL" in line or "Assertion failed in " in line]
         if lines:
-            first = lines[0].replace("BENCH FAIL ", "")
+            first = lines[0]
             break
     return failed, first
+
+
+def failure(line):
+    """The bench's failure text, or a bound checker's assertion name and message."""
+    if "Assertion failed in " not in line:
+        return line.split("BENCH FAIL ", 1)[-1]
+    path, _, message = line.split("Assertion failed in ", 1)[1].partition(": ")
+    return f"{path.split('.')[-1]}: {message}"
 
 
 # Unmutated design

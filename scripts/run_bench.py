@@ -26,7 +26,7 @@ files += design["files"] + bench["files"]
 # not look inside the design. Sign-off runs the bank read checker in a bench
 # of its own.
 files += ["tb/head_weight_check.sv", "tb/reset_handshake_check.sv", "tb/bank_read_check.sv",
-          "tb/exp_lookup_check.sv"]
+          "tb/exp_lookup_check.sv", "tb/ring_drop_check.sv"]
 period = design["clocks"][0]["period_ns"]
 os.makedirs(args.build, exist_ok=True)
 
