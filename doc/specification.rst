@@ -941,7 +941,8 @@ Its runs are given in the next table, and all of them together take under
      - STATUS bit 4: runs of 1, 3 and 4 words each before a whole packet,
        headers of every kind in dropped runs, writes that do and do not
        clear it, a clearing write next to a drop and inside a dropped run,
-       runs during and just after the ring reset, and reads of ID
+       runs during and just after the ring reset, a dropped run whose first
+       word meets the reset's first cycle, and reads of ID
    * - ``reset_compute``
      - ``rst_n`` alone in mid-query, mid-load and mid-burst under
        back-pressure, an access in the first cycle after release, and a

@@ -182,8 +182,12 @@ The scan-shift check first counted the new flop as a spare and failed
 (11,965 scan flops in the netlist, 11,966 in the chain file); it now
 leaves out only the spare flops whose clock is still on their tie net,
 and shifts all eight chains with chain 7 at 1,373.
-``make ring-mutants`` caught 19 of 22 mutants of the new logic, and lists
-the other 3 as equivalent with their reasons (section 5).
+``make ring-mutants`` caught 19 of 22 mutants of the new logic at F10, and
+listed the other 3 as equivalent with their reasons (section 5).
+After F10 a checker of the flag bound inside the ring node and a step of
+``ring_drop`` that times a drop on the ring reset's first cycle were added
+to the bench, and it now catches 22 of 23, a mutant that sets the flag a
+cycle late among them (Run Record: Bench and Mutants, section 6).
 
 4. Views
 ========
@@ -226,11 +230,12 @@ The test top of the views (``make views-top``) passes on V5.
 * A drop and a clearing write never fall in one cycle, so the rule that
   the drop wins cannot be seen at the ports; the mutant that swaps the
   two is listed as equivalent.
-  So is the one that lets a drop win over the reset, which a reset pulse
-  of four cycles hides, and the one that sets the flag on every word of a
-  dropped run, which a sticky bit cannot show.
-* A STATUS read sees the flag at least three cycles after the drop, so a
-  set up to two cycles late would pass the bench.
+* At F10 two more mutants were listed so (a drop that wins over the
+  reset's first cycle, a drop on every word of a run), and a flag set up
+  to two cycles late would have passed the bench, since a STATUS read
+  sees the flag at least three cycles after a drop. The checker bound in
+  ``make test`` since catches all three, but sign-off's bench refuses a
+  bind, so sign-off does not judge them.
 * The two inverters that drove the old read-data inputs remain with open
   outputs, since a metal-only patch cannot remove them.
 

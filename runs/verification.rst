@@ -277,8 +277,8 @@ The runs are built by the bench script of ``make test``, so the checkers of
 section 1 are bound in them.
 A mutant is caught when a run fails, at a bench check or at a checker, and
 one listed as equivalent must pass every run, for the reason given with it.
-On the RTL of release 1.2 it reports 21 caught, 2 equivalent and none
-surviving, in about 4 minutes.
+On the RTL of release 1.2 it reports 22 caught, 1 equivalent and none
+surviving, in about 5 minutes.
 The next table gives each mutant with the runs that fail and the first
 failure in the first of them.
 
@@ -303,14 +303,14 @@ clear_address_low_bits     ring_drop                    a_flag_falls_on_clear
 clear_by_read              ring, ring_drop              a_flag_falls_on_clear
 reset_keeps_flag           ring_drop, reset_ring        a_reset_clears_flag
 clear_wins_over_drop       none                         equivalent
-drop_wins_over_reset       none                         equivalent
+drop_wins_over_reset       ring_drop                    a_reset_clears_flag
 status_bit_3               ring, ring_drop, reset_ring  STATUS read 0x14, expected 0x04
 status_bit_5               ring, ring_drop              STATUS read 0x2C, expected 0x14
 id_revision_00             ring, ring_drop, reset_ring  ID read 0x7D5A0100, expected 0x7D5A0101
 id_revision_03             ring, ring_drop, reset_ring  ID read 0x7D5A0103, expected 0x7D5A0101
 =========================  ===========================  ========================================
 
-Two mutants are caught only by the ring drop checker.
+Three mutants are caught only by the ring drop checker.
 ``drop_on_every_word_of_run`` decides a drop on every word of a dropped
 run, which changes no STATUS read because the bit is already set, and
 fails ``a_drop_once_per_run`` in the runs that drop runs of two or more
@@ -323,26 +323,31 @@ dropped run reaches the second stage, so without the checker a bit set up
 to two cycles late passes every run.
 With it, the mutant fails ``a_drop_sets_flag`` in all three runs.
 
-The next table gives the two mutants that no run catches.
+``drop_wins_over_reset`` lets a drop in the ring reset's first cycle set
+the bit, against the Taranto-DSA Interface Specification, section 7.3.
+The reset's second cycle clears it again, and no STATUS read is executed
+during the reset, so the ports cannot show it.
+The last step of ``ring_drop`` gives it that timing.
+The bit is cleared and read as clear, ``ring_rst_n`` is held low for six
+cycles, and a single valid word is sent in the second of them.
+In the bench the reset synchronizer follows the port at the second
+rising edge of ``ring_clk`` and the node's reset one edge later (section
+3.1 of the same specification), so the node's reset first holds in the
+cycle in which that word is in the second input stage.
+A STATUS read after the reset expects bit 4 clear.
+The RTL passes, and the mutant fails ``a_reset_clears_flag`` at 3,879 ns.
+It was listed as equivalent until this step was added.
+The reference model needed no change, because it discards a run cut by
+the reset and the reset clears the bit, so the expected read is the same
+whichever cycle the node's reset starts in.
+The step reaches the rule only while the bench drives ``ring_rst_n`` at
+the falling edge of ``ring_clk``, and nothing but this mutant shows that
+it does.
 
-=========================  ====================================================
-Mutant                     Why no run shows it
-=========================  ====================================================
-clear_wins_over_drop       a drop and a clearing write never fall in one cycle
-drop_wins_over_reset       a drop can come only in the reset's first cycle, and
-                           a reset of four cycles or more clears the bit after
-=========================  ====================================================
-
-``clear_wins_over_drop`` is equivalent at every signal, because a drop
-needs a run's first word in the second stage and a write a whole packet's
-second word.
-``drop_wins_over_reset`` is not.
-It sets the bit for one cycle inside the reset when a dropped run's first
-word is in the second stage at the reset's first edge, and
-``a_reset_clears_flag`` then fails.
-A bench of the ring node alone with that timing failed the assertion on the
-mutant at 115 ns and passed on the RTL, but no run of the testbench drops a
-run at that edge, so the mutant stays listed as equivalent.
+Only ``clear_wins_over_drop`` passes every run.
+It is equivalent at every signal, because a drop needs a run's first word
+in the second stage and a write a whole packet's second word, so the two
+never fall in one cycle.
 
 Run on a mutant that changes only a comment, the check failed as it must:
 

@@ -1326,6 +1326,16 @@ def run_ring_drop():
     run.ring_run([read_id])
     run.ring_read(status)
     run.ring_read(M.ADDR_ID)
+
+    # a run dropped in the reset's first cycle sets nothing
+    run.ring_write(status, clear)
+    run.ring_read(status)
+    run.ring_idle(2)
+    # The node's reset rises at the third edge after the port falls, so the
+    # word sent in the next cycle is in the second stage then.
+    run.ring_reset(6, valid=(1,))
+    run.ring_idle(4)
+    run.ring_read(status)
     run.ring_go()
     return run
 
