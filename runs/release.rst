@@ -162,3 +162,11 @@ The own checks that followed printed these lines.
 
 Nothing stood in ``signoff/pending`` at release 1.2.
 
+After the release the bench gained a checker of the flag bound inside the
+ring node (``make test`` only) and a step of ``ring_drop`` that times a
+dropped run on the ring reset's first cycle.
+Run F12, with ``--only lock,design,bench,coverage,mutants,gatesim`` on R13
+and that bench, passed all six checks, with the same coverage (99.5% of
+lines, 98.5% of branches) and the same mutant survivors (91, 94, 96 and
+109) as F10.
+

@@ -39,3 +39,4 @@ F9,rtl,bc28b21a1edc,release,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,release 1.1 
 R13,rtl,c71cd14a6e08,eco,50.0,0.0,8.2,,0,8156.3,46987,0.547,5.0,R12 (rebuilt from b672318; final.def 64f56e4030f6) with the metal patch of release 1.2: 9 spares in c13 c18 c44 and 35 pins; 38 nets rewired; pass-through layer range lifted while routing; final.def f81d9de91080,
 F10,rtl,c71cd14a6e08,signoff,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,whole sign-off of R13 with --record: SIGNOFF PASS (30 passed); frozen against R12 with 0 cells added/removed/resized/moved and 38 nets rerouted; IR drop VDD 2.03% VSS 2.39%; power 73.3 mW; own checks pass,
 F11,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,release 1.2 from a clean checkout of 5190980: R12 rebuilt from b672318 byte for byte (64f56e4030f6) and R13 (f81d9de91080); SIGNOFF PASS (31 passed) with --release; faults 13 of 13; record 18 of 18; own checks pass,
+F12,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,sign-off of R13 with --only lock design bench coverage mutants gatesim on the bench with the bound flag checker and the reset-timed ring_drop step: all 6 pass (PARTIAL by --only),
