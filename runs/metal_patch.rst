@@ -70,8 +70,10 @@ Its log reads:
    ECO: layer range M6-M7 set again on 1203 nets
    ECO chains: spare_c18_flop1 after u_ring.ring_out_data\[4\]$_DFF_P_ in chain 7
 
-The first patch changed the wires of 70 nets, 41 of them far from the ring
-node, at the die's south edge among others.
+The first patch (run E1, in a development build) changed the wires of 70
+nets, 41 of them far from the ring node, at the die's south edge among
+others; its partial sign-off Q1 (slack and electrical) passed with setup
++56.2 ps and hold +6.4 ps.
 They were pass-through nets, which R12 holds to M6 and M7 with
 ``set_net_routing``; 133 of them reach a pin just off that range, and the
 detailed router routed some again to bring them closer.
@@ -103,6 +105,26 @@ flop's clock pin, which its ``except`` names, and none on M8, M9 and the
 vias above M7.
 The patch lands new V1 vias on cell pins, so M1 changes with M2 to M7,
 and the routing layers cannot be held by that check.
+The layers to hold were settled by three partial runs of the check, as
+the next table gives.
+
+======  ======  ========================================  ==========================================
+Run     Layout  Layers held                               Result
+======  ======  ========================================  ==========================================
+Q2      E1      M2 to M7, V1 to V6                        FAIL on every one (46 changes on M2, for
+                                                          one); equiv and rtl of the same run pass
+Q3      R13     M1, M8, M9, V7, V8, V9, Pad               FAIL on M1: 35 changes, new V1 vias
+                                                          (VIA12) on cell pins
+Q4      R13     M8, M9, V7, V8, V9, Pad                   PASS, 14 of 14 items; the setting of F10
+======  ======  ========================================  ==========================================
+
+The first reading of ``make eco-paths`` gave hold at the new flop's D
+from ``ring_in_valid`` of -87.6 ps at SS and -61.3 ps at FF: its session
+read the SDC before marking the tree as built, so the port budgets were
+placed against the ideal clock edge instead of the mean clock arrival.
+With the tree marked, as sign-off and the views do, the path is the one
+from ``stage_valid[0]`` at +110.3 and +51.3 ps, and Q1 and F10 agree that
+no hold path of the block is negative.
 
 3. Sign-off and checks
 ======================

@@ -170,3 +170,8 @@ and that bench, passed all six checks, with the same coverage (99.5% of
 lines, 98.5% of branches) and the same mutant survivors (91, 94, 96 and
 109) as F10.
 
+``.ci/run`` builds R12 and the patch since release 1.2.
+From a fresh clone with an empty ``HOME`` it passed on commit ``d58f7ae``
+in 17.8 minutes and on ``e03ac6f`` in 16.5 minutes, each ending
+``ci: 12 passed, 0 failed``.
+

@@ -36,7 +36,13 @@ F7,rtl,bc28b21a1edc,signoff,44.5,0.0,5.0,1,0,8030.7,47060,0.547,6.0,whole sign-o
 R12,rtl,bc28b21a1edc,final,50.0,0.0,8.2,0,0,8156.3,46987,0.547,5.0,R11 with a setup margin of 50 ps after detailed routing and trial routes that ignore stale reports; global route without overflow; final.def 64f56e4030f6 from an empty folder,
 F8,rtl,bc28b21a1edc,signoff,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,whole sign-off of R12 with --record: SIGNOFF PASS (29 passed); IR drop VDD 2.03% VSS 2.39%; power 73.3 mW; own checks pass with the spare check,
 F9,rtl,bc28b21a1edc,release,56.3,0.0,6.0,0,0,8031.0,46987,0.547,5.0,release 1.1 from a clean checkout of b672318: final.def equal to R12; SIGNOFF PASS (30 passed) with --release; own checks pass with the spare check,
+E1,rtl,c71cd14a6e08,eco,,,,,0,8156.3,46987,0.547,5.0,first patch of R12 (development build): 0 router violations; 70 nets rewired; 41 of them pass-through nets far from the ring node that the router routed again for their layer range; replaced by R13,
+Q1,rtl,c71cd14a6e08,signoff,56.2,0.0,6.4,,,,46987,,,partial sign-off of E1 (--only slack electrical): both pass,
+Q2,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,partial sign-off of E1 (--only frozen equiv rtl): equiv and rtl pass; frozen FAIL with the routing layers M2-M7 and V1-V6 listed under layers (every change on them counts),
+Q3,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,partial sign-off of R13 (--only frozen) with M1 M8 M9 and the vias above M7 listed: FAIL on M1 (35 new V1 landings on cell pins),
+Q4,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,partial sign-off of R13 (--only frozen) with M8 M9 V7 V8 V9 Pad listed: PASS; this setting went into F10,
 R13,rtl,c71cd14a6e08,eco,50.0,0.0,8.2,,0,8156.3,46987,0.547,5.0,R12 (rebuilt from b672318; final.def 64f56e4030f6) with the metal patch of release 1.2: 9 spares in c13 c18 c44 and 35 pins; 38 nets rewired; pass-through layer range lifted while routing; final.def f81d9de91080,
 F10,rtl,c71cd14a6e08,signoff,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,whole sign-off of R13 with --record: SIGNOFF PASS (30 passed); frozen against R12 with 0 cells added/removed/resized/moved and 38 nets rerouted; IR drop VDD 2.03% VSS 2.39%; power 73.3 mW; own checks pass,
+Q5,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,partial sign-off of R13 (--only frozen goals bench size placement --record) after F10: goals bound the four cell figures of frozen at 0 and record patch_nets=38 in runs/signoff.csv,
 F11,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,release 1.2 from a clean checkout of 5190980: R12 rebuilt from b672318 byte for byte (64f56e4030f6) and R13 (f81d9de91080); SIGNOFF PASS (31 passed) with --release; faults 13 of 13; record 18 of 18; own checks pass,
 F12,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,sign-off of R13 with --only lock design bench coverage mutants gatesim on the bench with the bound flag checker and the reset-timed ring_drop step: all 6 pass (PARTIAL by --only),
