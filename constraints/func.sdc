@@ -3,10 +3,24 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The compute clock's period in ps follows the speed grade: CLK_PERIOD_PS
+# from the environment, which the 1.1 GHz grade's flow and sign-off modes
+# set to 909, else the 1.0 GHz grade's 1000. The longest delay bound on a
+# crossing or an asynchronous input is one compute period.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 1000
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -119,8 +133,8 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # The configuration handshake (cfg_req, cfg_ack, cfg_ask, copy_valid) enters
 # two-flop bit_sync stages, and cfg_data is held stable while cfg_req is high,
 # so each crossing needs only a bound on its delay.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Held data and synchronized levels have no hold relation across the clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -128,5 +142,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Both resets are asserted asynchronously at their ports and reach the
 # registers through reset_sync, so they get a bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
