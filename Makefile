@@ -42,6 +42,19 @@ final:     $(FLOW_BUILD)/final.def
 gds:       $(FLOW_BUILD)/taranto_dsa.gds
 
 # ----------------------------------------------------------------------------
+# The 1.1 GHz speed grade
+# ----------------------------------------------------------------------------
+
+# 'make grade-TARGET' makes TARGET of the grade's own layout (flow/grade.mk)
+# in build/g1100: grade-gds, grade-signoff and the grade's checks.
+.PHONY: grade
+
+grade: grade-gds
+
+grade-%:
+	$(MAKE) --no-print-directory -f flow/grade.mk $*
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 

@@ -92,8 +92,10 @@ $(VIEWS_DIR)/taranto_dsa.gds: $(VIEW_STAMPS)/gds.sum
 $(VIEW_SPEF): $(VIEW_STAMPS)/spef.sum
 	cp $(FINAL_SPEF) $@
 
+# A speed grade whose period differs from the SDC's default sets it at the
+# top of its hand-off SDCs (VIEW_PERIOD_PS).
 $(VIEWS_DIR)/taranto_dsa_func.sdc $(VIEWS_DIR)/taranto_dsa_shift.sdc: $(VIEWS_DIR)/taranto_dsa_%.sdc: $(VIEW_STAMPS)/%.sum
-	cp constraints/$*.sdc $@
+	$(if $(VIEW_PERIOD_PS),{ printf '# Compute clock period of this speed grade in ps\nset ::env(CLK_PERIOD_PS) %s\n\n' $(VIEW_PERIOD_PS); cat constraints/$*.sdc; } > $@,cp constraints/$*.sdc $@)
 
 $(VIEWS_DIR)/taranto_dsa.lef: $(VIEW_STAMPS)/lef.sum
 	VIEW_LEF=$(abspath $@) $(call view_run,flow/views_lef.tcl)

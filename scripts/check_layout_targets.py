@@ -211,7 +211,9 @@ def main():
     parser.add_argument("--build", default="build/checks/layout")
     parser.add_argument("--max-slvt", type=float, default=SLVT_SHARE)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--clk-period", type=float, default=CLOCKS["clk"], help="compute clock period, ps")
     args = parser.parse_args()
+    CLOCKS["clk"] = args.clk_period
 
     os.chdir(ROOT)
     os.makedirs(args.build, exist_ok=True)

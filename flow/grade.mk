@@ -1,0 +1,241 @@
+# ============================================================================
+# grade.mk: the 1.1 GHz speed grade, a layout of its own from the RTL to GDS
+# ============================================================================
+
+# Called from the Makefile as 'make grade-TARGET' (make -f flow/grade.mk
+# TARGET). The grade is release 1.2's logic laid out again for a 0.909 ns
+# compute clock, in R12's outline and with R12's pins, in build/g1100.
+
+GRADE         := 1100
+GRADE_VARIANT := g1100
+FLOW_BUILD    := build/g$(GRADE)
+
+# The compute clock's period in ps, which both SDCs read
+export CLK_PERIOD_PS := 909
+
+include tools/flow.mk tools/layout.mk
+
+RTL_FILES ?= rtl/dsa_pkg.sv $(filter-out rtl/dsa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES = $(wildcard rtl/*.svh)
+
+NETLIST  = $(FLOW_BUILD)/synth/taranto_dsa.v
+RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/taranto_dsa/$(GRADE_VARIANT)
+STAMPS   = $(FLOW_BUILD)/stamps
+LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+.DEFAULT_GOAL := gds
+
+# The hand-off views name the grade's period in their SDCs.
+VIEW_PERIOD_PS = $(CLK_PERIOD_PS)
+
+include flow/views.mk
+include flow/base.mk
+
+# R12's plan (outline, macros, pin regions, keep-outs) and the pin
+# placement that R12's flow wrote, from the 1.0 GHz grade's build
+PLAN        = $(BASE_BUILD)/plan/floorplan.tcl
+GRADE_PINS  = $(BASE_RESULTS)/3_2_place_iop.tcl
+
+layout_flow += FLOW_VARIANT=$(GRADE_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/grade_config.mk \
+  FLOORPLAN_DIR=$(abspath $(BASE_BUILD)/plan) GRADE_PINS=$(abspath $(GRADE_PINS))
+
+.PHONY: synth floorplan place cts route final gds check picture route-picture clean
+.DELETE_ON_ERROR:
+
+synth:     $(NETLIST)
+floorplan: $(FLOW_BUILD)/floorplan.def
+place:     $(FLOW_BUILD)/place.def
+cts:       $(FLOW_BUILD)/cts.def
+route:     $(FLOW_BUILD)/route.def
+final:     $(FLOW_BUILD)/final.def
+gds:       $(FLOW_BUILD)/taranto_dsa.gds
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so stages follow content rather than dates.
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+CONFIG_FILES = flow/config.mk flow/grade_config.mk
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/pins.tcl flow/grade_pins.tcl flow/place_repair.tcl flow/report.tcl,))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk,))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))
+
+$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/final.def
+$(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
+$(STAMPS)/cts.sum:       $(FLOW_BUILD)/place.def
+$(STAMPS)/route.sum:     $(FLOW_BUILD)/cts.def
+$(STAMPS)/final.sum:     $(FLOW_BUILD)/route.def
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$@,$(FLOW_BUILD)/synth,$(RTL_FILES))
+
+$(FLOW_BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
+	mkdir -p $(RESULTS) $(FLOW_BUILD)/reports
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(layout_flow) do-1_synth do-floorplan
+	STAGE=floorplan ODB=2_floorplan.odb SDC=2_floorplan.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/floorplan.txt
+
+$(FLOW_BUILD)/place.def: $(STAMPS)/place.sum
+	$(layout_flow) do-place
+	cp $(RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+	STAGE=place ODB=3_place.odb SDC=3_place.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/place.txt
+
+# Each later stage starts from the database that the stage before it saved,
+# so a change to its own settings reruns it and the stages after it only.
+$(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum
+	$(layout_flow) do-cts
+	cp $(RESULTS)/scan_chains_tree.txt $(FLOW_BUILD)/scan_chains_tree.txt
+	STAGE=cts ODB=4_cts.odb SDC=4_cts.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/cts.txt
+
+$(FLOW_BUILD)/route.def: $(STAMPS)/route.sum
+	$(layout_flow) do-route
+	STAGE=route ODB=5_route.odb SDC=5_route.sdc $(call layout_run,flow/report.tcl)
+	cat $(FLOW_BUILD)/reports/route.txt
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
+	$(layout_flow) do-finish
+	STAGE=final ODB=6_final.odb SDC=6_final.sdc $(call layout_run,flow/report.tcl)
+	cp $(RESULTS)/6_final.def $@
+	cat $(FLOW_BUILD)/reports/final.txt
+
+$(FLOW_BUILD)/taranto_dsa.gds: $(FLOW_BUILD)/final.def
+	$(layout_flow) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+picture: $(FLOW_BUILD)/place.png
+route-picture: $(FLOW_BUILD)/route.png
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/picture.log 2>&1
+
+# The routed picture shows cells and clock nets, cut to 32 colours.
+$(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	DEF=$< PNG=$@.full.png CELLS=1 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/route_picture.log 2>&1
+	convert $@.full.png -colors 32 PNG8:$@
+	rm $@.full.png
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# Worst setup slack at SS of each class of path (flow/path_classes.tcl), on
+# a saved stage's database with that stage's parasitics: STAGE = place, cts,
+# route or final.
+STAGE ?= place
+
+path-classes:
+	@mkdir -p $(FLOW_BUILD)/reports
+	STAGE=$(STAGE) CLASS_REPORT=$(abspath $(FLOW_BUILD)/reports/$(STAGE).classes.txt) \
+	  $(call layout_run,flow/path_classes.tcl) > $(FLOW_BUILD)/reports/$(STAGE).classes.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/reports/$(STAGE).classes.log; false)
+	cat $(FLOW_BUILD)/reports/$(STAGE).classes.txt
+
+# ----------------------------------------------------------------------------
+# Outline and pins
+# ----------------------------------------------------------------------------
+
+# The grade's LEF must keep release 1.2's outline and pins, so that either
+# grade can be placed in the same slot.
+RELEASE_LEF = build/flow/views/taranto_dsa.lef
+
+.PHONY: lef-check
+
+lef-check:
+	python3 scripts/check_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/taranto_dsa.lef
+
+# ============================================================================
+# Checks beyond sign-off
+# ============================================================================
+
+CHECKS      = $(FLOW_BUILD)/checks
+LAYOUT_DEF  = $(FLOW_BUILD)/final.def
+LAYOUT_SPEF = $(RESULTS)/6_final.spef
+SCAN_CHAINS = $(FLOW_BUILD)/scan_chains_tree.txt
+
+.PHONY: signoff signoff-function signoff-early check flow-checks scan-sim four-state equivalence \
+  layout-targets clock-report spare-check
+
+# The whole sign-off of the grade's final layout, then the project's own
+# checks on it. SIGNOFF_ARGS=--release makes it the grade's release run.
+signoff: $(NETLIST) $(FLOW_BUILD)/taranto_dsa.gds views
+	signoff run signoff/taranto_dsa_1100.toml --out build/signoff/g$(GRADE) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -f flow/grade.mk scan-sim four-state equivalence layout-targets spare-check \
+	  check flow-checks lef-check views-top
+
+signoff-function:
+	signoff run signoff/taranto_dsa_1100.toml --only lock,design,bench --out build/signoff/g$(GRADE)_function
+
+signoff-early: $(FLOW_BUILD)/place.def
+	signoff run signoff/taranto_dsa_1100.toml --early $(FLOW_BUILD)/place.def --out build/signoff/g$(GRADE)_early
+
+# These read the layout as it stands and never rebuild it.
+check:
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --lef $(LEFS) \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --config flow/config.mk
+
+# Each mode's SDC is checked in a session of its own, since exceptions add up
+# across reads.
+flow-checks:
+	@mkdir -p $(FLOW_BUILD)/reports
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  CHECK_SDC=$(CURDIR)/$$sdc ODB=3_place.odb $(call layout_run,flow/flow_checks.tcl) || exit 1; \
+	done
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) --build $(CHECKS)/scan
+
+four-state:
+	python3 scripts/four_state.py --build $(CHECKS)/four_state
+
+# The synthesized netlist is proved first, then the one written from the
+# final database with its scan chains, tree and repair buffers.
+equivalence:
+	@mkdir -p $(CHECKS)/eq/layout
+	ODB=6_final.odb LAYOUT_NETLIST=$(abspath $(CHECKS)/eq/layout/taranto_dsa.v) $(call layout_run,flow/layout_netlist.tcl) \
+	  LOG_DIR=$(abspath $(CHECKS)/eq/layout) NUM_CORES=$(PROOF_THREADS)
+	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq/layout/taranto_dsa.v,$(CHECKS)/eq,$(RTL_FILES))
+
+layout-targets:
+	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) --spef $(LAYOUT_SPEF) \
+	  --start-def $(FLOW_BUILD)/floorplan.def --build $(CHECKS)/layout --clk-period $(CLK_PERIOD_PS)
+
+clock-report:
+	@mkdir -p $(CHECKS)
+	CORNER=slow ODB=6_final.odb SDC=6_final.sdc SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  REPORT=$(abspath $(CHECKS))/clock_report.txt $(call layout_run,flow/clock_report.tcl) > $(CHECKS)/clock_report.log 2>&1
+	grep -v '^macro' $(CHECKS)/clock_report.txt
+
+# Every spare of release 1.1's plan is placed, tied, unused and out of the
+# chains.
+spare-check:
+	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $(RESULTS)/6_final.v \
+	  --chains $(SCAN_CHAINS) --lef $(LEFS)
