@@ -10,6 +10,11 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# The banks block M1 to M4, so M6 is the only horizontal layer across them,
+# and it also carries the pass-through bus and the grid's straps. Nets that
+# cross a bank need no pin access there, so M6 keeps a smaller reserve.
+set_global_routing_layer_adjustment M6 0.10
+
 # ----------------------------------------------------------------------------
 # Repair after global routing
 # ----------------------------------------------------------------------------
@@ -103,6 +108,12 @@ for {set round 1} {$round <= $::env(ROUTE_SPREAD_ROUNDS)} {incr round} {
         break
       }
     }
+  }
+  # Edges among fixed cells (spares, taps) or over macros have nothing to
+  # spread, and an empty list would stop get_cells.
+  if {![llength $crowded]} {
+    puts "Round $round: no movable cells around the short edges"
+    break
   }
   set cells [get_cells $crowded]
   set_placement_padding -instances $cells -left 1 -right 1
