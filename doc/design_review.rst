@@ -328,3 +328,119 @@ it.
      - ``ring_drop``, ``ring``, ``reset_ring``; ``make ring-mutants``;
        the sign-off checks ``equiv``, ``rtl``, ``frozen`` and ``gatesim``
        of run F10
+
+5. Speed grade of 1.1 GHz
+=========================
+
+The 1.1 GHz grade (Specification, section 12) changes no logic, but it adds
+a second layout of the block with its own limits, design file and sign-off.
+The next table gives its plan as the first row of DR-24, and below it the
+faults found in that plan, each with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-24
+     - R13 closes with +56.3 ps of setup at SS at 1.0 ns (run F10), worst
+       in port 1's accumulator from ``product[3][1]`` to ``sum[16]``. At
+       0.909 ns every path of the same layout loses 91 ps, and that path
+       misses by about 35 ps, so a 1.1 GHz part needs a layout of its own.
+     - high
+     - The logic of release 1.2 (same RTL, ``LANES`` = 3, ID 0x7D5A0101) is
+       synthesized and laid out again for ``clk`` at 0.909 ns by its own
+       flow variant, ``g1100``, in release 1.2's outline with R12's pin
+       places and R12's floorplan plan. It has its own limits, design file
+       and sign-off configuration, and both SDCs read the period from
+       ``CLK_PERIOD_PS``. The RTL changes only for a class of path that the
+       layout cannot close, behind a define that only the grade's design
+       file sets.
+     - the whole sign-off of the grade and its own checks
+   * -
+     - While a grade option is tried, a pending list that holds a single
+       wildcard row lets release 1.2's own checks stand as pending too.
+       Release 1.2's configuration then ends ``SIGNOFF OPEN``, and CI
+       still ends green.
+     - high
+     - Release 1.2's configuration must end ``SIGNOFF PASS`` with nothing
+       pending at the commit of release 1.3.
+     - the release run of the 1.0 GHz grade at the release 1.3 commit
+   * -
+     - A case of the bench fails on the grade and stands as a listed miss
+       while the grade claims ``SIGNOFF PASS``.
+     - high
+     - No miss is listed for the grade. Its ``bench``, ``gatesim``,
+       ``equiv`` and ``rtl`` checks must pass, and a failure there is a
+       fault of the grade's flow or netlist, which is fixed there.
+     - the whole sign-off of the grade
+   * -
+     - With the testbench locked alone, the expected results of its cases
+       can still change, and a grade can pass against edited results.
+     - medium
+     - The testbench and its cases are locked together. The locked bench
+       is newer than the commit of release 1.2, which therefore fails the
+       new lock, so release 1.2's layout is signed off again at the
+       release 1.3 commit.
+     - the sign-off ``lock`` check, the release run of the 1.0 GHz grade
+       at the release 1.3 commit
+   * -
+     - The bench, the workload power and the drop run at the design file's
+       clock. Judged with ``design.json``, the grade runs them at 1.0 ns
+       and fails its power check on the period. An RTL option set by a
+       parameter in the flow never reaches the locked bench or the ``rtl``
+       check.
+     - high
+     - The grade has its own design file, which differs from
+       ``design.json`` only in ``clk`` at 0.909 ns, period and target. An
+       RTL option follows a define that only that file sets.
+     - the whole sign-off of the grade (``power``, ``ir``, ``bench``,
+       ``rtl``)
+   * -
+     - A CI that covers the grade only as far as fits lets a broken grade
+       configuration, design file or constraint land green.
+     - medium
+     - CI runs the grade's ``lock``, ``design`` and ``bench`` checks and
+       the early sign-off of the grade's placed database, in a run near
+       20 minutes.
+     - CI on every landing
+   * -
+     - A layout that closes at placement misses the +10 ps setup target at
+       SS after routing, once detailed wires and their coupling are in.
+     - high
+     - Each class of path is timed at placement and after routing. A
+       class that misses is repaired by the scripted ECO stage, and only a
+       class that the layout cannot close gets an RTL option.
+     - the grade's path classes at placement and after routing, the
+       scripted ECO stage, the sign-off ``slack`` check
+   * -
+     - The flow's pin placement, run on a new netlist, moves or reorders a
+       pin, and the grade no longer fits release 1.2's slot.
+     - high
+     - Every pin is put where the pin placement of R12's flow put it, and
+       the flow stops when a signal port is missing from that placement.
+     - ``make grade-lef-check`` against release 1.2's LEF
+   * -
+     - A new clock tree and faster cells shorten the shift paths between
+       neighbouring chain flops, and hold at FF goes negative in
+       ``shift``, although shift runs at 100 MHz.
+     - medium
+     - Shift hold is repaired with ``scan_en`` left free, and the chains
+       are ordered again by clock leaf after the tree (Specification,
+       section 9).
+     - the sign-off timing in ``shift``, the scan-shift simulation of the
+       grade's chains
+   * -
+     - The macro power added for the drop rises from 28 to 30.8 mW, and the
+       workload's power rises with the clock. Scaled by 1.1, R13's drop of
+       2.39% on VSS (run F10) becomes about 2.6% on R12's grid, close to
+       the 3% limit before any new hot spot.
+     - medium
+     - The first layout keeps R12's grid, which is widened, with its
+       reason, if the drop passes 3% on either rail.
+     - the sign-off ``ir`` check at 3.3 mW per feature bank and 2.2 mW
+       per context macro

@@ -413,7 +413,7 @@ Unmapped addresses read 0 and ignore writes.
 Address                       Name         Access  Reset       Contents
 ============================  ===========  ======  ==========  ===================================================
 0x000                         ID           RO      0x7D5A0101  identification: [31:8] 0x7D5A01, the design and its
-                                                               base layers; [7:0] metal revision, 0x01
+                                                               logic; [7:0] metal revision, 0x01
 0x001                         STATUS       RO/W1C  0           bit 0 commit pending,
                                                                bit 1 write dropped (sticky, write 1 to clear),
                                                                bit 2 configuration written since the last commit,
@@ -434,6 +434,14 @@ domain through a two-flop synchronizer.
 ID's lowest byte is the metal revision. It was 0x00 (ID 0x7D5A0100) in the
 first layout and is 0x01 from the first metal-only fix, which added STATUS
 bit 4, so software can tell the two revisions apart.
+
+ID names the logic and its metal revision, not the layout.
+The 1.1 GHz grade is a second layout of the same logic and reads the same
+ID, 0x7D5A0101, so software cannot tell the grades apart from ID.
+A chip carries one grade, which is a property of the part, known from its
+marking and test program and not from a register.
+Two layouts of one logic share every field of ID, and a metal patch of
+either grade raises the metal revision as before.
 
 STATUS bit 4, packet dropped, tells a ring controller that a packet was
 lost rather than slow:

@@ -1049,3 +1049,121 @@ Figures that rest on the typical-only macro models are marked as estimates.
    * - longest scan chain
      - 1,514 flops, 15.1 µs at 100 MHz (runs F2 and R10)
      - 9
+
+12. Speed grades
+================
+
+12.1 Grades
+-----------
+
+The block is made in two speed grades of one logic.
+The 1.1 GHz grade is the logic of release 1.2, from the same RTL at
+``LANES`` = 3, laid out again for a compute clock of 0.909 ns at SS.
+Its STATUS bit 4 is built by synthesis in logic, not from spare cells.
+A chip carries one grade, and either grade fits the same slot.
+The next table gives the two grades.
+
+==========================  =====================================  ========================================
+Item                        1.0 GHz grade                          1.1 GHz grade
+==========================  =====================================  ========================================
+``clk`` at SS               1.0 GHz, period 1.000 ns               1.1 GHz, period 0.909 ns
+layout                      R13, R12 with the metal patch          own layout, flow variant ``g1100``
+ID                          0x7D5A0101                             0x7D5A0101
+sign-off configuration      ``signoff/taranto_dsa.toml``           ``signoff/taranto_dsa_1100.toml``
+limits                      ``signoff/taranto_dsa.limits.toml``    ``signoff/taranto_dsa_1100.limits.toml``
+design file                 ``design.json``                        ``design_1100.json``
+flow target, build folder   ``make gds``, ``build/flow``           ``make grade-gds``, ``build/g1100``
+release                     1.2                                    1.3
+==========================  =====================================  ========================================
+
+The 1.1 GHz grade keeps every other figure of the 1.0 GHz grade:
+``ring_clk`` at 10 ns, scan shift at 100 MHz, the uncertainties and OCV of
+section 5, the port budgets in ps, the layers (signals up to M7, supply
+pins on M9), the size ceiling of 96,000 cells, the outline and the
+sustained-rate goal of 80%.
+The port budgets stay in ps because the logic and wires outside the block
+do not get faster, so each port path loses 91 ps inside the block.
+The pass-through bus then has 0.329 ns between pin and stage register,
+against 0.42 ns in section 6.5.
+The testbench and its cases are locked and shared by both grades.
+
+The limits, the constraints, the design file and the layout change.
+The limits give ``clk`` a period of 0.909 ns and the crossings and
+asynchronous resets a longest delay bound of 0.909 ns.
+They count 3.3 mW per feature bank and 2.2 mW per context macro for the
+static drop, the 3 and 2 mW of section 7 scaled with the clock (30.8 mW
+of macro power in all).
+Each mode keeps one SDC, which reads the compute period in ps from the
+environment variable ``CLK_PERIOD_PS``, takes 1000 when it is not set,
+and bounds the crossings and resets to one period.
+The grade's flow and its sign-off modes set 909.
+The grade's design file differs from ``design.json`` in ``clk`` alone, at
+0.909 ns for period and target, so the bench, the workload power and the
+drop are run at the grade's clock.
+The layout is the grade's own.
+Its flow synthesizes the RTL at 0.909 ns and runs floorplan, grid,
+placement, scan, clock tree, routing, spares, fill and the final report.
+The spares follow the plan of release 1.1 (section 6.7), with the same
+cells and reach, and none is used.
+
+The grade's layout keeps R12's floorplan plan, with its macros, regions,
+keep-outs and grid, and builds the clock tree again with R12's settings.
+Its global route keeps a reserve of 0.10 on M6 instead of 0.15, because
+M6 is the only horizontal layer across the banks (they block M1 to M4) and
+the nets that cross a bank need no pin access there.
+Macros, regions, grid and clock tree may later change, each with its
+reason.
+
+12.2 Closure targets
+--------------------
+
+The layout of the 1.1 GHz grade is closed to the targets of the next
+table, with ``clk`` at 0.909 ns.
+
+==============================================  ============================================
+Item                                            Target
+==============================================  ============================================
+setup slack at SS after routing                 at least +10 ps, the margin that a later
+                                                metal patch needs
+hold slack at FF                                not negative
+static drop                                     at most 3% per rail (21 mV)
+SLVT cells                                      at most 25% of cells
+``clk`` skew, registers and macro clock pins    at most 100 ps, the block's own bound
+global-route overflow                           none
+routing violations                              none
+==============================================  ============================================
+
+The fixed cycles of section 4 hold in both grades.
+The bank read reaches the corner registers through the column select in one
+cycle, a sample's context read reaches its corner words in at most 8
+cycles, and the arbiter's grant and stall close in one cycle.
+At 0.909 ns the loops of section 4.2 keep their allowances and lose 91 ps
+of margin, which leaves about 479 ps on the bank read (an estimate) and a
+planned 529 ps on the arbiter loop.
+
+A class of path that misses is closed in the layout.
+The RTL is changed for the grade only where the layout cannot close a
+class of path, and then as a parameter whose default follows a define
+that only the grade's design file sets, so the logic of the 1.0 GHz grade
+stays as it is.
+No such change has been made.
+
+The grade is signed off with its own configuration, whose ``gatesim``
+check runs the whole bench on the final netlist.
+Its own checks are those of the 1.0 GHz grade on its layout: equivalence
+of the final netlist to the RTL (``make grade-equivalence``), the
+scan-shift simulation of its chains, the spare check, the LEF check of
+section 12.3 and every other own check.
+
+12.3 Outline and pins
+---------------------
+
+The 1.1 GHz grade has the outline of release 1.2, a die of 232.2 x
+116.1 µm, and its pins in the same places and the same order.
+Its LEF therefore has release 1.2's outline and pins.
+The flow places each pin where the pin placement of R12's flow put it,
+and stops when a signal port is missing from that placement.
+``make grade-lef-check`` compares the grade's LEF with release 1.2's and
+fails on any difference in outline, pin names, pin order, direction, use,
+layers or shapes.
+Obstructions are not compared, since the inside of the block may differ.
