@@ -68,8 +68,8 @@ FORCE:
 CONFIG_FILES = flow/config.mk flow/grade_config.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)))
-$(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/spares.tcl flow/pins.tcl flow/grade_pins.tcl flow/place_repair.tcl flow/report.tcl,))
+$(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/grade_pins.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/grade_first_place.tcl flow/spares.tcl flow/place_repair.tcl flow/report.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk,))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))

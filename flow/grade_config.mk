@@ -10,9 +10,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Pins
 # ----------------------------------------------------------------------------
 
-# The grade has release 1.2's pins, in the same places and order: ahead of
-# the global placement with pins, every pin is put back where R12 has it
-# (GRADE_PINS, the pin placement that R12's flow wrote). The flow saves its
-# pin placement before the pin stage's own closing hook runs, so that hook
-# can't serve.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_pins.tcl
+# The grade has release 1.2's pins, in the same places and order, from the
+# floorplan on (GRADE_PINS, the pin placement that R12's flow wrote). With
+# every pin placed, the flow skips its pin stage and its first placement
+# without pins, and the grade's own first placement is made with the pins.
+export FOOTPRINT_TCL                 = $(FLOW_DIR)/grade_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/grade_first_place.tcl
