@@ -123,3 +123,21 @@ the tool counts them (12,243 against 12,186 for R12 below).
 The same proof of R12's own final netlist against the RTL of release 1.1
 ended EQUIVALENT in 18 s.
 
+
+5. The final netlist of the 1.1 GHz grade
+=========================================
+
+``make grade-equivalence`` proves the grade's synthesized netlist and the
+netlist written from G4's final database equal to the RTL, with no
+register list, since the grade uses no spare.
+The next table gives the two proofs of the run that followed F14.
+
+===========  ======  =====================  ======  =======  ==========================
+Netlist      Cells   Verdict                Time    Points   Registers (netlist, RTL)
+===========  ======  =====================  ======  =======  ==========================
+synthesized  38,291  EQUIVALENT (exit 0)    17 s    2,075    12,185, 12,187
+G4 final     48,376  EQUIVALENT (exit 0)    18 s    2,067    12,244, 12,187
+===========  ======  =====================  ======  =======  ==========================
+
+Sign-off's ``equiv`` check of F14 proves the same final netlist against
+the grade's synthesized netlist.

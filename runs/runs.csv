@@ -46,3 +46,11 @@ F10,rtl,c71cd14a6e08,signoff,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,whole sign-o
 Q5,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,partial sign-off of R13 (--only frozen goals bench size placement --record) after F10: goals bound the four cell figures of frozen at 0 and record patch_nets=38 in runs/signoff.csv,
 F11,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,release 1.2 from a clean checkout of 5190980: R12 rebuilt from b672318 byte for byte (64f56e4030f6) and R13 (f81d9de91080); SIGNOFF PASS (31 passed) with --release; faults 13 of 13; record 18 of 18; own checks pass,
 F12,rtl,c71cd14a6e08,signoff,,,,,,,46987,,,sign-off of R13 with --only lock design bench coverage mutants gatesim on the bench with the bound flag checker and the reset-timed ring_drop step: all 6 pass (PARTIAL by --only),
+G1,rtl,5f0eb092482c,final,50.5,0.0,7.6,0,0,8392.1,48954,0.556,8.7,1.1 GHz grade (clk 0.909 ns): release 1.2's RTL synthesized at 909 ps and laid out with R12's flow and plan; pins meant to be put back at R12's places after the pin stage but the stage had saved its database already; grade-lef-check failed (1303 pins moved),
+Q6,rtl,5f0eb092482c,signoff,56.1,0.0,7.2,,,,48954,,,partial sign-off of G1 with the grade's configuration (--only slack electrical): both pass,
+G2,rtl,5f0eb092482c,place,52.4,0.0,-12.9,,,7815.8,43016,0.534,7.6,G1 with the pins put back ahead of the global placement with pins (R12's places); every path class at SS at +52 ps or more; the route stage stopped: its trial route found one short gcell edge over bank s0 with no movable cell around it and the spreading step failed on the empty list,G1
+G3,rtl,5f0eb092482c,final,50.4,0.0,7.6,0,0,8244.2,47673,0.550,5.9,G2 with the spreading step ending when no cell can move and an M6 reserve of 0.10 (M6 is the only horizontal layer over the banks); global route without overflow; grade-lef-check passes; final.def 5b8e2e2f1b2a,G2
+F13,rtl,5f0eb092482c,signoff,55.1,0.0,7.3,,0,8118.9,47673,0.550,5.9,whole sign-off of G3 with the grade's configuration and --record: SIGNOFF FAIL on ir alone (VDD 3.16% at a cluster of pass-through repeaters in the bottom row of the channel east of bank s2; VSS 2.62%); 28 passed; power 81.5 mW; faults 7 of 7; the grade's pass-through stages lay up to 72 um from their pins (111 west and 115 east more than 20 um),G3
+G4,rtl,5f0eb092482c,final,50.0,0.0,7.5,0,0,8286.1,48366,0.552,6.4,G3 with the pins placed at the floorplan and the first global placement made with them before the chains are stitched; pass-through stages beside their pins (median 1.3 um); every path class at SS at +46 ps or more at placement; global route without overflow; rebuilt in build/g1100 from the floorplan with the same final.def 743ece8fdc26,G3
+Q7,rtl,5f0eb092482c,signoff,,,,,,,48366,,,partial sign-off of G4 with the grade's configuration (--only power ir): both pass; static drop VDD 2.47% VSS 2.63%; power 81.0 mW,
+F14,rtl,5f0eb092482c,signoff,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,whole sign-off of G4 with the grade's configuration and --record on commit 27cda56: SIGNOFF PASS (29 passed); static drop VDD 2.47% VSS 2.63%; power 81.0 mW; faults 7 of 7; own checks pass (clk skew 62.9 ps; LEF equal to release 1.2's),G4

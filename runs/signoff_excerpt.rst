@@ -3,9 +3,9 @@
    signoff_excerpt.rst: whole sign-off runs of the routed block
    ===========================================================================
 
-================================================
-Run Record: Sign-off (F1 to F4, F7, F8, F10)
-================================================
+=======================================================
+Run Record: Sign-off (F1 to F4, F7, F8, F10, F13, F14)
+=======================================================
 
 1. Runs
 =======
@@ -184,3 +184,40 @@ the same worst setup path; its worst hold path at FF runs from
 - Five mutants survive (one of all kinds, four of control), in the
   arbiter, the softmax unit, an accumulator and a sequencer, and the
   mutants check still passes.
+
+5. The 1.1 GHz grade
+====================
+
+F13 and F14 ran with the grade's configuration,
+``signoff/taranto_dsa_1100.toml``, on the synthesized netlist, final DEF
+and GDS of ``build/g1100``, with ``--record``, which wrote the grade's
+rows of ``runs/signoff.csv`` (Run Record: The 1.1 GHz Grade).
+F13 ran on G3 and failed on the static drop of VDD alone:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 911 s
+           fail drop/VDD: 3.1647 % (at most 3), 22.2 mV at rebuffer1717 (137.079, 1.35)
+   SIGNOFF FAIL taranto_dsa_1100 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+F14 ran on G4, on commit ``27cda56``, in 26 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  ir           2 of 2 items passed, 672 s
+   PASS  sdc          23 of 23 items passed, 1505 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 37 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=12251 bench_sustained_pct=94 synth_cells=38281 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8160.8 wire_length_um=4.6371e+05 power_mw=81.009 period_ns=0.909 setup_slack_ns=0.055614 hold_slack_ns=0.007131 timed_endpoints=50938 exceptions=16 excepted_endpoints=8148 max_delays_ns=0.909
+   SIGNOFF PASS taranto_dsa_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+F14 reports a mean arrival of ``clk`` at its registers of 324.4 ps at SS,
+238.1 ps at TT and 188.6 ps at FF (``ring_clk`` 269.0, 198.6 and 158.4
+ps), a skew of 24.9 ps, a port skew of 11.2 ps and a largest clock slew of
+27.8 ps.
+Its drop is 2.47% on VDD and 2.63% on VSS (18.4 mV), and its worst setup
+slack in ``shift`` is +267.6 ps.
+Two of the grade's nine faults (``slvt_third`` and ``core_widened``) are
+marked for releases and run only with ``--release``.
