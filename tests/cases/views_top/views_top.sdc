@@ -6,7 +6,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1000  [get_ports clk]
+# The compute period follows the grade of the views, as in the block's SDC.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 1000
+}
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
