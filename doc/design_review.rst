@@ -360,7 +360,7 @@ faults found in that plan, each with the run or check that covers it.
        ``CLK_PERIOD_PS``. The RTL changes only for a class of path that the
        layout cannot close, behind a define that only the grade's design
        file sets.
-     - the whole sign-off of the grade and its own checks
+     - the whole sign-off of the grade and its own checks (F14)
    * -
      - While a grade option is tried, a pending list that holds a single
        wildcard row lets release 1.2's own checks stand as pending too.
@@ -370,6 +370,7 @@ faults found in that plan, each with the run or check that covers it.
      - Release 1.2's configuration must end ``SIGNOFF PASS`` with nothing
        pending at the commit of release 1.3.
      - the release run of the 1.0 GHz grade at the release 1.3 commit
+       (F15)
    * -
      - A case of the bench fails on the grade and stands as a listed miss
        while the grade claims ``SIGNOFF PASS``.
@@ -377,7 +378,7 @@ faults found in that plan, each with the run or check that covers it.
      - No miss is listed for the grade. Its ``bench``, ``gatesim``,
        ``equiv`` and ``rtl`` checks must pass, and a failure there is a
        fault of the grade's flow or netlist, which is fixed there.
-     - the whole sign-off of the grade
+     - the whole sign-off of the grade (F14) and its release run (F16)
    * -
      - With the testbench locked alone, the expected results of its cases
        can still change, and a grade can pass against edited results.
@@ -387,7 +388,7 @@ faults found in that plan, each with the run or check that covers it.
        new lock, so release 1.2's layout is signed off again at the
        release 1.3 commit.
      - the sign-off ``lock`` check, the release run of the 1.0 GHz grade
-       at the release 1.3 commit
+       at the release 1.3 commit (F15)
    * -
      - The bench, the workload power and the drop run at the design file's
        clock. Judged with ``design.json``, the grade runs them at 1.0 ns
@@ -399,7 +400,7 @@ faults found in that plan, each with the run or check that covers it.
        ``design.json`` only in ``clk`` at 0.909 ns, period and target. An
        RTL option follows a define that only that file sets.
      - the whole sign-off of the grade (``power``, ``ir``, ``bench``,
-       ``rtl``)
+       ``rtl``; F14)
    * -
      - A CI that covers the grade only as far as fits lets a broken grade
        configuration, design file or constraint land green.
@@ -415,15 +416,20 @@ faults found in that plan, each with the run or check that covers it.
      - Each class of path is timed at placement and after routing. A
        class that misses is repaired by the scripted ECO stage, and only a
        class that the layout cannot close gets an RTL option.
-     - the grade's path classes at placement and after routing, the
-       scripted ECO stage, the sign-off ``slack`` check
+     - the grade's path classes at placement and after routing (G2, G4),
+       the sign-off ``slack`` check (F14); no ECO stage was needed
    * -
      - The flow's pin placement, run on a new netlist, moves or reorders a
        pin, and the grade no longer fits release 1.2's slot.
      - high
-     - Every pin is put where the pin placement of R12's flow put it, and
-       the flow stops when a signal port is missing from that placement.
-     - ``make grade-lef-check`` against release 1.2's LEF
+     - Every pin is put at the floorplan where the pin placement of R12's
+       flow put it, and the flow stops when a signal port is missing from
+       that placement. The first global placement is made with the pins in
+       place, so the cells that meet them are placed beside them (the
+       pins put back after that placement left pass-through stages up to
+       72 µm from their pins in G3).
+     - ``make grade-lef-check`` against release 1.2's LEF; the
+       ``lef_pin_moved`` fault of the grade's sign-off
    * -
      - A new clock tree and faster cells shorten the shift paths between
        neighbouring chain flops, and hold at FF goes negative in
@@ -440,7 +446,10 @@ faults found in that plan, each with the run or check that covers it.
        2.39% on VSS (run F10) becomes about 2.6% on R12's grid, close to
        the 3% limit before any new hot spot.
      - medium
-     - The first layout keeps R12's grid, which is widened, with its
-       reason, if the drop passes 3% on either rail.
+     - The grade keeps R12's grid. A drop over 3% is traced to its cells
+       before the grid is widened: G3's 3.16% on VDD came from pass-through
+       repeaters crowded into a weakly fed row by stages placed away from
+       their pins, and G4, whose stages are beside their pins, reads 2.47%
+       on VDD and 2.63% on VSS.
      - the sign-off ``ir`` check at 3.3 mW per feature bank and 2.2 mW
-       per context macro
+       per context macro (F13 failed, F14)

@@ -1161,8 +1161,12 @@ section 12.3 and every other own check.
 The 1.1 GHz grade has the outline of release 1.2, a die of 232.2 x
 116.1 µm, and its pins in the same places and the same order.
 Its LEF therefore has release 1.2's outline and pins.
-The flow places each pin where the pin placement of R12's flow put it,
-and stops when a signal port is missing from that placement.
+The flow places each pin at the floorplan where the pin placement of
+R12's flow put it, and stops when a signal port is missing from that
+placement.
+The first global placement is made with the pins in place, so that the
+cells that meet them, the pass-through stages above all, are placed
+beside them.
 ``make grade-lef-check`` compares the grade's LEF with release 1.2's and
 fails on any difference in outline, pin names, pin order, direction, use,
 layers or shapes.
