@@ -167,7 +167,13 @@ path-classes:
 # grade can be placed in the same slot.
 RELEASE_LEF = build/flow/views/taranto_dsa.lef
 
-.PHONY: lef-check
+.PHONY: lef-check release-views
+
+# Release 1.2's layout and views by the Makefile's own rules, without the
+# grade's period in the environment. The check itself rebuilds nothing and
+# fails when the reference is missing.
+release-views:
+	env -u CLK_PERIOD_PS $(MAKE) --no-print-directory -f Makefile gds views
 
 lef-check:
 	python3 scripts/check_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/taranto_dsa.lef
@@ -186,7 +192,9 @@ SCAN_CHAINS = $(FLOW_BUILD)/scan_chains_tree.txt
 
 # The whole sign-off of the grade's final layout, then the project's own
 # checks on it. SIGNOFF_ARGS=--release makes it the grade's release run.
-signoff: $(NETLIST) $(FLOW_BUILD)/taranto_dsa.gds views
+# Release 1.2's views are made first, since the LEF check and its fault
+# compare the grade's LEF with release 1.2's.
+signoff: $(NETLIST) $(FLOW_BUILD)/taranto_dsa.gds views release-views
 	signoff run signoff/taranto_dsa_1100.toml --out build/signoff/g$(GRADE) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f flow/grade.mk scan-sim four-state equivalence layout-targets spare-check \
 	  check flow-checks lef-check views-top
