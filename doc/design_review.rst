@@ -370,7 +370,7 @@ faults found in that plan, each with the run or check that covers it.
      - Release 1.2's configuration must end ``SIGNOFF PASS`` with nothing
        pending at the commit of release 1.3.
      - the release run of the 1.0 GHz grade at the release 1.3 commit
-       (F15)
+       (F18)
    * -
      - A case of the bench fails on the grade and stands as a listed miss
        while the grade claims ``SIGNOFF PASS``.
@@ -378,7 +378,7 @@ faults found in that plan, each with the run or check that covers it.
      - No miss is listed for the grade. Its ``bench``, ``gatesim``,
        ``equiv`` and ``rtl`` checks must pass, and a failure there is a
        fault of the grade's flow or netlist, which is fixed there.
-     - the whole sign-off of the grade (F14) and its release run (F16)
+     - the whole sign-off of the grade (F14) and its release run (F17)
    * -
      - With the testbench locked alone, the expected results of its cases
        can still change, and a grade can pass against edited results.
@@ -388,7 +388,7 @@ faults found in that plan, each with the run or check that covers it.
        new lock, so release 1.2's layout is signed off again at the
        release 1.3 commit.
      - the sign-off ``lock`` check, the release run of the 1.0 GHz grade
-       at the release 1.3 commit (F15)
+       at the release 1.3 commit (F18)
    * -
      - The bench, the workload power and the drop run at the design file's
        clock. Judged with ``design.json``, the grade runs them at 1.0 ns

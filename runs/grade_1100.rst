@@ -17,7 +17,8 @@ It is synthesized from the same RTL at 909 ps and built by the flow
 variant ``g1100`` (``make grade-gds``) from R12's floorplan plan, grid
 and flow settings, with every pin placed at the floorplan where R12's pin
 placement put it.
-Its layout is G4, signed off by run F14.
+Its layout is G4, signed off by run F14 and again by its release run F17
+from a fresh clone of release 1.3, which rebuilt the same final DEF.
 Run R13 of release 1.2 closes with +56.3 ps at SS at 1.0 ns (F10), so the
 same layout would miss by about 35 ps at 0.909 ns; the grade's own
 synthesis and repair had to find that margin.

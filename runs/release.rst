@@ -3,9 +3,9 @@
    release.rst: release runs from a clean checkout
    ===========================================================================
 
-==============================================================
-Run Record: Releases 1.0 (F5, F6), 1.1 (F9) and 1.2 (F11)
-==============================================================
+===========================================================================
+Run Record: Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18)
+===========================================================================
 
 1. Runs
 =======
@@ -175,3 +175,96 @@ From a fresh clone with an empty ``HOME`` it passed on commit ``d58f7ae``
 in 17.8 minutes and on ``e03ac6f`` in 16.5 minutes, each ending
 ``ci: 12 passed, 0 failed``.
 
+
+5. Release 1.3
+==============
+
+Release 1.3 is commit ``c4f7157``.
+It holds two speed grades of release 1.2's logic: the 1.0 GHz grade,
+which is R13 itself, and the 1.1 GHz grade, layout G4 (Run Record: The
+1.1 GHz Grade).
+The lock now holds the bench, its cases and the grade's limits, so
+release 1.2's commit fails sign-off's lock check, and R13 is signed off
+again at this commit.
+Each grade has a release run of its own, one after the other, each from
+a fresh clone with an empty ``build/``.
+
+The first pair ran on commit ``c842d5d``.
+F15, the 1.0 GHz grade's ``make signoff SIGNOFF_ARGS=--release``, passed
+in 40 minutes.
+It rebuilt R12 from commit ``b672318`` with R12's final DEF byte for byte
+(sha256 ``64f56e4030f6``) and the patch with R13's (sha256
+``f81d9de91080``), though both SDCs now read the compute period from
+``CLK_PERIOD_PS`` and take 1000 ps without it.
+F16, the grade's ``make grade-signoff SIGNOFF_ARGS=--release``, rebuilt
+G4 byte for byte (sha256 ``743ece8fdc26``) and failed on one planted
+fault:
+
+.. code-block:: text
+
+   ERROR faults       8 of 9 items passed, 112 s
+           error lef_pin_moved: the command fails without the fault: ERROR build/flow/views/taranto_dsa.lef cannot be read: [Errno 2] No such file or directory: 'build/flow/views/taranto_dsa.lef'
+   SIGNOFF FAIL taranto_dsa_1100 (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+The LEF check compares the grade's LEF with release 1.2's, which
+``make grade-signoff`` did not build; F14 had passed in a build that held
+it.
+Commit ``c4f7157`` makes the grade's sign-off target build release 1.2's
+layout and views first, and both release runs were made again on it.
+
+F17 ran ``make grade-signoff SIGNOFF_ARGS=--release`` on ``c4f7157`` and
+took 39 minutes, of which about 11 built R12, G4, R13 and the views of
+both, 24 were the sign-off and 4 the own checks.
+G4's final DEF was again ``743ece8fdc26``.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  slack        36 of 36 items passed, 224 s
+   PASS  gatesim      22 of 22 items passed, 518 s
+   PASS  ir           2 of 2 items passed, 686 s
+   PASS  rtl          7 of 7 items passed, 712 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 127 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check of the grade passed: scan shift 9 of 9, four-state reset
+44 of 44, both equivalence proofs (the final netlist of 48,376 cells
+EQUIVALENT in 18 s), layout targets 6 of 6, the spare check (none of 767
+used), the floorplan and flow checks, the LEF check (1,408 pins and 1,444
+shapes equal to release 1.2's) and the test top at SS and FF.
+
+F18 then ran ``make signoff SIGNOFF_ARGS=--release`` on ``c4f7157`` and
+took 37 minutes.
+It rebuilt R12 and R13 byte for byte again (sha256 ``64f56e4030f6`` and
+``f81d9de91080``).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  frozen       14 of 14 items passed, 236 s
+   PASS  gatesim      22 of 22 items passed, 454 s
+   PASS  rtl          7 of 7 items passed, 696 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 146 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 31 passed; not applicable: antenna, rebuilt, levels
+
+The mutant survivors are those of F11, and every own check passed: scan
+shift 9 of 9, four-state reset 44 of 44, both equivalence proofs,
+layout targets 6 of 6, the spare check (9 of 767 spares used, as
+planned), the floorplan and flow checks, the test top at SS and FF, and
+the ring mutants (22 caught, 1 equivalent).
+
+Nothing stood in ``signoff/pending`` at release 1.3.
+
+``.ci/run`` runs the grade's lock, design and bench checks, its flow to
+placement with its floorplan and flow checks, and its early sign-off,
+beside the checks of release 1.2, with the function checks in the
+background.
+From a fresh clone with an empty ``HOME`` it passed on ``e43b2be`` in 15.0
+minutes and on ``c4f7157`` in 13.8 minutes, beside the tail of F17, each
+ending ``ci: 17 passed, 0 failed``.

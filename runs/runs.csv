@@ -54,3 +54,7 @@ F13,rtl,5f0eb092482c,signoff,55.1,0.0,7.3,,0,8118.9,47673,0.550,5.9,whole sign-o
 G4,rtl,5f0eb092482c,final,50.0,0.0,7.5,0,0,8286.1,48366,0.552,6.4,G3 with the pins placed at the floorplan and the first global placement made with them before the chains are stitched; pass-through stages beside their pins (median 1.3 um); every path class at SS at +46 ps or more at placement; global route without overflow; rebuilt in build/g1100 from the floorplan with the same final.def 743ece8fdc26,G3
 Q7,rtl,5f0eb092482c,signoff,,,,,,,48366,,,partial sign-off of G4 with the grade's configuration (--only power ir): both pass; static drop VDD 2.47% VSS 2.63%; power 81.0 mW,
 F14,rtl,5f0eb092482c,signoff,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,whole sign-off of G4 with the grade's configuration and --record on commit 27cda56: SIGNOFF PASS (29 passed); static drop VDD 2.47% VSS 2.63%; power 81.0 mW; faults 7 of 7; own checks pass (clk skew 62.9 ps; LEF equal to release 1.2's),G4
+F15,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,1.0 GHz grade's release run on commit c842d5d from a fresh clone: R12 (64f56e4030f6) and R13 (f81d9de91080) rebuilt byte for byte with the SDCs that read CLK_PERIOD_PS; SIGNOFF PASS (31 passed) with lock; faults 13 of 13; record 18 of 18; own checks pass; 40 min,
+F16,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grade's release run on commit c842d5d from a fresh clone: G4 rebuilt byte for byte (743ece8fdc26); SIGNOFF FAIL on faults alone: lef_pin_moved found no release 1.2 LEF since make grade-signoff did not build release 1.2's views; 29 passed; 34 min,G4
+F17,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grade's release run on commit c4f7157 from a fresh clone: G4 rebuilt byte for byte (743ece8fdc26) and R13 (f81d9de91080) as the LEF check's reference; SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; own checks pass; 39 min,G4
+F18,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,1.0 GHz grade's release run on commit c4f7157 (release 1.3) from a fresh clone: R12 (64f56e4030f6) and R13 (f81d9de91080) rebuilt byte for byte; SIGNOFF PASS (31 passed) with lock; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 37 min,
