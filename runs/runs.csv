@@ -58,3 +58,4 @@ F15,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,1.0 GHz grad
 F16,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grade's release run on commit c842d5d from a fresh clone: G4 rebuilt byte for byte (743ece8fdc26); SIGNOFF FAIL on faults alone: lef_pin_moved found no release 1.2 LEF since make grade-signoff did not build release 1.2's views; 29 passed; 34 min,G4
 F17,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grade's release run on commit c4f7157 from a fresh clone: G4 rebuilt byte for byte (743ece8fdc26) and R13 (f81d9de91080) as the LEF check's reference; SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; own checks pass; 39 min,G4
 F18,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,1.0 GHz grade's release run on commit c4f7157 (release 1.3) from a fresh clone: R12 (64f56e4030f6) and R13 (f81d9de91080) rebuilt byte for byte; SIGNOFF PASS (31 passed) with lock; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 37 min,
+Q8,rtl,c71cd14a6e08,signoff,56.3,,,,,,46987,,,partial sign-off of R13 with release 1.2's configuration and the SDCs that read CLK_PERIOD_PS (--only sdc constrained exceptions slack): all four pass; the SDC change leaves the 1.0 GHz grade's constraints as they were,
