@@ -266,5 +266,6 @@ placement with its floorplan and flow checks, and its early sign-off,
 beside the checks of release 1.2, with the function checks in the
 background.
 From a fresh clone with an empty ``HOME`` it passed on ``e43b2be`` in 15.0
-minutes and on ``c4f7157`` in 13.8 minutes, beside the tail of F17, each
+minutes, on ``c4f7157`` in 13.8 minutes, beside the tail of F17, and on
+``80a3b7e``, the last commit before this record, in 14.6 minutes, each
 ending ``ci: 17 passed, 0 failed``.
