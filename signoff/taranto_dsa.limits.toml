@@ -116,3 +116,18 @@ min = 80
 figure = "die_area_um2"
 min = 26950
 max = 26960
+
+# power recovery: no cycles of the workload given up, the whole workload run
+# timed for power, and at least 20% less energy on it than the 1,043 nJ of
+# layout R13 (run F10)
+[[goal]]
+figure = "bench_cycles"
+max = 12252
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 834
+
+[[goal]]
+figure = "workload_ns"
+min = 14230

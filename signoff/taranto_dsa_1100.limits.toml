@@ -122,3 +122,18 @@ min = 80
 figure = "die_area_um2"
 min = 26950
 max = 26960
+
+# power recovery: no cycles of the workload given up, the whole workload run
+# timed for power, and at least 20% less energy on it than the 1,062 nJ of
+# layout G4 (run F14)
+[[goal]]
+figure = "bench_cycles"
+max = 12251
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 849
+
+[[goal]]
+figure = "workload_ns"
+min = 13100
