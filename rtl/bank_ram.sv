@@ -4,6 +4,7 @@
 
 module bank_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,19 @@ module bank_ram (
   output logic [63:0] read_data
 );
 
+  logic ram_clk;
+
+  // The macro holds its read data while disabled, so its clock is gated by
+  // the enable, which is a register output.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -5,6 +5,7 @@
 module context_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // preparing side, writes in priority order
   input  logic        projection_wr_en,
@@ -139,6 +140,7 @@ module context_store (
   // Context macros
   ctx_regfile u_ctx0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (rd_en[0]),
     .rd_addr (rd_addr[0]),
     .rd_data (rd_data[0]),
@@ -149,6 +151,7 @@ module context_store (
 
   ctx_regfile u_ctx1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (rd_en[1]),
     .rd_addr (rd_addr[1]),
     .rd_data (rd_data[1]),

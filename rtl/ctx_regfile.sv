@@ -4,6 +4,7 @@
 
 module ctx_regfile (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -12,9 +13,27 @@ module ctx_regfile (
   input  logic [63:0] wr_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Read and write clocks gated by their own enables
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (rd_en),
     .wen_in    (wr_en),
     .raddr_in  (rd_addr),

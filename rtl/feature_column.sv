@@ -78,6 +78,7 @@ module feature_column (
   // Banks
   bank_ram u_bank_n (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -87,6 +88,7 @@ module feature_column (
 
   bank_ram u_bank_s (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),

@@ -143,6 +143,7 @@ module prepare_path
   context_store u_ctx (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .projection_wr_en   (projection_wr_en),
     .projection_wr_addr (projection_wr_addr),
     .projection_wr_data (projection_wr_data),
