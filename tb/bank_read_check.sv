@@ -49,9 +49,11 @@ module bank_read_check (
 
 endmodule
 
-bind fakeram_256x64 bank_read_check u_bank_read_check (
+// Bound to the wrapper, whose clk is the ungated clock, because the macro's
+// own clock stops with its enable and would never arm the check.
+bind bank_ram bank_read_check u_bank_read_check (
   .clk     (clk),
-  .enable  (ce_in),
-  .write   (we_in),
-  .address (addr_in)
+  .enable  (enable),
+  .write   (write),
+  .address (address)
 );
