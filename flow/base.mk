@@ -46,6 +46,14 @@ $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def &: $(BASE_MARKER) FORCE
 
 $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def: MAKEOVERRIDES :=
 
+# R12's placed database, whose floorplan plan and pin placement both grades
+# take, without the rest of R12's layout
+$(BASE_BUILD)/place.def: $(BASE_MARKER) FORCE
+	$(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
+	  FLOW_BUILD=$(abspath $(BASE_BUILD)) place
+
+$(BASE_BUILD)/place.def: MAKEOVERRIDES :=
+
 # ----------------------------------------------------------------------------
 # Hand-off views of R12
 # ----------------------------------------------------------------------------

@@ -1,17 +1,40 @@
 # ============================================================================
-# grade.mk: the 1.1 GHz speed grade, a layout of its own from the RTL to GDS
+# grade.mk: one speed grade's layout from the RTL to GDS
 # ============================================================================
 
-# Called from the Makefile as 'make grade-TARGET' (make -f flow/grade.mk
-# TARGET). The grade is release 1.2's logic laid out again for a 0.909 ns
-# compute clock, in R12's outline and with R12's pins, in build/g1100.
+# Called from the Makefile: 'make TARGET' for the 1.0 GHz grade (GRADE=1000,
+# in build/flow) and 'make grade-TARGET' for the 1.1 GHz grade (GRADE=1100,
+# in build/g1100). Both lay out the same RTL in release 1.2's outline and
+# with release 1.2's pins, on R12's floorplan plan.
 
-GRADE         := 1100
-GRADE_VARIANT := g1100
-FLOW_BUILD    := build/g$(GRADE)
+GRADE ?= 1100
 
-# The compute clock's period in ps, which both SDCs read
+ifeq ($(GRADE),1000)
+GRADE_VARIANT  := g1000
+FLOW_BUILD     := build/flow
+CHECKS         := build/checks
+SIGNOFF_CONFIG := signoff/taranto_dsa.toml
+SIGNOFF_OUT    := build/signoff/full
+FUNCTION_ONLY  := lock,design,bench,coverage,mutants
+FUNCTION_OUT   := build/signoff/function
+EARLY_OUT      := build/signoff/early
+export CLK_PERIOD_PS := 1000
+else ifeq ($(GRADE),1100)
+GRADE_VARIANT  := g1100
+FLOW_BUILD     := build/g1100
+CHECKS         := $(FLOW_BUILD)/checks
+SIGNOFF_CONFIG := signoff/taranto_dsa_1100.toml
+SIGNOFF_OUT    := build/signoff/g1100
+FUNCTION_ONLY  := lock,design,bench
+FUNCTION_OUT   := build/signoff/g1100_function
+EARLY_OUT      := build/signoff/g1100_early
 export CLK_PERIOD_PS := 909
+
+# The hand-off views name the grade's period in their SDCs.
+VIEW_PERIOD_PS = $(CLK_PERIOD_PS)
+else
+$(error GRADE is 1000 or 1100, not $(GRADE))
+endif
 
 include tools/flow.mk tools/layout.mk
 
@@ -25,14 +48,11 @@ LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap
 
 .DEFAULT_GOAL := gds
 
-# The hand-off views name the grade's period in their SDCs.
-VIEW_PERIOD_PS = $(CLK_PERIOD_PS)
-
 include flow/views.mk
 include flow/base.mk
 
 # R12's plan (outline, macros, pin regions, keep-outs) and the pin
-# placement that R12's flow wrote, from the 1.0 GHz grade's build
+# placement that R12's flow wrote, from R12's build (flow/base.mk)
 PLAN        = $(BASE_BUILD)/plan/floorplan.tcl
 GRADE_PINS  = $(BASE_RESULTS)/3_2_place_iop.tcl
 
@@ -74,7 +94,7 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FIL
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))
 
-$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/final.def
+$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def
 $(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
 $(STAMPS)/cts.sum:       $(FLOW_BUILD)/place.def
 $(STAMPS)/route.sum:     $(FLOW_BUILD)/cts.def
@@ -163,17 +183,17 @@ path-classes:
 # Outline and pins
 # ----------------------------------------------------------------------------
 
-# The grade's LEF must keep release 1.2's outline and pins, so that either
-# grade can be placed in the same slot.
-RELEASE_LEF = build/flow/views/taranto_dsa.lef
+# Each grade's LEF must keep release 1.2's outline and pins, so that either
+# grade can be placed in the same slot. Release 1.2's LEF is R12's, since its
+# metal-only patch left outline and pins alone (the two LEFs are equal byte
+# for byte), and R12's views are made by release 1.1's own rules.
+RELEASE_LEF = $(BASE_BUILD)/views/taranto_dsa.lef
 
 .PHONY: lef-check release-views
 
-# Release 1.2's layout and views by the Makefile's own rules, without the
-# grade's period in the environment. The check itself rebuilds nothing and
-# fails when the reference is missing.
+# The check itself rebuilds nothing and fails when the reference is missing.
 release-views:
-	env -u CLK_PERIOD_PS $(MAKE) --no-print-directory -f Makefile gds views
+	$(MAKE) --no-print-directory -f Makefile base-views
 
 lef-check:
 	python3 scripts/check_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/taranto_dsa.lef
@@ -182,7 +202,6 @@ lef-check:
 # Checks beyond sign-off
 # ============================================================================
 
-CHECKS      = $(FLOW_BUILD)/checks
 LAYOUT_DEF  = $(FLOW_BUILD)/final.def
 LAYOUT_SPEF = $(RESULTS)/6_final.spef
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains_tree.txt
@@ -195,15 +214,15 @@ SCAN_CHAINS = $(FLOW_BUILD)/scan_chains_tree.txt
 # Release 1.2's views are made first, since the LEF check and its fault
 # compare the grade's LEF with release 1.2's.
 signoff: $(NETLIST) $(FLOW_BUILD)/taranto_dsa.gds views release-views
-	signoff run signoff/taranto_dsa_1100.toml --out build/signoff/g$(GRADE) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -f flow/grade.mk scan-sim four-state equivalence layout-targets spare-check \
-	  check flow-checks lef-check views-top
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -f flow/grade.mk GRADE=$(GRADE) scan-sim four-state equivalence layout-targets \
+	  spare-check check flow-checks lef-check views-top
 
 signoff-function:
-	signoff run signoff/taranto_dsa_1100.toml --only lock,design,bench --out build/signoff/g$(GRADE)_function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_ONLY) --out $(FUNCTION_OUT)
 
 signoff-early: $(FLOW_BUILD)/place.def
-	signoff run signoff/taranto_dsa_1100.toml --early $(FLOW_BUILD)/place.def --out build/signoff/g$(GRADE)_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(EARLY_OUT)
 
 # These read the layout as it stands and never rebuild it.
 check:
@@ -225,10 +244,12 @@ four-state:
 	python3 scripts/four_state.py --build $(CHECKS)/four_state
 
 # The synthesized netlist is proved first, then the one written from the
-# final database with its scan chains, tree and repair buffers.
+# final database (EQ_ODB) with its scan chains, tree and repair buffers.
+EQ_ODB ?= 6_final.odb
+
 equivalence:
 	@mkdir -p $(CHECKS)/eq/layout
-	ODB=6_final.odb LAYOUT_NETLIST=$(abspath $(CHECKS)/eq/layout/taranto_dsa.v) $(call layout_run,flow/layout_netlist.tcl) \
+	ODB=$(EQ_ODB) LAYOUT_NETLIST=$(abspath $(CHECKS)/eq/layout/taranto_dsa.v) $(call layout_run,flow/layout_netlist.tcl) \
 	  LOG_DIR=$(abspath $(CHECKS)/eq/layout) NUM_CORES=$(PROOF_THREADS)
 	$(call equivalence_check,$(NETLIST),$(CHECKS)/eq/layout/taranto_dsa.v,$(CHECKS)/eq,$(RTL_FILES))
 

@@ -1,18 +1,18 @@
 # ============================================================================
-# grade_config.mk: layout flow settings of the 1.1 GHz speed grade
+# grade_config.mk: layout flow settings of both speed grades
 # ============================================================================
 
-# The grade starts from the 1.0 GHz grade's settings (R12's flow) and
-# changes only what is set below, each with its reason.
+# Both grades start from R12's flow settings and change only what is set
+# below, each with its reason.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-# The grade has release 1.2's pins, in the same places and order, from the
+# Each grade has release 1.2's pins, in the same places and order, from the
 # floorplan on (GRADE_PINS, the pin placement that R12's flow wrote). With
 # every pin placed, the flow skips its pin stage and its first placement
-# without pins, and the grade's own first placement is made with the pins.
+# without pins, and the first placement of its own is made with the pins.
 export FOOTPRINT_TCL                 = $(FLOW_DIR)/grade_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/grade_first_place.tcl

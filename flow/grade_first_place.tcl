@@ -2,7 +2,7 @@
 # grade_first_place.tcl: first global placement with the pins in place
 # ============================================================================
 
-# The grade's pins stand at release 1.2's places from the floorplan on, so
+# A grade's pins stand at release 1.2's places from the floorplan on, so
 # the flow skips its first placement, which it makes without pins. This one
 # is made with them, so that the cells that meet the pins (the pass-through
 # stages above all) start beside their pins, and the chains are then

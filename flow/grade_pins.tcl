@@ -1,5 +1,5 @@
 # ============================================================================
-# grade_pins.tcl: the 1.1 GHz grade's pins at release 1.2's places
+# grade_pins.tcl: a speed grade's pins at release 1.2's places
 # ============================================================================
 
 # GRADE_PINS is the pin placement that R12's flow wrote after its own pin

@@ -194,6 +194,12 @@ lappend classes "lane accumulate" \
 lappend classes "corner weights" \
   [names_matching {u_smp.g_port\[*\].u_weights*}]
 
+# u_smp.u_col[*].u_bank_*.u_clock_gate*/ENA, u_prep.u_ctx.u_ctx*.u_*_gate*/ENA
+# The macro clock gates are checked at their own clock pins, which the tree
+# clocks ahead of the macro clock pins.
+lappend classes "macro gate enables" \
+  [names_matching {u_smp.u_col\[*\].u_bank_*.u_clock_gate*/ENA} {u_prep.u_ctx.u_ctx*.u_*_gate*/ENA}]
+
 # from u_prep.u_ctx fakeregfile_128x64, and into their pins
 set context_macros [macros fakeregfile_128x64 u_prep.u_ctx.*]
 lappend classes "context read" \

@@ -161,25 +161,9 @@ for {set x [expr {$core_lx + $pitch_x}]} {$x < $core_ux} {set x [expr {$x + $pit
   }
 }
 
-# Each point takes the nearest legal two-row box within half a pitch: both
-# rows present under it, clear of the blocked areas and fixed cells.
-set offsets {}
-for {set dx 0.0} {$dx <= $pitch_x / 2.0} {set dx [expr {$dx + 0.54}]} {
-  for {set dy 0.0} {$dy <= $pitch_y / 2.0} {set dy [expr {$dy + 0.27}]} {
-    foreach sx {1 -1} {
-      foreach sy {1 -1} {
-        lappend offsets [list [expr {$sx * $dx}] [expr {$sy * $dy}] [expr {hypot($dx, $dy)}]]
-      }
-    }
-  }
-}
-set offsets [lsort -real -index 2 $offsets]
-
-set clusters {}
-set dropped {}
-foreach point $points {
-  lassign $point px py grid
-  set found {}
+# The hook is sourced inside a procedure, so the geometry is passed in.
+proc legal_box {px py offsets geometry taken} {
+  dict with geometry {}
   foreach offset $offsets {
     lassign $offset dx dy
     set lx [dbu [expr {$px + $dx - 0.5 * $cluster_width / [dbu 1.0]}]]
@@ -193,9 +177,65 @@ foreach point $points {
     if {$low eq {} || $high eq {}} continue
     if {[overlaps $lx $ly $ux $uy $blocked]} continue
     if {[overlaps $lx $ly $ux $uy $fixed_cells]} continue
-    if {[overlaps $lx $ly $ux $uy [lmap cluster $clusters { lindex $cluster 1 }]]} continue
-    set found [list $lx $ly $ux $uy [lindex $low 2] [lindex $high 2]]
-    break
+    if {[overlaps $lx $ly $ux $uy $taken]} continue
+    return [list $lx $ly $ux $uy [lindex $low 2] [lindex $high 2]]
+  }
+  return {}
+}
+
+# A strip between a macro's halo and the west or east edge of the core that
+# can hold a cluster gets a point at its middle, since the grid points
+# beside such a macro find their boxes on its far side (the strip west of
+# context macro 0).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set mid_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu 1.0]}]
+  set west_gap [expr {[$box xMin] / double([dbu 1.0]) - $halo - $core_lx}]
+  set east_gap [expr {$core_ux - [$box xMax] / double([dbu 1.0]) - $halo}]
+  if {$west_gap >= $cluster_width / double([dbu 1.0]) && $west_gap < $pitch_x / 2.0} {
+    lappend points [list [expr {$core_lx + $west_gap / 2.0}] $mid_y edge]
+  }
+  if {$east_gap >= $cluster_width / double([dbu 1.0]) && $east_gap < $pitch_x / 2.0} {
+    lappend points [list [expr {$core_ux - $east_gap / 2.0}] $mid_y edge]
+  }
+}
+
+# Each point takes the nearest legal two-row box within half a pitch: both
+# rows present under it, clear of the blocked areas and fixed cells. A point
+# with no such box, as in the keep-outs between the bank columns, looks as
+# far as a whole pitch, because the channels beside those keep-outs are
+# otherwise over the reach from every cluster.
+proc box_offsets {reach_x reach_y} {
+  set offsets {}
+  for {set dx 0.0} {$dx <= $reach_x} {set dx [expr {$dx + 0.54}]} {
+    for {set dy 0.0} {$dy <= $reach_y} {set dy [expr {$dy + 0.27}]} {
+      foreach sx {1 -1} {
+        foreach sy {1 -1} {
+          lappend offsets [list [expr {$sx * $dx}] [expr {$sy * $dy}] [expr {hypot($dx, $dy)}]]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 2 $offsets]
+}
+set near_offsets [box_offsets [expr {$pitch_x / 2.0}] [expr {$pitch_y / 2.0}]]
+set far_offsets  [box_offsets $pitch_x $pitch_y]
+
+set geometry [dict create cluster_width $cluster_width core_lx $core_lx core_ly $core_ly \
+  site_width $site_width row_height $row_height rows $rows blocked $blocked fixed_cells $fixed_cells]
+set clusters {}
+set dropped {}
+set widened {}
+foreach point $points {
+  lassign $point px py grid
+  set taken [lmap cluster $clusters { lindex $cluster 1 }]
+  set found [legal_box $px $py $near_offsets $geometry $taken]
+  if {$found eq {}} {
+    set found [legal_box $px $py $far_offsets $geometry $taken]
+    if {$found ne {}} {
+      lappend widened [format "%.1f %.1f" $px $py]
+    }
   }
   if {$found eq {}} {
     lappend dropped [format "%.1f %.1f" $px $py]
@@ -245,9 +285,13 @@ foreach cluster $clusters {
 }
 global_connect
 
-puts [format "Spares: %d clusters (%d dense), %d cells, %.2f x %.2f um a cluster" \
-  [llength $clusters] [llength [lsearch -all -index 0 $clusters dense]] $created \
+puts [format "Spares: %d clusters (%d dense, %d at edges), %d cells, %.2f x %.2f um a cluster" \
+  [llength $clusters] [llength [lsearch -all -index 0 $clusters dense]] \
+  [llength [lsearch -all -index 0 $clusters edge]] $created \
   [expr {$cluster_width / double([dbu 1.0])}] [expr {2 * $row_height / double([dbu 1.0])}]]
+if {[llength $widened]} {
+  puts "Spares: boxes found within a whole pitch of [join $widened {, }]"
+}
 if {[llength $dropped]} {
   puts "Spares: no legal box near [join $dropped {, }]"
 }
@@ -278,7 +322,7 @@ foreach inst [$block getInsts] {
   }
   if {$nearest > $farthest} {
     set farthest $nearest
-    set farthest_cell [$inst getName]
+    set farthest_cell [format "%s at %.1f %.1f" [$inst getName] [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]]
   }
 }
 set farthest [expr {$farthest / [dbu 1.0]}]
