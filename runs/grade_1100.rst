@@ -189,7 +189,7 @@ flops                                                  11,979           11,980  
 clock gates                                               205              205       0
 logic                                                  17,533           18,369    +836
 buffers and inverters                                  10,741           11,503    +762
-hold cells                                              5,573            5,353    -220
+delay cells                                             5,573            5,353    -220
 ties                                                      130              130       0
 spares                                                    826              826       0
 tap cells                                               4,297            4,297       0
@@ -218,8 +218,10 @@ Energy per query is the workload energy over the 12 queries of the workload
 (beats with ``q_last`` in ``query.memh``, matched by ``out_last`` in
 ``expect.memh``).
 
-Cells placed exclude fillers, decaps, taps and macros. Hold cells are the HB
-delay cells, and spares are the cells named ``spare_*``, of any kind.
+Cells placed exclude fillers, decaps, taps and macros. Delay cells are all
+HB1xp67 to HB4xp67 cells, the hold cells and the port and repair buffers built
+from delay cells (Run Record: Cell Counts, section 3). Spares are the cells
+named ``spare_*``, of any kind.
 
 Flow run time sums the Elapsed lines of 1_synth.log to 6_report.log (17 logs)
 in build/base/flow/orfs/logs/asap7/taranto_dsa/base and 6_1_merge.log,
@@ -232,6 +234,10 @@ Logs in these folders without an Elapsed line are not counted:
 base/flow_checks.log, base/report.log, eco1/clock_report.log, eco1/eco.log,
 eco1/eco_paths.log, eco1/report.log, g1100/flow_checks.log,
 g1100/path_classes.log, g1100/report.log.
+
+Of the delay cells, 3,243 in R13 and 3,210 in G4 are hold cells, which the
+hold repair places, and the rest are port and repair buffers built from
+delay cells (Run Record: Cell Counts, section 3).
 
 6. Layout
 =========

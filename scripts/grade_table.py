@@ -113,10 +113,10 @@ def read_lef_classes(sources):
 KINDS = [
     ("flops", r"(SDF|DFF|DHL|DLL)"),
     ("clock gates", r"ICG"),
-    ("hold cells", r"HB\d"),
+    ("delay cells", r"HB\d"),
     ("buffers and inverters", r"(BUF|INV|CKINV)"),
 ]
-KIND_ORDER = ["flops", "clock gates", "logic", "buffers and inverters", "hold cells", "ties", "spares"]
+KIND_ORDER = ["flops", "clock gates", "logic", "buffers and inverters", "delay cells", "ties", "spares"]
 
 
 def count_cells(path, classes):
@@ -365,7 +365,9 @@ notes = [
     "(beats with ``q_last`` in ``query.memh``, matched by ``out_last`` in ``expect.memh``).",
 
     "Cells placed exclude fillers, decaps, taps and macros. "
-    "Hold cells are the HB delay cells, and spares are the cells named ``spare_*``, of any kind.",
+    "Delay cells are all HB1xp67 to HB4xp67 cells, the hold cells and the port and repair buffers "
+    "built from delay cells (Run Record: Cell Counts, section 3). "
+    "Spares are the cells named ``spare_*``, of any kind.",
 
     f"Flow run time sums the Elapsed lines of {describe_logs(base.summed)} for R13, "
     f"and of {describe_logs(grade.summed)} for the grade. "

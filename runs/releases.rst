@@ -1,0 +1,369 @@
+..
+   ===========================================================================
+   releases.rst: releases of the block, their layouts and runs
+   ===========================================================================
+
+======================
+Taranto-DSA Releases
+======================
+
+1. Releases
+===========
+
+Taranto-DSA is hardened as one flat ASAP7 block, ``taranto_dsa``, and each
+of its releases is a commit.
+Checking a release out and running ``make signoff SIGNOFF_ARGS=--release``
+from an empty ``build/`` rebuilds it and signs it off again, and from
+release 1.3 on ``make grade-signoff SIGNOFF_ARGS=--release`` does the same
+for the 1.1 GHz grade.
+An older release commit checked out beside the present lock fails
+sign-off's lock check, since the lock now holds the bench and the grade's
+limits, so release 1.2's layout is signed off again at release 1.3.
+
+The next table gives the releases.
+The main figures are sign-off's setup slack at SS, hold slack at FF, power
+on the workload and placed cells, from the whole sign-off run named with
+them.
+
+=======  ===========  ====================  =================  =====================================
+Release  Commit       Layouts               Release runs       Main figures
+=======  ===========  ====================  =================  =====================================
+1.3      ``c4f7157``  R13 (1.0 GHz grade),  F17, F18           G4: +55.6 ps, +7.1 ps, 81.0 mW,
+                      G4 (1.1 GHz grade)    (F15, F16 on       48,366 cells (F14). R13: as
+                                            ``c842d5d``)       release 1.2, again in F18
+1.2      ``5190980``  R13, metal patch      F11                +56.3 ps, +6.3 ps, 73.3 mW,
+                      of R12                                   46,987 cells (F10)
+1.1      ``b672318``  R12, spare cells      F9                 +56.3 ps, +6.0 ps, 73.3 mW,
+                                                               46,987 cells (F8)
+1.0      ``ff095e1``  R10                   F6 (F5 on          +53.8 ps, +8.2 ps, 73.0 mW,
+                                            ``9af865a``)       45,346 cells (F4)
+=======  ===========  ====================  =================  =====================================
+
+The release runs, with the sign-off lines of each, are in Run Record:
+Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18).
+
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
+SDC) are built by ``make views`` and are not committed.
+Each corner's timing model is written in a session of its own, the shift
+mode's scan arcs are checked equal to the func views, and a test top
+places the block from its LEF, times into and out of it and routes to
+every pin (``make views-top``, outside CI).
+The integration notes give the chip's side.
+
+The project's own checks run after sign-off: scan shift through all chains
+(``make scan-sim``), four-state reset (``make four-state``), layout targets
+(``make layout-targets``), spare cells (``make spare-check``), floorplan
+and scan targets (``make check``), the placed-flow checks
+(``make flow-checks``) and the mutants of the new ring logic
+(``make ring-mutants``).
+Each fails on a planted bad input, entered as a fault of the sign-off
+configuration or, for the ring mutants, as a mutant that changes only a
+comment.
+
+2. Release 1.3
+==============
+
+2.1 Release runs
+----------------
+
+Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
+which stays release 1.2's layout R13 with its figures.
+Release 1.3 is commit ``c4f7157``.
+The grade's whole sign-off F14 passed on commit ``27cda56`` (section 2.2).
+Both grades were rebuilt and signed off from the release commit, one
+release run after the other, each from a fresh clone with an empty
+``build/``.
+
+* F17, ``make grade-signoff SIGNOFF_ARGS=--release``, took 39 minutes.
+  It rebuilt G4 with the same final DEF (sha256 ``743ece8fdc26``) and R13
+  as the LEF check's reference, ended ``SIGNOFF PASS taranto_dsa_1100: 30
+  passed`` (frozen, antenna, rebuilt and levels not applicable), with all
+  9 planted faults caught and the record's 17 figures unchanged from F14,
+  and every own check passed.
+* F18, ``make signoff SIGNOFF_ARGS=--release``, took 37 minutes. It
+  rebuilt R12 and R13 byte for byte (sha256 ``64f56e4030f6`` and
+  ``f81d9de91080``), ended ``SIGNOFF PASS taranto_dsa: 31 passed``
+  (antenna, rebuilt and levels not applicable), with lock, frozen, all 13
+  planted faults, the record's 18 figures and the 7 goals passing, and
+  every own check passed.
+
+The first pair of release runs, on commit ``c842d5d``, passed for the
+1.0 GHz grade (F15) and failed for the grade on one planted fault (F16).
+The grade's sign-off target had not built release 1.2's LEF, which the
+LEF check compares against, and ``c4f7157`` builds it first.
+CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
+13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
+on ``e43b2be`` alone in 15.0 minutes.
+
+2.2 The 1.1 GHz grade
+---------------------
+
+The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
+built in logic) laid out again as G4 for ``clk`` at 0.909 ns, in release
+1.2's outline and with its pins in the same places and order.
+Its LEF equals release 1.2's byte for byte (Taranto-DSA Specification,
+section 12, and Run Record: The 1.1 GHz Grade).
+``make grade-lef-check`` checks it against release 1.2's outline and pins.
+The whole run of the sign-off command on G4 with the grade's configuration
+(``signoff/taranto_dsa_1100.toml``, run F14, commit ``27cda56``) ended
+``SIGNOFF PASS taranto_dsa_1100: 29 passed``, and every own check passed
+on G4.
+
+The grade's own flow variant ``g1100`` (``make grade-gds``) builds it
+from synthesis at 909 ps to GDS on R12's plan, grid and settings, with
+R12's pins placed at the floorplan and the first global placement made
+with them.
+Every class of path met at G2's placement with +52 ps or more, so no RTL
+option was needed.
+The first layouts failed the LEF check (G1, whose pins were put back after
+the pin stage had saved its database) and the static drop on VDD (G3,
+3.16% in F13, from pass-through repeaters crowded into a weakly fed row by
+stages placed away from their pins).
+G4 cured both at their cause.
+Each mode keeps one SDC, which takes the period from ``CLK_PERIOD_PS``.
+``make grade-path-classes`` gives the worst setup slack at SS by class of
+path on the stage that ``STAGE`` names.
+
+The grade's design review row (DR-24) lists its risks with the run or
+check that covers each.
+Among them, the lock of the bench and its cases makes release 1.2's commit
+fail the lock check, so the 1.0 GHz grade is signed off again at the
+release 1.3 commit (F18).
+The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
+``grade-equivalence`` (the final netlist of G4 against the RTL),
+``grade-layout-targets``, ``grade-spare-check``, ``grade-check``,
+``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
+run by ``make grade-signoff``.
+
+2.3 The grades compared
+-----------------------
+
+The next table gives what differs between the grades (Run Record: The
+1.1 GHz Grade).
+
+========================  ==========================  ==========================
+Item                      1.0 GHz grade (R13, F10)    1.1 GHz grade (G4, F14)
+========================  ==========================  ==========================
+``clk`` period at SS      1.000 ns                    0.909 ns
+ID, STATUS bit 4          0x7D5A0101, in spares       0x7D5A0101, in logic
+setup at SS, hold at FF   +56.3 ps, +6.3 ps           +55.6 ps, +7.1 ps
+power on the workload     73.3 mW                     81.0 mW
+energy per query          86.9 nJ                     88.5 nJ
+placed cells, SLVT        46,987, 5.0%                48,366, 6.4%
+hold cells                3,243                       3,210
+static drop VDD, VSS      2.03%, 2.39%                2.47%, 2.63%
+LEF                       V5                          identical to V5
+final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
+========================  ==========================  ==========================
+
+Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
+
+2.4 Open at release 1.3
+-----------------------
+
+These items stay open at release 1.3.
+
+* Four mutants survive that no port can show (91, 94, 96 and 109 in F10).
+  Mutant 8 is caught only by the second sign-off bench, which does not
+  count at a release, and 91 and 96 only by a checker in ``make test``,
+  because sign-off's mutant runs flatten the design. The reasoning and
+  the other known weaknesses are in Run Record: Bench and Mutants.
+* Three mutants of the new logic are caught only by the checker bound
+  inside the ring node (a flag set a cycle late, a drop on every word of a
+  run, a drop that wins over the reset's first cycle), which runs in
+  ``make test`` and ``make ring-mutants`` but not in sign-off, whose bench
+  refuses a bind. The step that times a drop on the reset's first cycle
+  lands there only with the bench's present reset timing.
+* The two inverters that drove the old data inputs of ``ring_out_data[0]``
+  and ``ring_out_data[4]`` stay in place with open outputs, since a
+  metal-only change removes no cell.
+* The ``frozen`` check holds the grid's layers (M8, M9 and the vias above
+  M7) and every base layer, not the routing layers. The patch lands new V1
+  vias on cell pins, so M1 changes with M2 to M7.
+* The test top of the views is globally routed only, with ideal clocks at
+  its registers, and the top-level clock tree and detailed routing are
+  left to the chip. The same holds for the grade's views, whose test top
+  runs at 0.909 ns.
+* The grade's pins are release 1.2's, which R12's pin placement chose for
+  R12's cells. The grade's own cells are placed to them, and no pin was
+  moved for the grade's sake.
+
+3. Release 1.2
+==============
+
+3.1 Layout R13
+--------------
+
+Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
+metal layers alone that adds STATUS bit 4 (packet dropped) and the metal
+revision 0x01 in ID, its base layers those of release 1.1.
+The whole run of the sign-off command on R13 (run F10, commit ``0dde16e``)
+ended ``SIGNOFF PASS taranto_dsa: 30 passed``, with antenna, rebuilt,
+levels and record not applicable, and every own check passed on the same
+layout.
+Its ``frozen`` check against R12's final DEF found R13's base layers,
+placement, pins, outline, ports and clock tree equal to R12's, with no
+cell added, removed, resized or moved, and 38 nets wired anew.
+``make gds`` builds R12 from the commit of release 1.1 (``b672318``) and
+then the patch, and from an empty ``build/`` the rebuilt R12 has R12's
+final DEF byte for byte (sha256 ``64f56e4030f6``).
+
+The release run F11 started from a fresh clone with an empty ``build/``
+and ran ``make signoff SIGNOFF_ARGS=--release`` in 34 minutes.
+It rebuilt R12 from commit ``b672318`` with R12's final DEF byte for byte
+(sha256 ``64f56e4030f6``) and the patch with R13's (sha256
+``f81d9de91080``).
+The sign-off with the release bars ended ``SIGNOFF PASS taranto_dsa: 31
+passed`` (antenna, rebuilt and levels not applicable), with all 13 planted
+faults caught and the record's 18 figures unchanged, and every own check
+passed.
+F11 rebuilt the final DEF of F10 and gave the same figures.
+At a release the second bench does not count, so the mutant figures there
+are 29 of 30 and 16 of 20.
+
+The reference model is bit-exact, and the self-checking testbench of
+eleven runs, written from the specification, passes on the RTL, the
+synthesized netlist and the final netlist.
+F10 found 99.5% of lines and 98.5% of branches covered and caught 30 of 30
+and 16 of 20 mutants.
+Four checkers bound inside the design run with ``make test``, and one of
+them, which bounds the feature banks' reads, also runs in a second
+sign-off bench.
+
+The commits after ``5190980`` add records, ``make views-compare``, a
+checker of the flag bound inside the ring node in ``make test``, and a
+step of the ``ring_drop`` case.
+The RTL, the flow of the layout and the sign-off configuration are those
+of ``5190980``.
+On the later bench, sign-off's design, bench, coverage, mutants and
+gate-level checks passed again on R13 (run F12), and so did CI.
+
+3.2 The metal patch
+-------------------
+
+The ring node's STATUS bit 4 is set once for each run of valid words
+dropped as an incomplete packet, and cleared by writing 1 or by
+``ring_rst_n``.
+ID reads 0x7D5A0101 (Taranto-DSA Interface Specification, sections 7.1 and
+7.3, design review DR-23, and Run Record: Metal Patch of Release 1.2).
+Model, RTL and bench changed together, with the new bench case
+``ring_drop`` and a checker of the flag bound inside the ring node in
+``make test``.
+``make ring-mutants`` catches 22 of 23 hand-written mutants of the new
+logic and lists the last, a clearing write that wins over a drop, as
+equivalent, since the two never fall in one cycle.
+This was the one RTL change after the freeze (section 6), made in the
+metal layers.
+
+The patch plan (Taranto-DSA Specification, section 6.8, and
+``flow/eco/status_drop.plan``) takes nine spares in clusters c13, c18 and
+c44, written from R12's final netlist.
+The new flop is clocked from the ``ring_clk`` leaf net beside it, takes
+``scan_en`` and sits in chain 7 (1,373 flops).
+The patch stage (``flow/eco.tcl``) applies the plan by query on R12's
+routed database, reroutes the touched nets and writes the flow variant
+``eco1``, and R12 stays as it is.
+``make eco-paths`` gives every path into and out of the patched flop pins
+at SS and FF (least hold +29.9 ps at FF), and ``make route-change`` the
+rewired nets by layer.
+
+The spare check reads the plan.
+Used spares must be wired as it says, and every other spare must stay
+tied and unused (two new faults show it failing).
+Sign-off's ``equiv`` check proves the patched final netlist equal to the
+new RTL's synthesized netlist, its ``rtl`` check runs against the new RTL,
+and its ``gatesim`` check runs the whole bench on the final netlist.
+``make equivalence`` proves the patched final netlist equal to the new RTL
+(in CI).
+
+In the hand-off views of R13 the LEF is identical to release 1.1's, and in
+Liberty only ``ring_in_valid``'s setup moved by more than 2 ps (+13.8 ps
+at SS).
+The integration notes give the register map with STATUS bit 4 and the
+fields of ID, and the spare map, which ``make spare-map`` writes from the
+final DEF, marks the used spares.
+``make views-compare`` compares the LEF and the Liberty arcs of the views
+with R12's.
+
+3.3 Changes from release 1.1
+----------------------------
+
+The next table gives what changed from release 1.1.
+
+========================  ==========================  ==========================
+Item                      Release 1.1 (R12, F8)       Release 1.2 (R13, F10)
+========================  ==========================  ==========================
+ID                        0x7D5A0100                  0x7D5A0101
+STATUS bit 4              reads 0                     packet dropped (W1C)
+spares used               0 of 767                    9 of 767
+chain 7                   1,372 flops                 1,373 flops
+setup at SS, hold at FF   +56.3 ps, +6.0 ps           +56.3 ps, +6.3 ps
+routed wire               465,995 um                  466,182 um
+LEF                       V4                          identical to V4
+``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
+========================  ==========================  ==========================
+
+4. Release 1.1
+==============
+
+Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
+base layers.
+Its release run F9 started from a fresh clone with an empty ``build/``
+and ran ``make signoff SIGNOFF_ARGS=--release`` in 27 minutes.
+The rebuilt final DEF equals that of R12 (sha256 ``64f56e4030f6``), the
+sign-off with the release bars ended ``SIGNOFF PASS taranto_dsa: 30
+passed`` (frozen, antenna, rebuilt and levels not applicable), its record
+check found the 17 figures of ``runs/signoff.csv`` unchanged from F8, and
+every own check passed, the spare check included.
+At a release the second bench does not count, so the mutant figures there
+are 29 of 30 and 16 of 20.
+The commits from ``b672318`` to ``e354bdf`` change records and documents
+only.
+
+Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
+
+* Spare cells: 59 clusters of 13 spares (inverters, a buffer, NAND2,
+  NOR2, AOI21, OAI21, AOI22, XOR2, a scan flop and a tie-high cell) and a
+  tie-low cell that holds their inputs, on a grid that is twice as dense
+  in the centre band and east of the bank block, fixed after global
+  placement.
+* Global routing of R12 without overflow, with the M3 and M4 pads of the
+  grid's M2 to M5 via stacks put on the routing tracks.
+* Clock tree: the macro clock pins are built 50 ps ahead of the registers.
+  The skew of ``clk`` over registers and macro clock pins is 70.2 ps in R13
+  (70.3 ps in R12) against the own bound of 100 ps.
+* Hold repair buffers: 3,250 in R12 and R13, of them 3,243 hold cells
+  (2,530 hold repair buffers in R10, 11,494 in F2), as Run Record: Cell
+  Counts, section 3 defines them.
+  The tree of R12 is one buffer level deeper than R10's.
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
+Its release run F6 started from a fresh clone with an empty ``build/``
+and ran ``make signoff SIGNOFF_ARGS=--release`` in 51 minutes.
+The rebuilt final DEF equals that of R10 (sha256 ``618abad2e795``), the
+sign-off with the release bars ended ``SIGNOFF PASS taranto_dsa: 30
+passed`` (frozen, antenna, rebuilt and levels not applicable), and every
+own check passed.
+Its whole sign-off F4 gave setup +53.8 ps at SS, hold +8.2 ps at FF, a
+static drop of 2.02% on VDD and 2.39% on VSS, 73.0 mW and 45,346 placed
+cells, of them 2,530 hold repair buffers.
+Release 1.0 stays buildable from its own commit.
+Its layout places the pass-through stages in bands along their own edges,
+as the plan places them, and holds their bus to M6 and M7 (Run Record:
+Clock Tree, Hold and Route Closure).
+
+6. RTL freeze
+=============
+
+The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.
+The freeze fixes the outline: a 2:1 core of 230.04 x 113.94 um (die
+232.2 x 116.1 um), which the netlist filled to 51.5% at the floorplan,
+against the planned 52%.
+After freeze an RTL change needs a reason from a report, a review row or a
+failing test.
+There has been one: STATUS bit 4 and the metal revision in ID, made in the
+metal layers for release 1.2 (design review DR-23).
+The 1.1 GHz grade of release 1.3 changed no RTL (design review DR-24).
