@@ -69,6 +69,13 @@ four-state:
 ring-mutants:
 	python3 scripts/ring_mutants.py --build build/ring_mutants
 
+# LEF and Liberty arcs of the 1.0 GHz grade's views against R12's, which
+# release 1.1's own rules make
+.PHONY: views-compare
+
+views-compare: views base-views
+	python3 scripts/compare_views.py --old $(BASE_BUILD)/views --new build/flow/views
+
 # The spare map of the integration notes, generated from the final layout
 spare-map:
 	$(GRADE_FLOW) GRADE=1000 final

@@ -125,54 +125,6 @@ def resize_spare(lines, args):
     sys.exit(f"damage_def: {args.spare} not found")
 
 
-def planned_pins(path):
-    rows = [line.split() for line in open(path)]
-    return {(row[0], row[1]) for row in rows if len(row) == 3 and not row[0].startswith("#")}
-
-
-def net_head(lines, start, end, net):
-    for i in range(start, end):
-        if lines[i].startswith(f"    - {net} "):
-            return i
-    sys.exit(f"damage_def: net {net} not found")
-
-
-def use_unlisted_spare(lines, args):
-    """Joins the output of a spare that the patch plan leaves free, in a
-    cluster that the plan uses, to a signal net of the design."""
-    planned = planned_pins(args.plan)
-    cluster = re.match(r"spare_c\d+_", args.spare).group(0)
-    if any(instance == args.spare for instance, _ in planned):
-        sys.exit(f"damage_def: {args.spare} is in {args.plan}")
-    if not any(instance.startswith(cluster) for instance, _ in planned):
-        sys.exit(f"damage_def: {args.plan} uses no spare of {cluster[:-1]}")
-    start, end = section(lines, "NETS")
-    head = net_head(lines, start, end, args.net)
-    lines[head] = lines[head].replace(f"- {args.net} ", f"- {args.net} ( {args.spare} {args.pin} ) ", 1)
-    print(f"{args.spare} {args.pin} joined to {args.net}")
-
-
-def break_plan(lines, args):
-    """Moves one planned pin of a used spare back to its cluster's tie net,
-    as a patch that missed a row would leave it."""
-    if (args.spare, args.pin) not in planned_pins(args.plan):
-        sys.exit(f"damage_def: {args.spare} {args.pin} is not in {args.plan}")
-    tie_net = re.match(r"spare_c\d+", args.spare).group(0) + "_low"
-    start, end = section(lines, "NETS")
-    pin = f" ( {args.spare} {args.pin} )"
-    found = [i for i in range(start, end) if pin in lines[i]]
-    if len(found) != 1:
-        sys.exit(f"damage_def: {args.spare} {args.pin} found on {len(found)} lines")
-    lines[found[0]] = lines[found[0]].replace(pin, "", 1)
-    head = net_head(lines, start, end, tie_net)
-    lines[head] = lines[head].replace(f"- {tie_net} ", f"- {tie_net}{pin} ", 1)
-    print(f"{args.spare} {args.pin} moved to {tie_net}")
-
-
-# ----------------------------------------------------------------------------
-# Command line
-# ----------------------------------------------------------------------------
-
 parser = argparse.ArgumentParser()
 faults = parser.add_subparsers(dest="fault", required=True)
 
@@ -206,21 +158,6 @@ command = faults.add_parser("resize-spare")
 command.add_argument("def_file")
 command.add_argument("--spare", default="spare_c20_nor1")
 command.set_defaults(action=resize_spare)
-
-command = faults.add_parser("use-unlisted-spare")
-command.add_argument("def_file")
-command.add_argument("--plan", default="flow/eco/status_drop.plan")
-command.add_argument("--spare", default="spare_c18_nand1")
-command.add_argument("--pin", default="Y")
-command.add_argument("--net", default="_13050_")
-command.set_defaults(action=use_unlisted_spare)
-
-command = faults.add_parser("break-plan")
-command.add_argument("def_file")
-command.add_argument("--plan", default="flow/eco/status_drop.plan")
-command.add_argument("--spare", default="spare_c18_aoi1")
-command.add_argument("--pin", default="A1")
-command.set_defaults(action=break_plan)
 
 args = parser.parse_args()
 text = lines_of(args.def_file)
