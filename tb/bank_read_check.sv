@@ -57,3 +57,13 @@ bind bank_ram bank_read_check u_bank_read_check (
   .write   (write),
   .address (address)
 );
+
+// The macro is bound too, because a flattened netlist keeps the macros but
+// not their wrappers. Its clock pin is gated, so this instance takes the
+// bench's clock by name. In the RTL every bank is therefore checked twice.
+bind fakeram_256x64 bank_read_check u_bank_read_check (
+  .clk     (taranto_dsa_tb.clk),
+  .enable  (ce_in),
+  .write   (we_in),
+  .address (addr_in)
+);
