@@ -299,10 +299,10 @@ sections named.
 4. Changes after freeze
 =======================
 
-The RTL has changed once after freeze, for release 1.2, in the metal
-layers alone.
-The next table gives the change with its reason and the runs that cover
-it.
+The RTL changed after freeze for release 1.2, in the metal layers alone,
+and again for release 1.4 (section 6).
+The next table gives the change of release 1.2 with its reason and the
+runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +453,141 @@ faults found in that plan, each with the run or check that covers it.
        on VDD and 2.63% on VSS.
      - the sign-off ``ir`` check at 3.3 mW per feature bank and 2.2 mW
        per context macro (F13 failed, F14)
+
+6. Macro clock gating
+=====================
+
+Release 1.4 gates each macro clock by the macro's accesses (Specification,
+section 13) and lays out both grades again from the new RTL.
+The next table gives the change as the first row of DR-25, its risks
+below it, and then the faults that the review of its plan found, each with
+the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-25
+     - The power of release 1.3 by group shows the twelve macro clock pins
+       clocked in every cycle, 32.3 mW of R13's 73.3 mW on the workload
+       (F10), while a bank is accessed in about 22% of the cycles and a
+       context macro in 12 to 16%. The requirements ask for clock gating
+       throughout.
+     - medium
+     - Each macro clock is behind an ICG in the macro's wrapper with
+       ``scan_en`` as test enable, enabled by the macro's enable: a bank's
+       registered ``bank_enable``, and a context macro's ``rd_en`` and
+       ``wr_en``, each on a gate of its own. Both grades are laid out again
+       (R14, G5). The workload energy is 663.2 nJ for R14 (F21) and
+       686.6 nJ for G5 (F20), against 1,043.3 and 1,061.8 nJ for R13 and
+       G4 (estimates).
+     - the sign-off ``power`` check and the workload energy goals of both
+       grades (F20, F21)
+   * -
+     - A gate's enable is timed at the gate's own clock pin, which the tree
+       clocks ahead of the registers, and a context macro's enables are
+       decoded in the cycle of the access, so an enable may miss setup.
+     - medium
+     - The flow reports the gate enables as a path class of their own. At
+       the first placement of R14 its worst slack is +332.7 ps at SS, from
+       ``prep_sel`` to the read gate of context macro 0.
+     - path class ``macro gate enables`` at the first placement of R14;
+       the sign-off ``slack`` check (F20, F21)
+   * -
+     - A glitch on a gated macro clock clocks a macro without an access or
+       cuts a pulse short, and the macro reads or writes a wrong word.
+     - high
+     - The gates are latch-based ICG cells, which hold the enable while the
+       clock is high. A bank's enable comes from a register, and every
+       enable is timed to the gate's clock pin.
+     - sign-off's setup timing of the gate enables (F20, F21)
+   * -
+     - The 50 ps lead of the macro clock pins (Specification, section 8) is
+       lost if the tree balances the macro pins behind the gates with the
+       registers, and hold cells come back on the 880 macro inputs.
+     - medium
+     - The lead is set as a latency on the macro clock pins, and the tree
+       builds it as skew through the gate. In the final layouts the macro
+       pins lead the registers by about 50 ps (R14 and G5).
+     - ``make clock-report`` and ``make grade-clock-report`` on the final
+       layouts
+   * -
+     - The gate adds a cell to each macro clock branch, and the macro
+       inputs, which hold 50 ps after the macro clock, fail hold at FF.
+     - medium
+     - Hold is met at the macro inputs with the lead kept. In the final
+       layouts the bank inputs have 75.7 ps (R14) and 67.1 ps (G5) of hold
+       slack at SS and the context inputs 88.9 and 99.1 ps.
+     - the sign-off hold timing at FF (F20, F21); the macro input hold of
+       the clock report
+   * -
+     - In scan shift a gate closed by chain data stops its macro, or a
+       macro clocked in shift is read and written from chain data.
+     - low
+     - The gates pass the clock with ``scan_en``, as every other gate
+       does. The macros' contents are undefined after a scan test, and a
+       functional reset and new window loads follow (Specification,
+       section 13.4).
+     - ``make scan-sim`` and ``make grade-scan-sim``
+   * -
+     - A gate on the wrong macro pin or a swapped enable changes the
+       function only in cycles that the bench may not reach.
+     - medium
+     - eqcheck proves the synthesized and final netlists of both grades
+       equal to the RTL, through the gates.
+     - ``make equivalence`` and ``make grade-equivalence``; the sign-off
+       ``equiv`` check (F20, F21)
+   * -
+     - Sign-off's power takes a gated clock net at a default toggle rate,
+       as if clocked in every cycle, and reports a saving that the layout
+       does not make, or hides one that it does.
+     - medium
+     - Sign-off's activity annotates every pin from the workload
+       simulation of the final netlist and lists the pins that it could not
+       annotate. In F20 and F21 that list is empty, the gated clock pins
+       included.
+     - the sign-off ``power`` check (F20, F21)
+   * -
+     - The bank read checker was bound to the macro model and ran on the
+       macro's own clock. Gated by the enable, that clock had no idle edge,
+       the checker was never armed, and mutant 8, which only it catches,
+       survived unseen.
+     - high
+     - The checker binds to the wrapper ``bank_ram``, whose clock is not
+       gated, with its property unchanged. Sign-off's mutant check
+       simulates a flattened netlist without the wrappers, where mutant 8
+       survived F19, so the checker also binds to each feature macro,
+       clocked by the bench's clock.
+     - the bank read checker in ``make test``; the sign-off ``mutants``
+       check, which catches mutant 8 in F20 and F21
+   * -
+     - A goal of the same cycles as R13 cannot hold for the 1.1 GHz grade,
+       whose workload takes 12,251 cycles against R13's 12,252, because
+       ``ring_clk`` stays at 10 ns.
+     - medium
+     - Each grade keeps the outputs and cycles of its release 1.3 layout at
+       its own period, with goals of 12,252 and 12,251 cycles.
+     - the bench and the cycle goals of both grades (F20, F21)
+   * -
+     - The sign-off configuration may set the power run, its window or
+       corner, and a window shorter than the workload meets the energy goal
+       without any change in the design.
+     - high
+     - The power check keeps its default run, window, mode and corner, and
+       each limits file bounds the run from below, at 14,230 and
+       13,100 ns.
+     - the run-length goals of both grades (F20, F21)
+   * -
+     - The locked cases read ID 0x7D5A0101 while the Interface
+       Specification said that ID names the logic. The release changes the
+       logic and keeps the ID, so the document would contradict the
+       product.
+     - low
+     - ID names the function seen at the ports and registers and its metal
+       revision (Interface Specification, section 7.3).
+     - review of the Interface Specification for the release

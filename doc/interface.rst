@@ -413,7 +413,7 @@ Unmapped addresses read 0 and ignore writes.
 Address                       Name         Access  Reset       Contents
 ============================  ===========  ======  ==========  ===================================================
 0x000                         ID           RO      0x7D5A0101  identification: [31:8] 0x7D5A01, the design and its
-                                                               logic; [7:0] metal revision, 0x01
+                                                               function; [7:0] metal revision, 0x01
 0x001                         STATUS       RO/W1C  0           bit 0 commit pending,
                                                                bit 1 write dropped (sticky, write 1 to clear),
                                                                bit 2 configuration written since the last commit,
@@ -435,13 +435,18 @@ ID's lowest byte is the metal revision. It was 0x00 (ID 0x7D5A0100) in the
 first layout and is 0x01 from the first metal-only fix, which added STATUS
 bit 4, so software can tell the two revisions apart.
 
-ID names the logic and its metal revision, not the layout.
-The 1.1 GHz grade is a second layout of the same logic and reads the same
-ID, 0x7D5A0101, so software cannot tell the grades apart from ID.
+ID names the function seen at the ports and registers, and its metal
+revision, not the netlist or the layout.
+A revision that changes nothing at the ports and registers keeps its ID.
+Release 1.4 gates the macro clocks by their accesses, which changes the
+netlist and nothing at the ports or registers, so it reads 0x7D5A0101
+like releases 1.2 and 1.3.
+The 1.0 GHz and 1.1 GHz grades are two layouts of that function and read
+the same ID, so software cannot tell the grades, or these releases, apart
+from ID.
 A chip carries one grade, which is a property of the part, known from its
 marking and test program and not from a register.
-Two layouts of one logic share every field of ID, and a metal patch of
-either grade raises the metal revision as before.
+A metal patch of either grade raises the metal revision as before.
 
 STATUS bit 4, packet dropped, tells a ring controller that a packet was
 lost rather than slow:

@@ -18,7 +18,7 @@ The next table lists the modules, one per file in ``rtl/``.
 Module                     Contents
 =========================  ====================================================
 taranto_dsa                top level, wiring only
-reset_sync                 two-flop reset synchronizer with test bypass
+reset_sync                 three-stage reset synchronizer with test bypass
 bit_sync                   two-flop synchronizer of one level signal
 clock_gate                 integrated clock gate with test enable
 pass_through               two stages of 264 flops
@@ -26,7 +26,8 @@ prepare_path               query ingest, context store, projection, softmax,
                            compute-side configuration copy
 query_ingest               header check, beat counting, context writes
 context_store              two context macros in ping-pong, port muxes
-ctx_regfile                wrapper of one ``fakeregfile_128x64``
+ctx_regfile                one ``fakeregfile_128x64``, read and write clocks
+                           each behind a clock gate
 projection_unit            multiply-accumulate, W reciprocal, hit test
 softmax_unit               maximum, exp table, sum reciprocal, weights
 config_copy                compute-side copy and its handshake
@@ -37,7 +38,7 @@ sample_sequencer           one port's walk and address generation
 sample_weights             one port's corner weights
 bank_arbiter               two ports and the fill path into eight banks
 feature_column             one column: north and south bank and selects
-bank_ram                   wrapper of one ``fakeram_256x64``
+bank_ram                   one ``fakeram_256x64``, clock behind a clock gate
 fill_ingest                fill queue, descriptors, window buffer state
 bilinear_lane              one channel a cycle: four products summed
 accumulator                32 channels at INT24, rounding to INT16

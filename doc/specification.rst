@@ -178,6 +178,7 @@ The kit's ``fakeregfile_128x64`` model has the wrong ports, and the project
 models that macro from its LEF instead.
 For the power grid each feature bank counts 3 mW and each context macro
 2 mW.
+Each macro clock is gated by the macro's accesses (section 13).
 
 3.2 Window store
 ----------------
@@ -684,21 +685,39 @@ the sample path and the lanes make the logic densest.
 There every point is within 11.5 µm of a grid point.
 A point that falls in a macro or its 2 µm halo, in a keep-out, or in a
 pass-through band with its halo takes the nearest legal two-row box within
-half a pitch, and is dropped when there is none.
-Of the 61 points, the two on the keep-out between columns 1 and 2
-(x = 118.1 µm) in the north and south bank rows are dropped.
-The next table gives what the plan reaches in the layout of run R12.
+half a pitch.
+A point with no such box looks as far as a whole pitch, because the
+channels beside the keep-outs between the bank columns would otherwise lie
+beyond the reach of every cluster.
+The two points on the keep-out between columns 1 and 2 (x = 118.1 µm), in
+the north and south bank rows, find their boxes this way, at x = 137.1 µm
+in channel B.
+A strip between a macro's halo and the west or east edge of the core that
+is narrower than half a pitch but wide enough for a cluster gets one more
+point at its middle, because the grid points beside such a macro find
+their boxes on its far side.
+The strip between context macro 0 and the west edge is the only one, and
+its cluster lies at (2.3, 98.0 µm).
 
-==============================================  ================
-Item                                            Value
-==============================================  ================
-clusters (base grid, offset grid)               59 (43, 16)
-spares                                          767
-tie cells                                       59
-spares, share of the placed cells               1.6%
-farthest logic cell from a cluster              19.3 µm
-limit                                           20 µm
-==============================================  ================
+Release 1.1's plan dropped the two keep-out points and had no cluster in
+that strip, 59 clusters in all.
+Laid out from the RTL of release 1.4 at 1.0 GHz, it left a projection cell
+in the strip 20.6 µm from every cluster, over the reach of 20 µm, and the
+plan above replaced it.
+The next table gives what the plan reaches in the final layouts, as the
+spare check reads them.
+R14 and G5 have their clusters at the same places.
+
+==============================================  ==============  ==============  ==============
+Item                                            R12             R14             G5
+==============================================  ==============  ==============  ==============
+clusters (base grid, offset grid, edge strip)   59 (43, 16, 0)  62 (45, 16, 1)  62 (45, 16, 1)
+spares                                          767             806             806
+tie cells                                       59              62              62
+spares, share of the placed cells               1.6%            1.7%            1.6%
+farthest logic cell from a cluster              19.3 µm         19.2 µm         19.2 µm
+limit                                           20 µm           20 µm           20 µm
+==============================================  ==============  ==============  ==============
 
 The clusters are created after global placement and placed fixed, so
 detailed placement legalizes the logic around them.
@@ -711,8 +730,8 @@ clusters.
 Release 1.2 adds STATUS bit 4, packet dropped, and the metal revision 0x01
 in ID (Taranto-DSA Interface Specification, section 7.3) to the layout of
 release 1.1 in the metal layers alone.
-The base layers are those of run R12, and the patch is the one change of
-the RTL after freeze.
+The base layers are those of run R12, and the patch was the first change
+of the RTL after freeze.
 It is written from R12's final netlist, so each term below is a net that
 R12 already has.
 The next table gives the nets that the patch reads.
@@ -777,6 +796,12 @@ No cell is added, removed, moved or resized.
 The plan is the file ``flow/eco/status_drop.plan``, from which both the
 patch and the spare check read it.
 
+From release 1.4 both speed grades are synthesized from RTL that holds
+STATUS bit 4 and the metal revision, so neither layout carries the patch
+and none of their spares is used.
+The patch, its plan and layout R13 are kept at commit ``5190980``, from
+which ``make gds`` builds R12 and R13 again.
+
 7. Power grid
 =============
 
@@ -821,8 +846,10 @@ the pads.
 At that pitch three M5 straps of each rail cross each bank.
 
 Sign-off counts each macro's Liberty power on top of the 3 mW and 2 mW
-above, so the measured macro power is 61.7 mW, not 28 mW, of 71.8 mW in
+above, so the measured macro power was 61.7 mW, not 28 mW, of 71.8 mW in
 all on the workload (an estimate, since the macro views are typical only).
+Most of it was the macro clock pins, clocked in every cycle until release
+1.4 gated them (section 13).
 The grid was therefore widened, as the next table gives, and its drop is
 1.99% on VDD and 2.49% on VSS.
 
@@ -834,6 +861,11 @@ M7      5.4 µm pitch
 M8      10.8 µm pitch
 M9      12.5 µm pitch, a strap pair under every pad
 ======  ==============================================
+
+With the macro clocks gated, the macros draw 35.0 mW of 46.6 mW in all
+on the workload in layout R14 (run F21, an estimate), 28 mW of it the
+fixed power above, and the drop is 2.06% on VDD and 1.55% on VSS.
+The grid stays as it is, since it was sized for the larger load.
 
 The chip's drop from its supply to the pads adds to the block's drop, as
 the Taranto-DSA Integration Notes, section 8, say.
@@ -860,14 +892,38 @@ The registers, gated branches included, lie within 18 ps of each other at
 SS, and all clock pins of ``clk``, macros included, within 71 ps (run R12
 of the run records).
 
+Each macro clock branch passes through the macro's clock gate (section
+13.1), which sits in the macro's wrapper between the tree and the macro
+clock pin.
+The lead is set as a clock latency on the macro clock pins before the tree
+is built, and the tree builds it through the gate, whose delay becomes part
+of the branch.
+In the final layouts (``make clock-report``, SS, no derates, extracted
+parasitics) the macro clock pins see the clock at 209 to 221 ps against a
+mean of 269 ps at the gated registers in R14, and at 344 to 359 ps against
+404 ps in G5, so the lead is about 50 ps in both.
+In the same reports the bank inputs have 75.7 and 67.1 ps of hold slack
+and the context inputs 88.9 and 99.1 ps.
+The gate's own clock pin lies ahead of the macro clock pin, so the enable
+of each gate is timed against an earlier edge than the registers see
+(section 13.1).
+
 Port registers sit next to their pins, and the tree clocks them close to the
 mean arrival that the port budgets count from.
 No port register then loses part of its budget to skew.
 The two pass-through stages are port registers at opposite edges.
 
-Each register group with a load enable is behind an integrated clock gate
-(``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the stall of
-each sample port acts on these gate enables.
+Each register group of more than eight flops with a load enable is behind
+an integrated clock gate (``ICGx1_ASAP7_75t_L``) whose test enable is
+``scan_en``, and the stall of each sample port acts on these gate enables.
+Smaller groups with a load enable (control state, and the eight-flop
+``maximum`` of the softmax unit, ``buf_load`` of fill ingest, the token
+entries of each accumulator and ``smp_rd_addr``) keep a hold multiplexer,
+because a gate would save at most 0.10 mW on the workload for all of them
+together (Run Record: Power, section 3).
+Each macro clock is behind a gate of the same cell in the macro's wrapper,
+enabled in the cycles that access the macro, with ``scan_en`` as its test
+enable too.
 The two flops of each synchronizer are placed side by side with no logic
 between them.
 
@@ -884,7 +940,7 @@ by clock leaf, the latest leaf first and then from flop to nearest flop, so
 that no shift path captures on a later leaf than it launches from.
 
 ======  ============  =============================================
-Chain   Clock         Flip-flops (runs R12 and R13)
+Chain   Clock         Flip-flops (runs R13, R14 and G5)
 ======  ============  =============================================
 0 to 6  ``clk``       1,513 or 1,514 each, balanced within 10%
 7       ``ring_clk``  1,373 (1,372 in R12)
@@ -896,6 +952,8 @@ stage (Taranto-DSA Interface Specification, section 11).
 Shift hold is repaired with ``scan_en`` left free in the flow, and
 ``scan_en`` gets a separate buffer tree.
 At 100 MHz one load of the longest chain, 1,514 flops, takes 15.1 µs.
+The macros are clocked in every shift cycle, and their contents are
+undefined after a scan test (section 13.4).
 
 10. Verification plan
 =====================
@@ -976,8 +1034,9 @@ The further checks of the next table complete the plan.
    * - ``LANES`` runs
      - the bench at ``LANES`` = 1 to 4, outside sign-off
    * - Equivalence
-     - the last netlist of the flow in CI against the RTL, which for
-       release 1.2 is the patched final netlist
+     - the last netlist of the flow in CI against the RTL, and the
+       synthesized and final netlists of each grade against the RTL
+       (``make equivalence``, ``make grade-equivalence``)
    * - Ring mutants
      - hand-written mutants of the packet-dropped logic against the ring
        runs (``make ring-mutants``)
@@ -1047,8 +1106,14 @@ Figures that rest on the typical-only macro models are marked as estimates.
      - 21 mV per rail
      - 7
    * - longest scan chain
-     - 1,514 flops, 15.1 µs at 100 MHz (runs F2 and R10)
+     - 1,514 flops, 15.1 µs at 100 MHz (runs F2, R10 and R14)
      - 9
+   * - macro clock pin power on the workload, gated
+     - 5.6 mW at 1.0 GHz, 6.1 mW at 1.1 GHz (estimate)
+     - 13.2
+   * - workload energy, goal
+     - at most 834 nJ at 1.0 GHz, 849 nJ at 1.1 GHz
+     - 13.3
 
 12. Speed grades
 ================
@@ -1057,9 +1122,10 @@ Figures that rest on the typical-only macro models are marked as estimates.
 -----------
 
 The block is made in two speed grades of one logic.
-The 1.1 GHz grade is the logic of release 1.2, from the same RTL at
-``LANES`` = 3, laid out again for a compute clock of 0.909 ns at SS.
-Its STATUS bit 4 is built by synthesis in logic, not from spare cells.
+From release 1.4 both grades are laid out from the same RTL at
+``LANES`` = 3 by one set of rules (``flow/grade.mk``), the 1.0 GHz grade
+for a compute clock of 1.000 ns at SS and the 1.1 GHz grade for 0.909 ns.
+STATUS bit 4 is built by synthesis in logic in both, not from spare cells.
 A chip carries one grade, and either grade fits the same slot.
 The next table gives the two grades.
 
@@ -1067,14 +1133,18 @@ The next table gives the two grades.
 Item                        1.0 GHz grade                          1.1 GHz grade
 ==========================  =====================================  ========================================
 ``clk`` at SS               1.0 GHz, period 1.000 ns               1.1 GHz, period 0.909 ns
-layout                      R13, R12 with the metal patch          own layout, flow variant ``g1100``
+layout                      R14, flow variant ``g1000``            G5, flow variant ``g1100``
 ID                          0x7D5A0101                             0x7D5A0101
 sign-off configuration      ``signoff/taranto_dsa.toml``           ``signoff/taranto_dsa_1100.toml``
 limits                      ``signoff/taranto_dsa.limits.toml``    ``signoff/taranto_dsa_1100.limits.toml``
 design file                 ``design.json``                        ``design_1100.json``
 flow target, build folder   ``make gds``, ``build/flow``           ``make grade-gds``, ``build/g1100``
-release                     1.2                                    1.3
+sign-off run                F21                                    F20
 ==========================  =====================================  ========================================
+
+In release 1.3 the 1.0 GHz grade was layout R13, the layout R12 of
+release 1.1 with the metal patch of section 6.8, and the 1.1 GHz grade
+was layout G4 of the same logic.
 
 The 1.1 GHz grade keeps every other figure of the 1.0 GHz grade:
 ``ring_clk`` at 10 ns, scan shift at 100 MHz, the uncertainties and OCV of
@@ -1087,8 +1157,9 @@ The pass-through bus then has 0.329 ns between pin and stage register,
 against 0.42 ns in section 6.5.
 The testbench and its cases are locked and shared by both grades.
 
-The limits, the constraints, the design file and the layout change.
-The limits give ``clk`` a period of 0.909 ns and the crossings and
+The limits, the constraints and the design file differ between the
+grades.
+The 1.1 GHz limits give ``clk`` a period of 0.909 ns and the crossings and
 asynchronous resets a longest delay bound of 0.909 ns.
 They count 3.3 mW per feature bank and 2.2 mW per context macro for the
 static drop, the 3 and 2 mW of section 7 scaled with the clock (30.8 mW
@@ -1096,29 +1167,31 @@ of macro power in all).
 Each mode keeps one SDC, which reads the compute period in ps from the
 environment variable ``CLK_PERIOD_PS``, takes 1000 when it is not set,
 and bounds the crossings and resets to one period.
-The grade's flow and its sign-off modes set 909.
-The grade's design file differs from ``design.json`` in ``clk`` alone, at
+The 1.0 GHz flow sets 1000, and the 1.1 GHz flow and sign-off modes set
+909.
+The 1.1 GHz design file differs from ``design.json`` in ``clk`` alone, at
 0.909 ns for period and target, so the bench, the workload power and the
 drop are run at the grade's clock.
-The layout is the grade's own.
-Its flow synthesizes the RTL at 0.909 ns and runs floorplan, grid,
-placement, scan, clock tree, routing, spares, fill and the final report.
-The spares follow the plan of release 1.1 (section 6.7), with the same
-cells and reach, and none is used.
+The goals of section 13.3 hold each grade to its own cycles, run length
+and workload energy.
 
-The grade's layout keeps R12's floorplan plan, with its macros, regions,
-keep-outs and grid, and builds the clock tree again with R12's settings.
-Its global route keeps a reserve of 0.10 on M6 instead of 0.15, because
-M6 is the only horizontal layer across the banks (they block M1 to M4) and
-the nets that cross a bank need no pin access there.
+Each grade's flow synthesizes the RTL at the grade's period and runs
+floorplan, grid, placement, scan, clock tree, routing, spares, fill and the
+final report.
+The spares follow the plan of section 6.7, and none is used.
+Both layouts keep R12's floorplan plan, with its macros, regions,
+keep-outs and grid, and build the clock tree again with R12's settings.
+Their global routes keep a reserve of 0.10 on M6 instead of R12's 0.15,
+because M6 is the only horizontal layer across the banks (they block M1
+to M4) and the nets that cross a bank need no pin access there.
 Macros, regions, grid and clock tree may later change, each with its
 reason.
 
 12.2 Closure targets
 --------------------
 
-The layout of the 1.1 GHz grade is closed to the targets of the next
-table, with ``clk`` at 0.909 ns.
+The layout of each grade is closed to the targets of the next table, with
+``clk`` at the grade's period.
 
 ==============================================  ============================================
 Item                                            Target
@@ -1142,32 +1215,196 @@ of margin, which leaves about 479 ps on the bank read (an estimate) and a
 planned 529 ps on the arbiter loop.
 
 A class of path that misses is closed in the layout.
-The RTL is changed for the grade only where the layout cannot close a
-class of path, and then as a parameter whose default follows a define
-that only the grade's design file sets, so the logic of the 1.0 GHz grade
-stays as it is.
+The RTL is changed for the 1.1 GHz grade alone only where the layout
+cannot close a class of path, and then as a parameter whose default
+follows a define that only that grade's design file sets, so the logic of
+the 1.0 GHz grade stays as it is.
 No such change has been made.
 
-The grade is signed off with its own configuration, whose ``gatesim``
+Each grade is signed off with its own configuration, whose ``gatesim``
 check runs the whole bench on the final netlist.
-Its own checks are those of the 1.0 GHz grade on its layout: equivalence
-of the final netlist to the RTL (``make grade-equivalence``), the
+The project's own checks run on each layout: equivalence of the final
+netlist to the RTL (``make equivalence``, ``make grade-equivalence``), the
 scan-shift simulation of its chains, the spare check, the LEF check of
 section 12.3 and every other own check.
 
 12.3 Outline and pins
 ---------------------
 
-The 1.1 GHz grade has the outline of release 1.2, a die of 232.2 x
-116.1 µm, and its pins in the same places and the same order.
-Its LEF therefore has release 1.2's outline and pins.
+Both grades have the outline of release 1.2, a die of 232.2 x 116.1 µm,
+and its pins in the same places and the same order.
+Their LEFs therefore have release 1.2's outline and pins.
 The flow places each pin at the floorplan where the pin placement of
 R12's flow put it, and stops when a signal port is missing from that
 placement.
 The first global placement is made with the pins in place, so that the
 cells that meet them, the pass-through stages above all, are placed
 beside them.
-``make grade-lef-check`` compares the grade's LEF with release 1.2's and
-fails on any difference in outline, pin names, pin order, direction, use,
-layers or shapes.
+``make lef-check`` and ``make grade-lef-check`` compare each grade's LEF
+with R12's, which equals release 1.2's LEF byte for byte, and fail on any
+difference in outline, pin names, pin order, direction, use, layers or
+shapes.
 Obstructions are not compared, since the inside of the block may differ.
+
+13. Power
+=========
+
+13.1 Macro clock gates
+----------------------
+
+Each macro clock is behind an integrated clock gate
+(``ICGx1_ASAP7_75t_L``, in the ``clock_gate`` wrapper) inside the macro's
+wrapper, and the gate is enabled in the cycles in which the macro is
+accessed.
+The test enable of each gate is ``scan_en``.
+A macro holds its read data while it is disabled, so a stopped clock
+changes nothing at its ports, and the block gives the same outputs in the
+same cycles as with free-running macro clocks.
+The next table gives the twelve gates and their enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 38
+
+   * - Gates
+     - Macro pin
+     - Enable
+     - Source of the enable
+   * - ``u_smp.u_col[j].u_bank_n.u_clock_gate``,
+       ``u_smp.u_col[j].u_bank_s.u_clock_gate``, j = 0 to 3
+     - ``clk``
+     - ``ce_in``
+     - ``bank_enable`` of ``feature_column``, a register
+   * - ``u_prep.u_ctx.u_ctx0.u_read_gate``,
+       ``u_prep.u_ctx.u_ctx1.u_read_gate``
+     - ``rclk``
+     - ``ren_in``
+     - ``rd_en`` of ``context_store``, set for a sample port's read or the
+       softmax read of that context and decoded from registers in the
+       cycle of the read
+   * - ``u_prep.u_ctx.u_ctx0.u_write_gate``,
+       ``u_prep.u_ctx.u_ctx1.u_write_gate``
+     - ``wclk``
+     - ``wen_in``
+     - ``wr_en`` of ``context_store`` for the prepared context, set for
+       the writes of ingest, projection and softmax
+
+The enable of each gate is the enable pin of the macro that it clocks.
+A context macro has one gate for each of its two clocks.
+On the recorded workload its reads and writes never fall in one cycle, and
+a single gate for both clocks would cost 10.6 nJ more (section 13.2).
+
+The latch of the gate holds the enable while the clock is high, so the
+gated clock cannot glitch as long as the enable settles before the rising
+edge at the gate's clock pin.
+That pin lies in the macro's clock branch, which the tree builds ahead of
+the registers (section 8), so the enable has somewhat less than one period
+from its launching register.
+The flow reports the twelve enable paths as the path class
+``macro gate enables``, and sign-off times them with the other setup
+paths.
+At the first placement of R14 the class has +332.7 ps at SS, worst from
+``u_prep.u_ctx.prep_sel`` to the read gate of ``u_ctx0``.
+
+13.2 Access rates and macro clock power
+---------------------------------------
+
+Each macro clock pin draws 1.345 pJ per edge in the macro's Liberty view,
+so a pin clocked in every cycle draws 2.69 mW at 1.0 GHz.
+The ten macros have twelve clock pins, ``clk`` of each feature bank and
+``rclk`` and ``wclk`` of each context macro.
+Gated, a pin draws in proportion to the rate of the accesses that enable
+its gate on the recorded workload.
+The rates of the next table were counted by ``scripts/access_rates.py`` in
+the bench's workload run at 1.0 GHz on the RTL of release 1.4, over the
+14,133 cycles from the first clock edge after the reset release.
+
+========================  ============  ============  ============
+Macro                     Reads (%)     Writes (%)    Accessed (%)
+========================  ============  ============  ============
+feature bank, each        18.9 to 19.3  3.6           22.5 to 22.9
+context macro 0           7.6           4.8           12.4
+context macro 1           10.7          4.8           15.5
+========================  ============  ============  ============
+
+Each feature bank takes 512 writes, and neither context macro is read and
+written in one cycle of the run.
+The next table gives the power of the macro clock pins at 1.0 GHz and
+their energy over the whole workload run of 14,237 cycles, before and
+after gating.
+Both rest on the typical-only macro views and are estimates.
+
+==================================  ====  ==========  ==========  ==========  ==========
+Group                               Pins  Ungated     Ungated     Gated       Gated
+                                          (mW)        (nJ)        (mW)        (nJ)
+==================================  ====  ==========  ==========  ==========  ==========
+feature banks, ``clk``              8     21.5        306.4       4.9         68.9
+context macros, ``rclk``, ``wclk``  4     10.8        153.2       0.8         10.6
+all                                 12    32.3        459.6       5.6         79.6
+==================================  ====  ==========  ==========  ==========  ==========
+
+At 1.1 GHz the pins draw 35.5 mW ungated (464.9 nJ over the 14,403 cycles
+of that run) and 6.1 mW gated, for the same 79.6 nJ.
+Gating therefore saves about 380 nJ of the workload energy at 1.0 GHz and
+385 nJ at 1.1 GHz.
+With a single gate for both clocks of a context macro, the context pins
+would take 21.2 nJ instead of 10.6 nJ.
+The estimate leaves out the gates themselves and the tree buffers ahead of
+them, which are still clocked in every cycle.
+
+13.3 Workload energy
+--------------------
+
+The workload energy is sign-off's power on the recorded workload, at TT in
+``func`` with the activity of every pin from the simulation of the final
+netlist, times the length of that run.
+It includes the macro power that the limits add for the static drop
+(section 7), 28.0 mW at 1.0 GHz and 30.8 mW at 1.1 GHz.
+The energy per query is the workload energy over the 12 queries of the
+workload.
+Each grade must use at least 20% less workload energy than its layout of
+release 1.3, without giving up a cycle of the workload and with the whole
+run timed, as the goals of the next table give.
+
+==========================================  ==================  ==================
+Goal                                        1.0 GHz grade       1.1 GHz grade
+==========================================  ==================  ==================
+workload cycles of the bench                at most 12,252      at most 12,251
+length of the power run                     at least 14,230 ns  at least 13,100 ns
+workload energy                             at most 834 nJ      at most 849 nJ
+==========================================  ==================  ==================
+
+The next table gives the energy of each layout.
+On the RTL of release 1.4 the bench's workload run lasts 14,237 ns at
+1.0 GHz and 13,107 ns at 1.1 GHz, as on the layouts of release 1.3.
+
+======  =======  ===  ==========  ===========  ===========  ===========
+Layout  Grade    Run  Power (mW)  Run (ns)     Energy (nJ)  Per query
+                                                            (nJ)
+======  =======  ===  ==========  ===========  ===========  ===========
+R13     1.0 GHz  F10  73.3        14,237       1,043.3      86.9
+G4      1.1 GHz  F14  81.0        13,107       1,061.8      88.5
+R14     1.0 GHz  F21  46.6        14,237       663.2        55.3
+G5      1.1 GHz  F20  52.4        13,107       686.6        57.2
+======  =======  ===  ==========  ===========  ===========  ===========
+
+Less the savings of section 13.2, R13's energy comes to about 663 nJ
+(55.3 nJ a query), as R14 gives in F21, and G4's to about 676 nJ
+(56.4 nJ a query), against 686.6 nJ for G5 in F20.
+The fixed macro power of the limits, 398.6 nJ at 1.0 GHz, is now the
+larger part of the workload energy.
+
+13.4 Scan shift
+---------------
+
+With ``scan_en`` high every clock gate passes the clock, the macro clock
+gates included.
+The macros are then clocked in every shift cycle, while their enables,
+addresses and write data come from scan flops, directly or through logic,
+and change with the chain data.
+A macro may therefore be read and written in any shift cycle, and the
+contents of the feature banks and the context macros are undefined after
+a scan test.
+A functional reset (``rst_n``) and new window loads must follow before
+the next query, as after power-on.
+The same held while the macro clocks ran free.
