@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# grade_table.py: figures of R13 against the 1.1 GHz grade
+# grade_table.py: figures of one layout against another
 # ============================================================================
 
 import argparse
@@ -12,14 +12,16 @@ import sys
 import textwrap
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base-report", required=True, help="sign-off report of R13")
-parser.add_argument("--grade-report", required=True, help="sign-off report of the grade")
+parser.add_argument("--base-report", required=True, help="sign-off report of the first layout")
+parser.add_argument("--grade-report", required=True, help="sign-off report of the second layout")
 parser.add_argument("--base-def", required=True)
 parser.add_argument("--grade-def", required=True)
-parser.add_argument("--base-logs", required=True, nargs="+", help="flow log folders of R13")
-parser.add_argument("--grade-logs", required=True, nargs="+", help="flow log folders of the grade")
+parser.add_argument("--base-logs", required=True, nargs="+", help="flow log folders of the first layout")
+parser.add_argument("--grade-logs", required=True, nargs="+", help="flow log folders of the second layout")
 parser.add_argument("--workload", required=True, help="case folder of the recorded workload")
 parser.add_argument("--lef", nargs="+", help="LEF files or folders (default: the platform's lef folder)")
+parser.add_argument("--names", nargs=2, default=["R13", "Grade"], metavar=("BASE", "GRADE"),
+                    help="names of the two layouts in the table")
 args = parser.parse_args()
 
 
@@ -125,7 +127,7 @@ def count_cells(path, classes):
     if not section:
         fail(f"{path} has no COMPONENTS section")
 
-    counts = dict.fromkeys(KIND_ORDER + ["taps"], 0)
+    counts = dict.fromkeys(KIND_ORDER + ["taps", "hold cells"], 0)
     slvt = 0
     entries = 0
     for entry in section.group(2).split(";"):
@@ -155,6 +157,8 @@ def count_cells(path, classes):
         else:
             fail(f"{path}: {master} of {name} has the unexpected class {lef_class}")
         counts[kind] += 1
+        if kind == "delay cells" and name.startswith("hold"):
+            counts["hold cells"] += 1
         if master.endswith("_ASAP7_75t_SL"):
             slvt += 1
 
@@ -310,6 +314,7 @@ row("energy per query (nJ)", lambda side: side.report.figure("workload_energy_nj
 row("cells placed", figure("placed_cells"), 0)
 for kind in KIND_ORDER:
     row(kind, lambda side, kind=kind: side.counts[kind], 0)
+row("hold cells, of the delay cells", lambda side: side.counts["hold cells"], 0)
 row("tap cells", lambda side: side.counts["taps"], 0)
 row("SLVT share of cells (%)", lambda side: side.slvt_pct, 1)
 row("cell area (um2)", figure("cell_area_um2"), 1)
@@ -325,7 +330,8 @@ row("flow run time (min)", lambda side: side.seconds / 60, 1)
 
 # Power parts overlap
 extra = {}
-for name, side in (("R13", base), ("the grade", grade)):
+base_name, grade_name = args.names
+for name, side in ((base_name, base), (grade_name, grade)):
     report = side.report
     liberty = sum(report.figure(key) for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw"))
     extra[name] = report.figure("power_mw") - liberty
@@ -334,8 +340,8 @@ for name, side in (("R13", base), ("the grade", grade)):
              "which is not part of the macro power")
 
 headers = ["Figure",
-           f"R13 ({1 / base.report.figure('period_clk_ns'):.1f} GHz)",
-           f"Grade ({1 / grade.report.figure('period_clk_ns'):.1f} GHz)",
+           f"{base_name} ({1 / base.report.figure('period_clk_ns'):.1f} GHz)",
+           f"{grade_name} ({1 / grade.report.figure('period_clk_ns'):.1f} GHz)",
            "Change"]
 # Change taken from the printed values, so that each row adds up as read
 table = []
@@ -353,11 +359,11 @@ def line(fields, header=False):
 
 
 notes = [
-    "Change is the grade less R13, in the unit of the row. "
-    f"Sign-off verdicts are {base.report.verdict} for R13 and {grade.report.verdict} for the grade.",
+    f"Change is {grade_name} less {base_name}, in the unit of the row. "
+    f"Sign-off verdicts are {base.report.verdict} for {base_name} and {grade.report.verdict} for {grade_name}.",
 
     "Internal, switching and leakage power hold the Liberty power of cells and macros. "
-    f"The rest of the total ({extra['R13']:.2f} mW for R13, {extra['the grade']:.2f} mW for the grade) "
+    f"The rest of the total ({extra[base_name]:.2f} mW for {base_name}, {extra[grade_name]:.2f} mW for {grade_name}) "
     "is the macro power that the sign-off limits add, and macro power holds both, "
     "so the parts sum to more than the total.",
 
@@ -366,11 +372,12 @@ notes = [
 
     "Cells placed exclude fillers, decaps, taps and macros. "
     "Delay cells are all HB1xp67 to HB4xp67 cells, the hold cells and the port and repair buffers "
-    "built from delay cells (Run Record: Cell Counts, section 3). "
+    "built from delay cells, and the hold cells are those that hold repair placed "
+    "(Run Record: Cell Counts, section 3). "
     "Spares are the cells named ``spare_*``, of any kind.",
 
-    f"Flow run time sums the Elapsed lines of {describe_logs(base.summed)} for R13, "
-    f"and of {describe_logs(grade.summed)} for the grade. "
+    f"Flow run time sums the Elapsed lines of {describe_logs(base.summed)} for {base_name}, "
+    f"and of {describe_logs(grade.summed)} for {grade_name}. "
     "It excludes synthesis, which runs before the flow.",
 ]
 untimed = sorted(set(base.untimed + grade.untimed))
