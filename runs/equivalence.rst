@@ -141,3 +141,30 @@ G4 final     48,376  EQUIVALENT (exit 0)    18 s    2,067    12,244, 12,187
 
 Sign-off's ``equiv`` check of F14 proves the same final netlist against
 the grade's synthesized netlist.
+
+6. The final netlists of release 1.4
+====================================
+
+``make equivalence`` and ``make grade-equivalence`` prove each grade's
+synthesized netlist and the netlist written from its final database equal
+to the RTL of release 1.4, in which every macro clock passes through a
+clock gate in the macro's wrapper.
+The gates are ICG cells in the RTL and in both netlists, so the proofs
+pair them like the other 205 gates, and the macros are compared at their
+pins, the gated clock pins included.
+The next table gives the four proofs of the runs that followed F20 and
+F21.
+
+===========  ======  =====================  ======  =======  ==========================
+Netlist      Cells   Verdict                Time    Points   Registers (netlist, RTL)
+===========  ======  =====================  ======  =======  ==========================
+R14 synth.   37,675  EQUIVALENT (exit 0)    20 s    2,111    12,197, 12,199
+R14 final    46,553  EQUIVALENT (exit 0)    21 s    2,103    12,259, 12,199
+G5 synth.    38,621  EQUIVALENT (exit 0)    17 s    2,111    12,197, 12,199
+G5 final     49,452  EQUIVALENT (exit 0)    17 s    2,103    12,259, 12,199
+===========  ======  =====================  ======  =======  ==========================
+
+CI proves the placed netlist of each grade (``EQ_ODB=3_place.odb``) in
+the same way.
+Sign-off's ``equiv`` check of F20 and F21 proves each final netlist
+against its synthesized netlist.

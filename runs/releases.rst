@@ -60,16 +60,92 @@ Each fails on a planted bad input, entered as a fault of the sign-off
 configuration or, for the ring mutants, as a mutant that changes only a
 comment.
 
-2. Release 1.3
+2. Release 1.4
 ==============
 
-2.1 Release runs
+2.1 Power recovery
+------------------
+
+Release 1.4 gates the clock of each of the ten SRAM macros by the cycles
+that access it, with the outputs and cycles of the bench unchanged and ID
+still 0x7D5A0101 (Taranto-DSA Specification, section 13, and Interface
+Specification, section 7.3).
+Each SRAM wrapper puts its macro clock behind an integrated clock gate,
+the bank's clock enabled by its registered enable and each context
+macro's read and write clocks by their own enables.
+Before the change the macro clock pins drew 32.3 mW of R13's 73.3 mW on
+the workload, in every cycle, while a feature bank is accessed in about
+22.5% of the cycles and a context macro in under 16% (Run Record: Power).
+The design review row DR-25 gives the change's risks and the runs that
+cover them.
+
+Both grades are laid out again from the new RTL by one set of rules
+(``flow/grade.mk``), each on R12's floorplan plan with release 1.2's pins
+placed at the floorplan: R14 at 1.0 GHz (``make gds``) and G5 at 1.1 GHz
+(``make grade-gds``).
+The spare plan of release 1.1 gained a cluster in the strip between
+context macro 0 and the west edge of the core and a wider search for the
+two grid points in the keep-outs (62 clusters, 806 spares), since the
+first placement of R14 left a projection cell 20.6 um from every cluster
+(Taranto-DSA Specification, section 6.7).
+Release 1.2's metal patch, its scripts and layout R13 stay at commit
+``5190980``.
+
+2.2 Sign-off
+------------
+
+The next table gives each grade against its release 1.3 layout, from the
+whole sign-off runs with ``--record`` on commit ``a7ac866``: F21 for R14
+and F20 for G5, each ``SIGNOFF PASS`` with 29 checks passed and every own
+check passing.
+F19, the first whole run of R14, failed on one planted fault, whose
+expected text still named the patched spare check of release 1.2, and
+its mutant check let mutant 8 survive (Run Record: Power, section 6).
+
+==========================  ============  ============  ============  ============
+Figure                      R13 (F10)     R14 (F21)     G4 (F14)      G5 (F20)
+==========================  ============  ============  ============  ============
+setup slack at SS           +56.3 ps      +59.7 ps      +55.6 ps      +54.6 ps
+hold slack at FF            +6.3 ps       +4.3 ps       +7.1 ps       +7.3 ps
+power on the workload       73.3 mW       46.6 mW       81.0 mW       52.4 mW
+workload energy             1,043.3 nJ    663.2 nJ      1,061.8 nJ    686.6 nJ
+energy goal                 none          834 nJ        none          849 nJ
+static drop, VDD and VSS    2.03, 2.39%   2.06, 1.55%   2.47, 2.63%   2.07, 1.47%
+placed cells                46,987        46,543        48,366        49,442
+hold cells                  3,243         2,926         3,210         3,901
+clock gates                 205           217           205           217
+``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
+==========================  ============  ============  ============  ============
+
+2.3 Open at release 1.4
+-----------------------
+
+These items stay open at release 1.4.
+
+* Four mutants survive that no port can show (91, 94, 96 and 109 in F20
+  and F21). Mutant 8 is caught by the bank read checker in the second
+  sign-off bench, which does not count at a release, and 91 and 96 only by
+  a checker in ``make test``, because sign-off's mutant runs flatten the
+  design (Run Record: Bench and Mutants, section 3).
+* Three mutants of the ring node's drop logic are caught only by the
+  checker bound inside the ring node, which runs in ``make test`` and
+  ``make ring-mutants`` but not in sign-off.
+* The test top of the views is globally routed only, with ideal clocks at
+  its registers, and the top-level clock tree and detailed routing are
+  left to the chip.
+* Both grades keep release 1.2's pins, which R12's pin placement chose for
+  R12's cells, and their own cells are placed to them.
+
+3. Release 1.3
+==============
+
+3.1 Release runs
 ----------------
 
 Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
 which stays release 1.2's layout R13 with its figures.
 Release 1.3 is commit ``c4f7157``.
-The grade's whole sign-off F14 passed on commit ``27cda56`` (section 2.2).
+The grade's whole sign-off F14 passed on commit ``27cda56`` (section 3.2).
 Both grades were rebuilt and signed off from the release commit, one
 release run after the other, each from a fresh clone with an empty
 ``build/``.
@@ -95,7 +171,7 @@ CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
 13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
 on ``e43b2be`` alone in 15.0 minutes.
 
-2.2 The 1.1 GHz grade
+3.2 The 1.1 GHz grade
 ---------------------
 
 The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
@@ -135,7 +211,7 @@ The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
 ``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
 run by ``make grade-signoff``.
 
-2.3 The grades compared
+3.3 The grades compared
 -----------------------
 
 The next table gives what differs between the grades (Run Record: The
@@ -158,7 +234,7 @@ final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
 
 Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
 
-2.4 Open at release 1.3
+3.4 Open at release 1.3
 -----------------------
 
 These items stay open at release 1.3.
@@ -188,10 +264,10 @@ These items stay open at release 1.3.
   R12's cells. The grade's own cells are placed to them, and no pin was
   moved for the grade's sake.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Layout R13
+4.1 Layout R13
 --------------
 
 Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
@@ -238,7 +314,7 @@ of ``5190980``.
 On the later bench, sign-off's design, bench, coverage, mutants and
 gate-level checks passed again on R13 (run F12), and so did CI.
 
-3.2 The metal patch
+4.2 The metal patch
 -------------------
 
 The ring node's STATUS bit 4 is set once for each run of valid words
@@ -252,7 +328,7 @@ Model, RTL and bench changed together, with the new bench case
 ``make ring-mutants`` catches 22 of 23 hand-written mutants of the new
 logic and lists the last, a clearing write that wins over a drop, as
 equivalent, since the two never fall in one cycle.
-This was the one RTL change after the freeze (section 6), made in the
+This was the one RTL change after the freeze (section 7), made in the
 metal layers.
 
 The patch plan (Taranto-DSA Specification, section 6.8, and
@@ -285,7 +361,7 @@ final DEF, marks the used spares.
 ``make views-compare`` compares the LEF and the Liberty arcs of the views
 with R12's.
 
-3.3 Changes from release 1.1
+4.3 Changes from release 1.1
 ----------------------------
 
 The next table gives what changed from release 1.1.
@@ -303,7 +379,7 @@ LEF                       V4                          identical to V4
 ``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
 ========================  ==========================  ==========================
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
@@ -337,7 +413,7 @@ Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
   Counts, section 3 defines them.
   The tree of R12 is one buffer level deeper than R10's.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
@@ -355,7 +431,7 @@ Its layout places the pass-through stages in bands along their own edges,
 as the plan places them, and holds their bus to M6 and M7 (Run Record:
 Clock Tree, Hold and Route Closure).
 
-6. RTL freeze
+7. RTL freeze
 =============
 
 The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.

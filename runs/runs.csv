@@ -59,3 +59,8 @@ F16,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grad
 F17,rtl,5f0eb092482c,release,55.6,0.0,7.1,,0,8160.8,48366,0.552,6.4,1.1 GHz grade's release run on commit c4f7157 from a fresh clone: G4 rebuilt byte for byte (743ece8fdc26) and R13 (f81d9de91080) as the LEF check's reference; SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; own checks pass; 39 min,G4
 F18,rtl,c71cd14a6e08,release,56.3,0.0,6.3,,0,8031.0,46987,0.547,5.0,1.0 GHz grade's release run on commit c4f7157 (release 1.3) from a fresh clone: R12 (64f56e4030f6) and R13 (f81d9de91080) rebuilt byte for byte; SIGNOFF PASS (31 passed) with lock; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 37 min,
 Q8,rtl,c71cd14a6e08,signoff,56.3,,,,,,46987,,,partial sign-off of R13 with release 1.2's configuration and the SDCs that read CLK_PERIOD_PS (--only sdc constrained exceptions slack): all four pass; the SDC change leaves the 1.0 GHz grade's constraints as they were,
+R14,rtl,13cdab93b9f5,final,52.3,0.0,7.8,0,0,8140.9,46543,0.546,6.3,1.0 GHz grade of release 1.4 (macro clocks gated by their accesses) laid out by the grades' common rules on R12's plan with release 1.2's pins placed at the floorplan; the first placement stopped in the spare step (a projection cell in the strip west of context macro 0 lay 20.6 um from every cluster); with a cluster in that strip and a whole-pitch search for the two keep-out points: 62 clusters and every logic cell within 17.0 um at placement; macro gate enables +332.7 ps at placement; global route without overflow; rebuilt from scratch with the same final.def 2558bf5a763e,R13
+G5,rtl,4ed8b6a61d2c,final,50.0,0.0,7.6,0,0,8455.4,49442,0.558,8.1,1.1 GHz grade of release 1.4 by the same rules at 0.909 ns; every path class at SS at +43.9 ps or more at placement (macro gate enables +408.3 ps); macro clock pins 48 ps ahead of the register mean at the tree stage; global route without overflow; rebuilt from scratch with the same final.def ab420986e687,G4
+F19,rtl,13cdab93b9f5,signoff,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,whole sign-off of R14 with --record: SIGNOFF FAIL on faults alone (spare_output_used expected the text of release 1.2's patched spare check); 28 passed; power 46.58 mW and 663.2 nJ (goal at most 834); drop VDD 2.06% VSS 1.55%; mutant 8 survived since the bank read checker was bound to the wrapper alone,R14
+F20,rtl,4ed8b6a61d2c,signoff,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,whole sign-off of G5 with the grade's configuration and --record on commit a7ac866: SIGNOFF PASS (29 passed); power 52.39 mW and 686.6 nJ (goal at most 849); drop VDD 2.07% VSS 1.47%; faults 9 of 9; mutant 8 caught; own checks pass (clk skew 69.6 ps; LEF equal to release 1.2's),G5
+F21,rtl,13cdab93b9f5,signoff,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,whole sign-off of R14 with --record on commit a7ac866 (the bank read checker bound to the macros too and the spare fault's text fixed): SIGNOFF PASS (29 passed); figures as F19; faults 10 of 10; mutant 8 caught; own checks pass (clk skew 69.4 ps; LEF equal to release 1.2's; ring mutants 22 caught),R14

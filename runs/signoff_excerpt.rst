@@ -221,3 +221,61 @@ Its drop is 2.47% on VDD and 2.63% on VSS (18.4 mV), and its worst setup
 slack in ``shift`` is +267.6 ps.
 Two of the grade's nine faults (``slvt_third`` and ``core_widened``) are
 marked for releases and run only with ``--release``.
+
+6. Release 1.4
+==============
+
+F19, F20 and F21 ran on the layouts of release 1.4, R14 in ``build/flow``
+with ``signoff/taranto_dsa.toml`` and G5 in ``build/g1100`` with
+``signoff/taranto_dsa_1100.toml``, each with ``--record`` (Run Record:
+Power, section 6).
+F19 ran on R14 and failed on one planted fault alone, whose expected text
+still named the patched spare check of release 1.2:
+
+.. code-block:: text
+
+   FAIL  faults       9 of 10 items passed, 62 s
+           fail spare_output_used: the command exited with 2 and did not print 'FAIL  no unlisted spare output drives a net (first: spare_c10_nand1 Y drives'
+   SIGNOFF FAIL taranto_dsa (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+F20 ran on G5 on commit ``a7ac866`` in 28 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 589 s
+   PASS  mutants      2 of 2 items passed, 604 s
+   PASS  ir           2 of 2 items passed, 689 s
+   PASS  sdc          23 of 23 items passed, 1573 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 54 s
+   figures: bench_cycles=12251 bench_sustained_pct=94 synth_cells=38611 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8330.1 wire_length_um=4.8321e+05 power_mw=52.389 period_ns=0.909 setup_slack_ns=0.05461 hold_slack_ns=0.00732 timed_endpoints=50962 exceptions=16 excepted_endpoints=8148 max_delays_ns=0.909
+   SIGNOFF PASS taranto_dsa_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+F21 ran on R14 on the same commit in 23 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 542 s
+   PASS  mutants      2 of 2 items passed, 565 s
+   PASS  ir           2 of 2 items passed, 655 s
+   PASS  sdc          23 of 23 items passed, 1255 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 74 s
+   figures: bench_cycles=12252 bench_sustained_pct=94 synth_cells=37665 die_area_um2=26958 core_area_um2=26211 cell_area_um2=8015.6 wire_length_um=4.6286e+05 power_mw=46.582 period_ns=1 setup_slack_ns=0.059733 hold_slack_ns=0.004311 timed_endpoints=50962 exceptions=16 excepted_endpoints=8148 max_delays_ns=1
+   SIGNOFF PASS taranto_dsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Of the six goals of each configuration, three are new in release 1.4: the
+bench's cycles, the power run's length and the workload energy.
+F21 prints them as follows, and F20 gives 12,251 cycles (at most 12,251),
+13,106.7 ns (at least 13,100) and 686.6 nJ (at most 849).
+
+.. code-block:: text
+
+   bench_cycles        12252 (at most 12252)
+   workload_energy_nj  663.19 (at most 834)
+   workload_ns         14237 (at least 14230)
+
+The drop is 2.06% on VDD and 1.55% on VSS in R14, and 2.07% and 1.47% in
+G5.
+``frozen`` is not applicable, since release 1.4 is a new base layout and
+its configuration freezes nothing.

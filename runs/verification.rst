@@ -38,7 +38,8 @@ a_head_weight_in_time   sample_sequencer    the last sample of a head takes its 
                                             its offset read
 a_ready_low_in_reset    taranto_dsa         ``q_ready``, ``fill_ready`` and ``out_valid`` are
                                             0 while the compute logic reset ``rst`` is 1
-a_bank_word_rate        fakeram_256x64      no bank reads one row in three cycles running
+a_bank_word_rate        bank_ram,           no bank reads one row in three cycles running
+                        fakeram_256x64
 a_lookup_in_phase       softmax_unit        the exp table is looked up only in the sum and
                                             weight phases
 a_drop_sets_flag        ring_node           STATUS bit 4 is set in the cycle after a run's
@@ -127,8 +128,16 @@ Mutant 8 is now caught in sign-off's extra bench, and 91 and 96 only in
 ``make test``.
 
 * 8, port 0's reads reach the banks without a grant: the extra read is
-  never used, but the bank read checker, bound to every
-  ``fakeram_256x64``, catches it.
+  never used, but the bank read checker catches it.
+  From release 1.4 each macro clock is gated by the macro's enable, so the
+  checker no longer clocks itself from the macro's ``clk``, which never
+  rises in a cycle without an access and would never arm the check.
+  It is bound to every ``bank_ram``, whose ``clk`` stays ungated, and,
+  because sign-off's mutant check simulates a flattened netlist that keeps
+  the macros but not their wrappers, also to every ``fakeram_256x64`` with
+  the bench's clock.
+  Bound to the wrapper alone, the mutant survived the mutant check of run
+  F19, and with both binds it is caught in F20 and F21.
   Its assertion ``a_bank_word_rate`` holds that no bank reads one row in
   three cycles running.
   A bank read serves one granted word of one port, a port's next word has
