@@ -919,8 +919,8 @@ an integrated clock gate (``ICGx1_ASAP7_75t_L``) whose test enable is
 Smaller groups with a load enable (control state, and the eight-flop
 ``maximum`` of the softmax unit, ``buf_load`` of fill ingest, the token
 entries of each accumulator and ``smp_rd_addr``) keep a hold multiplexer,
-because a gate would save at most 0.10 mW on the workload for all of them
-together (Run Record: Power, section 3).
+because gates would save at most 0.10 mW on the workload for all of them
+together at 1.0 GHz and 0.11 mW at 1.1 GHz (Run Record: Power, section 3).
 Each macro clock is behind a gate of the same cell in the macro's wrapper,
 enabled in the cycles that access the macro, with ``scan_en`` as its test
 enable too.

@@ -242,13 +242,12 @@ delay cells (Run Record: Cell Counts, section 3).
 6. Layout
 =========
 
-.. image:: grade_route.png
-   :width: 600
-   :alt: routed layout of the 1.1 GHz grade, G4
-
 The routed grade (G4) holds the macros, the pass-through bands and the
 centre band where R13 has them, with the denser repair east of the bank
 block.
+Its picture was ``runs/grade_route.png`` at commit ``c4f7157``, and the
+file now shows G5, the grade's layout of release 1.4 (Run Record: Power,
+section 7).
 
 7. Not checked
 ==============

@@ -270,8 +270,5 @@ y = 62 to 90 µm: the used spares are boxed in red with their cluster's
 name, and the patch's new nets are highlighted; the north bank of column
 0 lies between clusters c13 and c18.
 
-.. image:: route.png
-   :width: 600
-   :alt: routed layout R13
-
-The whole layout R13 (``make route-picture``).
+The whole layout R13 (``make route-picture``) was ``runs/route.png`` at
+commit ``5190980``, and the file now shows R14 of release 1.4.

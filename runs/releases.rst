@@ -135,6 +135,11 @@ These items stay open at release 1.4.
   left to the chip.
 * Both grades keep release 1.2's pins, which R12's pin placement chose for
   R12's cells, and their own cells are placed to them.
+* The tree of ``clk`` in G5 has 1,486 buffers in up to 13 levels against
+  980 in 9 in G4, with the same settings, and the tree of ``ring_clk`` 376
+  against 116. Its latency is 72.5 ps above G4's, and a tree of G4's size
+  would save about 0.86 mW (11 nJ). The cause was not found (Run Record:
+  Power, section 3.2).
 
 3. Release 1.3
 ==============

@@ -125,5 +125,6 @@ with free tracks, and its detailed route with no violation.
 Figures marked * are the stale first reading.
 Sign-off gave +52.8 ps of setup and +7.0 ps of hold on R2, and +45.2 ps
 and +7.1 ps on R3.
-The picture of the routed block is ``runs/route.png`` (cells in grey,
-clock nets in colour).
+The picture of the routed block was ``runs/route.png`` (cells in grey,
+clock nets in colour) at the commit of these runs, and the file now shows
+the latest layout.

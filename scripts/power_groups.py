@@ -355,7 +355,7 @@ def liberty_paths(power_path):
 # ----------------------------------------------------------------------------
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|FILLERxp)")
-HOLD_CELL = re.compile(r"^HB\d+xp\d+_")
+DELAY_CELL = re.compile(r"^HB\d+xp\d+_")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 MACRO_ENABLES = dict(pair.split(":", 1) for pair in args.macro_enables)
 REPAIR_NAMES = ("hold", "rebuffer", "split", "input", "output", "load_slew")
@@ -520,7 +520,7 @@ def analyse(index):
     counts = {}
     members = {}
     registers = {}
-    hold_cells = {}
+    delay_cells = {}
     macro_clocks = {}
     clock_sources = {}
     calibration = [0.0, 0.0, 0]
@@ -670,8 +670,8 @@ def analyse(index):
                 entry["enable"] |= bool(re.search(r"\$_S?DFF[A-Z]*E", name))
             continue
 
-        # hold cells, wherever they sit
-        if HOLD_CELL.match(cell):
+        # delay cells, wherever they sit
+        if DELAY_CELL.match(cell):
             prefix = re.match(r"[a-z_]+?(?=\d)", name)
             step = prefix.group(0).rstrip("_") if prefix else "other"
             if name in bus_cells:
@@ -681,7 +681,7 @@ def analyse(index):
                 load = next((kind for kind in ("macro inputs", "output ports", "register data inputs",
                                                "scan inputs", "logic") if kind in kinds), "no load")
                 where = f"{source_kind(name)} to {load}"
-            entry = hold_cells.setdefault(where, {"cells": 0, "hold": 0, "mw": 0.0})
+            entry = delay_cells.setdefault(where, {"cells": 0, "hold": 0, "mw": 0.0})
             entry["cells"] += 1
             entry["hold"] += step == "hold"
             entry["mw"] += dynamic * 1e3
@@ -691,10 +691,10 @@ def analyse(index):
             add(name, "Pass-through stages", f"buffers, {bus_cells[name]}", dynamic)
             continue
 
-        if HOLD_CELL.match(cell):
-            label = {"hold": "hold repair (hold*)", "input": "port buffers (input*, output*)",
+        if DELAY_CELL.match(cell):
+            label = {"hold": "hold cells (hold*)", "input": "port buffers (input*, output*)",
                      "output": "port buffers (input*, output*)"}.get(step, "other repair (rebuffer*, load_slew*)")
-            add(name, "Hold cells (HB) off the bus", label, dynamic)
+            add(name, "Delay cells (HB) off the bus", label, dynamic)
             continue
 
         # other repair buffers by name
@@ -712,7 +712,7 @@ def analyse(index):
     sums = {kind: sum(row[position] for row in rows) * 1e3
             for kind, position in (("internal", 2), ("switching", 3), ("leakage", 4))}
     return {
-        "groups": groups, "counts": counts, "registers": registers, "hold_cells": hold_cells,
+        "groups": groups, "counts": counts, "registers": registers, "delay_cells": delay_cells,
         "members": {section: len(cells) for section, cells in members.items()},
         "figures": figures, "fixed_mw": fixed_mw, "limits_mw": limits_mw, "sums": sums,
         "clock_network_mw": clock_network_mw, "flops_mw": flops_mw, "clock_sources": clock_sources,
@@ -752,7 +752,7 @@ def per_layout(titles):
 results = [analyse(index) for index in range(layout_count)]
 
 SECTIONS = ["Macros", "Clock network", "Register clock pins, ungated", "Register clock pins, gated",
-            "Registers less clock pins", "Pass-through stages", "Hold cells (HB) off the bus",
+            "Registers less clock pins", "Pass-through stages", "Delay cells (HB) off the bus",
             "Other repair buffers", "Other logic", "Leakage"]
 UNIT_SECTIONS = ("Register clock pins, ungated", "Register clock pins, gated")
 
@@ -861,20 +861,20 @@ for label, chosen in (("all ungated registers", lambda entry: True),
 print(table(headers, body, align))
 print()
 
-# hold cells by path
-places = sorted({place for result in results for place in result["hold_cells"]},
-                key=lambda place: -results[0]["hold_cells"].get(place, {"mw": 0.0})["mw"])
+# delay cells by path
+places = sorted({place for result in results for place in result["delay_cells"]},
+                key=lambda place: -results[0]["delay_cells"].get(place, {"mw": 0.0})["mw"])
 first, second = per_layout(["cells", "hold*", "mW"])
-headers = [["Hold cells (HB), from and to"] + first, [""] + second]
+headers = [["Delay cells (HB), from and to"] + first, [""] + second]
 align = ["l"] + ["r"] * len(first)
 body = []
 for place in places + ["all"]:
     line = [place]
     for result in results:
         if place == "all":
-            entry = {key: sum(item[key] for item in result["hold_cells"].values()) for key in ("cells", "hold", "mw")}
+            entry = {key: sum(item[key] for item in result["delay_cells"].values()) for key in ("cells", "hold", "mw")}
         else:
-            entry = result["hold_cells"].get(place, {"cells": 0, "hold": 0, "mw": 0.0})
+            entry = result["delay_cells"].get(place, {"cells": 0, "hold": 0, "mw": 0.0})
         line += [f"{entry['cells']:,}", f"{entry['hold']:,}", f"{entry['mw']:.3f}"]
     body.append(line)
 print(table(headers, body, align))
