@@ -28,6 +28,9 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
+1.4      ``458b257``  R14 (1.0 GHz grade),  F24, F25           R14: +59.7 ps, +4.3 ps, 46.6 mW,
+                      G5 (1.1 GHz grade),   (F22, F23 on       46,543 cells (F21). G5: +54.6 ps,
+                      macro clocks gated    ``938d481``)       +7.3 ps, 52.4 mW, 49,442 cells (F20)
 1.3      ``c4f7157``  R13 (1.0 GHz grade),  F17, F18           G4: +55.6 ps, +7.1 ps, 81.0 mW,
                       G4 (1.1 GHz grade)    (F15, F16 on       48,366 cells (F14). R13: as
                                             ``c842d5d``)       release 1.2, again in F18
@@ -40,7 +43,8 @@ Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
 
 The release runs, with the sign-off lines of each, are in Run Record:
-Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18).
+Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18), and in
+section 2.3 for release 1.4 (F22 to F25).
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
 SDC) are built by ``make views`` and are not committed.
@@ -117,7 +121,39 @@ clock gates                 205           217           205           217
 ``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
 ==========================  ============  ============  ============  ============
 
-2.3 Open at release 1.4
+2.3 Release runs
+----------------
+
+Release 1.4 is commit ``458b257``.
+Each grade had its release run there, one after the other, each from a
+fresh clone with an empty ``build/``, as the next table gives.
+
+======  ========  =========================  ==========================  =======
+Run     Grade     Command                    Result                      Time
+======  ========  =========================  ==========================  =======
+F24     1.1 GHz   ``make grade-signoff       SIGNOFF PASS, 30 passed;    44 min
+                  SIGNOFF_ARGS=--release``   G5 ``ab420986e687``
+F25     1.0 GHz   ``make signoff             SIGNOFF PASS, 30 passed;    44 min
+                  SIGNOFF_ARGS=--release``   R14 ``2558bf5a763e``
+======  ========  =========================  ==========================  =======
+
+Both rebuilt their layouts byte for byte from the commit, with R12's plan,
+pins and views from commit ``b672318``, and every own check passed after
+sign-off (scan shift, four-state, equivalence, layout targets, spares,
+floorplan, flow checks, LEF against release 1.2's, the views' test top,
+and the ring mutants for the 1.0 GHz grade).
+At a release the extra bench does not count, so both list mutant 8 among
+the survivors with 91, 94, 96 and 109.
+An earlier pair on commit ``938d481`` gave F22, which passed for the
+1.0 GHz grade in 40 minutes, and F23, which failed for the 1.1 GHz grade on
+the planted fault ``core_widened`` alone, whose expected text still gave
+G4's 47.0% where G5 prints 47.1%.
+``458b257`` corrects that text and changes nothing else that either grade's
+sign-off reads.
+CI passed on ``458b257`` from a fresh clone with an empty ``HOME`` in 8.4
+minutes (``ci: 14 passed, 0 failed``), and on ``7f79400`` in 8.6 minutes.
+
+2.4 Open at release 1.4
 -----------------------
 
 These items stay open at release 1.4.

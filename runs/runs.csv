@@ -64,3 +64,7 @@ G5,rtl,4ed8b6a61d2c,final,50.0,0.0,7.6,0,0,8455.4,49442,0.558,8.1,1.1 GHz grade 
 F19,rtl,13cdab93b9f5,signoff,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,whole sign-off of R14 with --record: SIGNOFF FAIL on faults alone (spare_output_used expected the text of release 1.2's patched spare check); 28 passed; power 46.58 mW and 663.2 nJ (goal at most 834); drop VDD 2.06% VSS 1.55%; mutant 8 survived since the bank read checker was bound to the wrapper alone,R14
 F20,rtl,4ed8b6a61d2c,signoff,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,whole sign-off of G5 with the grade's configuration and --record on commit a7ac866: SIGNOFF PASS (29 passed); power 52.39 mW and 686.6 nJ (goal at most 849); drop VDD 2.07% VSS 1.47%; faults 9 of 9; mutant 8 caught; own checks pass (clk skew 69.6 ps; LEF equal to release 1.2's),G5
 F21,rtl,13cdab93b9f5,signoff,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,whole sign-off of R14 with --record on commit a7ac866 (the bank read checker bound to the macros too and the spare fault's text fixed): SIGNOFF PASS (29 passed); figures as F19; faults 10 of 10; mutant 8 caught; own checks pass (clk skew 69.4 ps; LEF equal to release 1.2's; ring mutants 22 caught),R14
+F22,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 938d481 from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e) with R12's plan and pins from b672318; SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass; 40 min,R14
+F23,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit 938d481 from a fresh clone: G5 rebuilt byte for byte (ab420986e687); SIGNOFF FAIL on faults alone: core_widened expected G4's 47.0% and G5 prints 47.1% with its rows widened; 29 passed; 39 min,G5
+F24,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit 458b257 (release 1.4) from a fresh clone: G5 rebuilt byte for byte (ab420986e687) and R12's views as the LEF reference; SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; goals 6 of 6; own checks pass; 44 min beside CI,G5
+F25,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 458b257 (release 1.4) from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e) with R12's plan and pins from b672318; SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 44 min,R14

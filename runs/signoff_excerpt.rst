@@ -279,3 +279,33 @@ The drop is 2.06% on VDD and 1.55% on VSS in R14, and 2.07% and 1.47% in
 G5.
 ``frozen`` is not applicable, since release 1.4 is a new base layout and
 its configuration freezes nothing.
+
+The release runs F24 and F25 ran on the release commit ``458b257`` with
+``--release``, each from a fresh clone (Taranto-DSA Releases, section 2.3).
+F24, the 1.1 GHz grade, ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 106 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+F25, the 1.0 GHz grade, ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 114 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The earlier release run of the 1.1 GHz grade on ``938d481``, F23, failed
+on one planted fault alone:
+
+.. code-block:: text
+
+   FAIL  faults       8 of 9 items passed, 94 s
+           fail core_widened: the command exited with 2 and did not print 'FAIL  start utilization 47.0%'
