@@ -289,6 +289,15 @@ if not hold_modes:
 if sorted(grade.report.keys(r"hold_slack_(\w+)_FF_ns")) != hold_modes:
     fail("the reports time hold at FF in different modes")
 
+# The report's clock_latency_ns is one clock's figure without its name, so
+# each clock's mean arrival at its port registers is read instead.
+ARRIVAL = r"clock_arrival_(\w+)_func_SS_ns"
+latency_clocks = sorted(base.report.keys(ARRIVAL))
+if not latency_clocks:
+    fail(f"{args.base_report} has no clock arrival of the func mode at SS")
+if sorted(grade.report.keys(ARRIVAL)) != latency_clocks:
+    fail("the reports give clock arrivals of different clocks")
+
 rows = []
 
 
@@ -321,7 +330,8 @@ row("cell area (um2)", figure("cell_area_um2"), 1)
 row("utilization (%)", figure("utilisation_pct"), 1)
 row("wire length (um)", figure("wire_length_um"), 0)
 row("vias", figure("vias"), 0)
-row("clock latency (ps)", figure("clock_latency_ns", 1000), 1)
+for clock in latency_clocks:
+    row(f"clock latency, {clock}, func at SS (ps)", figure(f"clock_arrival_{clock}_func_SS_ns", 1000), 1)
 row("clock skew (ps)", figure("clock_skew_ns", 1000), 1)
 row("static IR drop, worst rail (%)", figure("ir_drop_pct"), 2)
 row("static IR drop, VDD (%)", lambda side: side.report.rail_drop("VDD"), 2)
@@ -375,6 +385,9 @@ notes = [
     "built from delay cells, and the hold cells are those that hold repair placed "
     "(Run Record: Cell Counts, section 3). "
     "Spares are the cells named ``spare_*``, of any kind.",
+
+    "Clock latency is the mean clock arrival at the registers on each clock's port paths, "
+    "in the func mode at SS, by sign-off's clock check.",
 
     f"Flow run time sums the Elapsed lines of {describe_logs(base.summed)} for {base_name}, "
     f"and of {describe_logs(grade.summed)} for {grade_name}. "
