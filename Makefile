@@ -2,9 +2,10 @@
 # Makefile: taranto_dsa from RTL to GDS
 # ============================================================================
 
-# Both speed grades are laid out by flow/grade.mk from the same RTL: 'make
-# TARGET' makes the 1.0 GHz grade in build/flow, 'make grade-TARGET' the
-# 1.1 GHz grade in build/g1100.
+# Both speed grades and the compact derivative are laid out by flow/grade.mk
+# from the same RTL: 'make TARGET' makes the 1.0 GHz grade in build/flow,
+# 'make grade-TARGET' the 1.1 GHz grade in build/g1100, and 'make
+# compact-TARGET' the derivative in build/compact.
 
 include tools/flow.mk
 include flow/base.mk
@@ -19,9 +20,9 @@ GRADE_FLOW = $(MAKE) --no-print-directory -f flow/grade.mk
 
 GRADE_TARGETS = synth floorplan place cts route final gds check picture route-picture path-classes \
   views views-top views-top-bad lef-check release-views signoff-early flow-checks scan-sim \
-  equivalence layout-targets clock-report spare-check clean
+  equivalence layout-targets clock-report clock-trees spare-check clean
 
-.PHONY: $(GRADE_TARGETS) grade signoff signoff-function
+.PHONY: $(GRADE_TARGETS) grade compact signoff signoff-function
 
 $(GRADE_TARGETS):
 	$(GRADE_FLOW) GRADE=1000 $@
@@ -44,6 +45,15 @@ grade: grade-gds
 
 grade-%:
 	$(GRADE_FLOW) GRADE=1100 $*
+
+# ----------------------------------------------------------------------------
+# The compact derivative of the 1.0 GHz grade
+# ----------------------------------------------------------------------------
+
+compact: compact-gds
+
+compact-%:
+	$(GRADE_FLOW) GRADE=compact $*
 
 # ----------------------------------------------------------------------------
 # Model, bench and RTL checks

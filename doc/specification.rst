@@ -1408,3 +1408,100 @@ a scan test.
 A functional reset (``rst_n``) and new window loads must follow before
 the next query, as after power-on.
 The same held while the macro clocks ran free.
+
+14. Compact derivative
+======================
+
+14.1 Outline
+------------
+
+The compact derivative ``taranto_dsa_compact`` is the 1.0 GHz grade's
+logic in a smaller slot.
+It has the same RTL (``LANES`` = 3, ID ``0x7D5A0101``), top module,
+clocks, modes, port budgets, routing layers and grid rules, and its own
+floorplan, pins, grid feed points, views and sign-off configuration
+(``signoff/taranto_dsa_compact.toml``).
+Its die is the largest 2:1 rectangle on whole row pairs that stays within
+80% of the fixed outline's 26,958.4 µm².
+The next table gives its outline against the 1.0 GHz grade's.
+
+=================================  ==================  ==================
+Item                               1.0 GHz grade       Compact derivative
+=================================  ==================  ==================
+die (µm)                           232.2 x 116.1       207.36 x 103.68
+die area (µm²)                     26,958.4            21,499.1
+die width over height              2.000               2.000
+core (µm), 1.08 µm margin          230.04 x 113.94     205.20 x 101.52
+cell rows of 0.27 µm               422                 376
+start utilization, planned         52%                 65%
+start utilization, accepted        50 to 54%           63 to 67%
+=================================  ==================  ==================
+
+Utilization counts cells, tap cells and macros over the core, as in
+section 6.1.
+The derivative's netlist fills its core to 64.7% at the floorplan.
+A die rounded up to a row pair from 207.7 x 103.8 µm would be 21,724 µm²,
+over the limit.
+
+14.2 Macros
+-----------
+
+The macros keep the arrangement of sections 6.3 and 6.4 in the smaller
+core: both bank rows flush with the north and south core edges, columns 0
+and 1 facing across channel A and columns 2 and 3 across channel B, the
+backs of columns 1 and 2 two halos apart, and the context macros in the
+northwest, facing across their own channel.
+The bank block is centred and 104.14 µm wide, as before.
+The centre band between the rows falls from 29.93 µm to 17.52 µm.
+The band keeps the arbiter, column selects and corner registers at the
+channel mouths, and the wires that cross it may also run on M5 to M7 over
+both bank rows, since the macros block M1 to M4 only.
+The next table gives the lower left corners in the derivative.
+
+==========================  ================  ==========  ==========
+Macros                      x (µm)            y (µm)      Orientation
+==========================  ================  ==========  ==========
+north banks, columns 0-3    51.624, 84.996,   60.576      MY, R0,
+                            105.678, 139.05               MY, R0
+south banks, columns 0-3    as north          1.08        R180, MX,
+                                                          R180, MX
+context macros 0 and 1      8.64, 27.81       68.976      MY, R0
+==========================  ================  ==========  ==========
+
+14.3 Pins
+---------
+
+Each interface keeps its edge, and each edge keeps release 1.2's pin order.
+Every pin is moved into its interface's span of the derivative's plan, at
+the same fraction of the span as in release 1.2, and set on the M4 or M5
+tracks at least two tracks from its neighbour.
+The spans follow from the bank block as in section 6.6, and are given in
+the next table.
+
+==================  ======  ==================  ==================
+Interface           Edge    Release 1.2 (µm)    Derivative (µm)
+==================  ======  ==================  ==================
+query               north   2.0 to 64.0         2.0 to 51.6
+fill, west half     north   64.0 to 114.1       51.6 to 101.7
+clock and reset     north   114.1 to 118.1      101.7 to 105.7
+fill, east half     north   118.1 to 168.2      105.7 to 155.8
+ring                north   208.9 to 230.2      188.2 to 205.4
+output              south   168.2 to 230.2      155.8 to 205.4
+scan                south   2.0 to 64.0         2.0 to 51.6
+pass-through in     west    2.0 to 79.4         2.0 to 67.0
+pass-through out    east    2.0 to 114.1        2.0 to 101.7
+==================  ======  ==================  ==================
+
+The derivative's LEF is checked against its plan, not against release
+1.2's LEF: the outline must be 207.36 x 103.68 µm, every pin must lie on
+its interface's edge and inside its span, and the pins along each edge
+must stand in release 1.2's order.
+
+14.4 Grid and targets
+---------------------
+
+The derivative's grid is that of section 7 in the smaller core.
+Sign-off feeds it, as for the grades, from 16 µm pads on a 50 µm grid for
+each rail, at the offset chosen by the same rule.
+Its closure targets are those of the 1.0 GHz grade (section 12.2), with
+the outline of section 14.1 and workload energy of at most 670 nJ.

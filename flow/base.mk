@@ -39,9 +39,12 @@ $(BASE_MARKER): FORCE
 base_held = $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable))))
 
 # The base tree's stages are content-stamped, so its Makefile is called
-# every time and does nothing when none of its inputs changed.
+# every time and does nothing when none of its inputs changed. Its calls
+# take a lock, since two configurations laid out side by side would
+# otherwise rewrite the same stamps at once.
+BASE_LOCK = flock build/base/.lock
 $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def &: $(BASE_MARKER) FORCE
-	$(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
+	$(BASE_LOCK) $(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
 	  FLOW_BUILD=$(abspath $(BASE_BUILD)) gds
 
 $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def: MAKEOVERRIDES :=
@@ -49,7 +52,7 @@ $(BASE_BUILD)/taranto_dsa.gds $(BASE_BUILD)/final.def: MAKEOVERRIDES :=
 # R12's placed database, whose floorplan plan and pin placement both grades
 # take, without the rest of R12's layout
 $(BASE_BUILD)/place.def: $(BASE_MARKER) FORCE
-	$(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
+	$(BASE_LOCK) $(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
 	  FLOW_BUILD=$(abspath $(BASE_BUILD)) place
 
 $(BASE_BUILD)/place.def: MAKEOVERRIDES :=
@@ -63,7 +66,7 @@ $(BASE_BUILD)/place.def: MAKEOVERRIDES :=
 .PHONY: base-views
 
 base-views: $(BASE_BUILD)/final.def
-	$(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
+	$(BASE_LOCK) $(if $(base_held),env $(addprefix -u ,$(base_held)) )$(MAKE) --no-print-directory -C $(BASE_SRC) \
 	  FLOW_BUILD=$(abspath $(BASE_BUILD)) views
 
 base-views: MAKEOVERRIDES :=

@@ -81,16 +81,20 @@ def cell_area(instances, sizes):
     return area
 
 
-def outline(logic_area, macro_area, tap_area_per_row):
+def outline(logic_area, macro_area, tap_area_per_row, height=None):
     # The die is 2:1 with the long side east-west, and the core keeps the
-    # margin all round.
+    # margin all round. A given height (a derivative's outline) is used as
+    # it stands.
     margin = CORE_MARGIN
-    height = 20.0
-    for _ in range(20):
-        rows = (height - 2 * margin) / ROW_HEIGHT
-        core = (logic_area + macro_area + rows * tap_area_per_row(2 * height)) / UTILIZATION
-        height = (6 * margin + math.sqrt(36 * margin**2 - 8 * (4 * margin**2 - core))) / 4
-    height = snap(height, 2 * ROW_HEIGHT, up=True)
+    if height is None:
+        height = 20.0
+        for _ in range(20):
+            rows = (height - 2 * margin) / ROW_HEIGHT
+            core = (logic_area + macro_area + rows * tap_area_per_row(2 * height)) / UTILIZATION
+            height = (6 * margin + math.sqrt(36 * margin**2 - 8 * (4 * margin**2 - core))) / 4
+        height = snap(height, 2 * ROW_HEIGHT, up=True)
+    elif abs(height / (2 * ROW_HEIGHT) - round(height / (2 * ROW_HEIGHT))) > 1e-6:
+        raise SystemExit(f"die height {height} um is not a whole number of row pairs")
     die = (0.0, 0.0, 2 * height, height)
     core = (margin, margin, 2 * height - margin, height - margin)
     return die, core
@@ -232,6 +236,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--die-height", type=float,
+                        help="die height in um, a whole number of row pairs (default: sized for 52%% utilization)")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -247,7 +253,7 @@ def main():
         # Two end caps a row piece, five pieces at most, and taps at the pitch
         return (width / TAP_PITCH + 10) * tap_width * tap_height
 
-    die, core = outline(logic_area, macro_area, tap_area_per_row)
+    die, core = outline(logic_area, macro_area, tap_area_per_row, args.die_height)
     placed, bank_block, columns, bank_width, bank_height = place_macros(macros, sizes, core)
     rows = (core[3] - core[1]) / ROW_HEIGHT
     tap_area = rows * tap_area_per_row(core[2] - core[0])

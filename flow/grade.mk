@@ -32,8 +32,22 @@ export CLK_PERIOD_PS := 909
 
 # The hand-off views name the grade's period in their SDCs.
 VIEW_PERIOD_PS = $(CLK_PERIOD_PS)
+else ifeq ($(GRADE),compact)
+GRADE_VARIANT  := compact
+FLOW_BUILD     := build/compact
+CHECKS         := $(FLOW_BUILD)/checks
+SIGNOFF_CONFIG := signoff/taranto_dsa_compact.toml
+SIGNOFF_OUT    := build/signoff/compact
+FUNCTION_ONLY  := lock,design,bench
+FUNCTION_OUT   := build/signoff/compact_function
+EARLY_OUT      := build/signoff/compact_early
+export CLK_PERIOD_PS := 1000
+
+# The derivative's die: 2:1 on whole row pairs, at most 80% of the fixed
+# outline's area
+COMPACT_DIE_HEIGHT := 103.68
 else
-$(error GRADE is 1000 or 1100, not $(GRADE))
+$(error GRADE is 1000, 1100 or compact, not $(GRADE))
 endif
 
 include tools/flow.mk tools/layout.mk
@@ -53,11 +67,23 @@ include flow/base.mk
 
 # R12's plan (outline, macros, pin regions, keep-outs) and the pin
 # placement that R12's flow wrote, from R12's build (flow/base.mk)
-PLAN        = $(BASE_BUILD)/plan/floorplan.tcl
-GRADE_PINS  = $(BASE_RESULTS)/3_2_place_iop.tcl
+RELEASE_PINS = $(BASE_RESULTS)/3_2_place_iop.tcl
 
-layout_flow += FLOW_VARIANT=$(GRADE_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/grade_config.mk \
-  FLOORPLAN_DIR=$(abspath $(BASE_BUILD)/plan) GRADE_PINS=$(abspath $(GRADE_PINS))
+ifeq ($(GRADE),compact)
+# The derivative has its own plan in its own outline, and release 1.2's pins
+# in their order, each moved into its interface's span of that plan.
+PLAN_DIR    = $(FLOW_BUILD)/plan
+GRADE_PINS  = $(PLAN_DIR)/pins.tcl
+GRADE_CONFIG = flow/compact_config.mk
+else
+PLAN_DIR    = $(BASE_BUILD)/plan
+GRADE_PINS  = $(RELEASE_PINS)
+GRADE_CONFIG = flow/grade_config.mk
+endif
+PLAN        = $(PLAN_DIR)/floorplan.tcl
+
+layout_flow += FLOW_VARIANT=$(GRADE_VARIANT) DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) \
+  FLOORPLAN_DIR=$(abspath $(PLAN_DIR)) GRADE_PINS=$(abspath $(GRADE_PINS))
 
 .PHONY: synth floorplan place cts route final gds check picture route-picture clean
 .DELETE_ON_ERROR:
@@ -85,7 +111,7 @@ endef
 
 FORCE:
 
-CONFIG_FILES = flow/config.mk flow/grade_config.mk
+CONFIG_FILES = flow/config.mk flow/grade_config.mk $(filter-out flow/grade_config.mk,$(GRADE_CONFIG))
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/grade_pins.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
@@ -94,7 +120,7 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FIL
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))
 
-$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def
+$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def $(if $(filter compact,$(GRADE)),$(GRADE_PINS))
 $(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
 $(STAMPS)/cts.sum:       $(FLOW_BUILD)/place.def
 $(STAMPS)/route.sum:     $(FLOW_BUILD)/cts.def
@@ -106,6 +132,17 @@ $(STAMPS)/final.sum:     $(FLOW_BUILD)/route.def
 
 $(NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$@,$(FLOW_BUILD)/synth,$(RTL_FILES))
+
+ifeq ($(GRADE),compact)
+$(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py flow/compact_pins.py $(BASE_BUILD)/plan/floorplan.json,$(COMPACT_DIE_HEIGHT)))
+
+$(STAMPS)/plan.sum: $(NETLIST) $(BASE_BUILD)/place.def
+
+$(PLAN) $(GRADE_PINS) &: $(STAMPS)/plan.sum
+	python3 flow/floorplan.py --netlist $(NETLIST) --out $(PLAN_DIR) --lef $(LEFS) --die-height $(COMPACT_DIE_HEIGHT)
+	python3 flow/compact_pins.py --pins $(RELEASE_PINS) --old-plan $(BASE_BUILD)/plan/floorplan.json \
+	  --plan $(PLAN_DIR)/floorplan.json --out $(GRADE_PINS)
+endif
 
 $(FLOW_BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
 	mkdir -p $(RESULTS) $(FLOW_BUILD)/reports
@@ -195,8 +232,14 @@ RELEASE_LEF = $(BASE_BUILD)/views/taranto_dsa.lef
 release-views:
 	$(MAKE) --no-print-directory -f Makefile base-views
 
+# Each configuration's layout targets: utilization, bank orientations, and
+# whether its LEF keeps release 1.2's outline and pins or moves them into
+# its own plan
+LAYOUT_TARGETS = flow/targets/$(GRADE_VARIANT).toml
+
 lef-check:
-	python3 scripts/check_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/taranto_dsa.lef
+	python3 scripts/check_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/taranto_dsa.lef \
+	  --targets $(LAYOUT_TARGETS) --plan $(PLAN_DIR)/floorplan.json
 
 # ============================================================================
 # Checks beyond sign-off
@@ -227,7 +270,8 @@ signoff-early: $(FLOW_BUILD)/place.def
 # These read the layout as it stands and never rebuild it.
 check:
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --lef $(LEFS) \
-	  --chains $(FLOW_BUILD)/scan_chains.txt --config flow/config.mk
+	  --chains $(FLOW_BUILD)/scan_chains.txt --config flow/config.mk --targets $(LAYOUT_TARGETS) \
+	  --plan $(PLAN_DIR)/floorplan.json
 
 # Each mode's SDC is checked in a session of its own, since exceptions add up
 # across reads.
@@ -255,7 +299,8 @@ equivalence:
 
 layout-targets:
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DEF) --spef $(LAYOUT_SPEF) \
-	  --start-def $(FLOW_BUILD)/floorplan.def --build $(CHECKS)/layout --clk-period $(CLK_PERIOD_PS)
+	  --start-def $(FLOW_BUILD)/floorplan.def --build $(CHECKS)/layout --clk-period $(CLK_PERIOD_PS) \
+	  --targets $(LAYOUT_TARGETS)
 
 clock-report:
 	@mkdir -p $(CHECKS)
@@ -268,3 +313,25 @@ clock-report:
 spare-check:
 	python3 scripts/check_spares.py --def $(LAYOUT_DEF) --netlist $(RESULTS)/6_final.v \
 	  --chains $(SCAN_CHAINS) --lef $(LEFS)
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+CLOCK_TREES     ?= $(CHECKS)/clock_trees
+CLOCK_TREES_ODB ?= 6_final.odb
+
+.PHONY: clock-trees
+
+# One session for each mode, since each mode's SDC names its own clocks.
+clock-trees:
+	@mkdir -p $(CLOCK_TREES)
+	for mode in func shift; do \
+	  rm -f $(CLOCK_TREES)/$$mode.tsv; \
+	  MODE_SDC=$(CURDIR)/constraints/$$mode.sdc ODB=$(CLOCK_TREES_ODB) TREE_TABLE=$(abspath $(CLOCK_TREES))/$$mode.tsv \
+	    $(call layout_run,flow/clock_trees.tcl) LOG_DIR=$(abspath $(CLOCK_TREES)) RUN_LOG_NAME_STEM=$$mode \
+	    NUM_CORES=4 > /dev/null || exit 1; \
+	done
+	python3 scripts/clock_trees.py --name $(GRADE_VARIANT) --func $(CLOCK_TREES)/func.tsv \
+	  --shift $(CLOCK_TREES)/shift.tsv > $(CLOCK_TREES)/clock_trees.txt
+	cat $(CLOCK_TREES)/clock_trees.txt
