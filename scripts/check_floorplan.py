@@ -4,16 +4,19 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
-UTILIZATION = (0.48, 0.62)
 ASPECT      = 2.0
 FLUSH       = 0.1
 CHAIN_SPREAD = 0.10
 SIGNAL_LAYERS = ("M2", "M7")
 SUPPLY_LAYER  = "M9"
+PIN_FACING    = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+PLAN_ORIENT   = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS"}
 
 failures = []
 
@@ -83,6 +86,24 @@ def lef_sizes(paths):
     return sizes
 
 
+def read_targets(path):
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)["floorplan"]
+        targets = {
+            "utilization": tuple(float(value) for value in table["utilization"]),
+            "north_orient": list(table["north_orient"]),
+            "south_orient": list(table["south_orient"]),
+            "at_plan": bool(table["at_plan"]),
+        }
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
+        sys.exit(f"FAIL  targets {path}: {error!r}")
+    orients = targets["north_orient"] + targets["south_orient"]
+    if len(targets["utilization"]) != 2 or len(orients) != 8 or not set(orients) <= set(PIN_FACING):
+        sys.exit(f"FAIL  targets {path}: utilization needs two bounds, and each bank row four orientations")
+    return targets
+
+
 def footprint(component, sizes):
     master, x, y, orient = component
     width, height = sizes[master]
@@ -102,8 +123,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--targets", required=True, help="the configuration's targets (flow/targets/*.toml)")
+    parser.add_argument("--plan", help="the configuration's floorplan.json, read when the targets hold macros to it")
     args = parser.parse_args()
 
+    targets = read_targets(args.targets)
+    utilization_band = targets["utilization"]
     die, components, pins, nets, row_y, blockages, special = read_def(args.def_file)
     sizes = lef_sizes(args.lef)
     core_ly, core_uy = row_y[0], row_y[-1] + 0.27
@@ -124,8 +149,8 @@ def main():
     used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                if c[0] in sizes and not c[0].startswith(("FILLER", "DECAP")))
     utilization = used / core_area
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"utilization {utilization:.3f} within {UTILIZATION[0]} to {UTILIZATION[1]}")
+    check(utilization_band[0] <= utilization <= utilization_band[1],
+          f"utilization {utilization:.3f} within {utilization_band[0]} to {utilization_band[1]}")
 
     # Bank block
     banks = {}
@@ -138,14 +163,15 @@ def main():
         north, south = boxes[banks[(column, "n")]], boxes[banks[(column, "s")]]
         north_orient = macros[banks[(column, "n")]][3]
         south_orient = macros[banks[(column, "s")]][3]
-        facing_east = column % 2 == 0
+        north_wanted = targets["north_orient"][column]
+        south_wanted = targets["south_orient"][column]
         check(abs(north[3] - core_uy) < FLUSH, f"bank n{column} flush with the north core edge")
         check(abs(south[1] - core_ly) < FLUSH, f"bank s{column} flush with the south core edge")
         check(abs(north[0] - south[0]) < 0.01, f"column {column} stacks bank n{column} over s{column}")
-        check(north_orient == ("FN" if facing_east else "N"),
-              f"bank n{column} is {north_orient}: pins {'east' if facing_east else 'west'}, rd_out to the centre")
-        check(south_orient == ("S" if facing_east else "FS"),
-              f"bank s{column} is {south_orient}: pins {'east' if facing_east else 'west'}, rd_out to the centre")
+        check(north_orient == north_wanted,
+              f"bank n{column} is {north_orient}: pins {PIN_FACING[north_wanted]}, rd_out to the centre")
+        check(south_orient == south_wanted,
+              f"bank s{column} is {south_orient}: pins {PIN_FACING[south_wanted]}, rd_out to the centre")
     lefts = [boxes[banks[(column, "n")]][0] for column in range(4)]
     rights = [boxes[banks[(column, "n")]][2] for column in range(4)]
     check(lefts == sorted(lefts), "columns 0 to 3 run west to east")
@@ -160,6 +186,35 @@ def main():
     for name in contexts:
         box = boxes[name]
         check(box[2] < block_lx and abs(box[3] - core_uy) < FLUSH, f"{name} in the northwest, flush north")
+
+    # Die, core and macros at the plan's places
+    if targets["at_plan"]:
+        if not args.plan:
+            sys.exit("FAIL  the targets hold the macros to the plan, and no --plan is given")
+        try:
+            plan = json.load(open(args.plan))
+            plan_die, plan_core = plan["die"], plan["core"]
+            plan_macros = {entry["name"]: (entry["x"], entry["y"], PLAN_ORIENT[entry["orient"]])
+                           for entry in plan["macros"]}
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            sys.exit(f"FAIL  plan {args.plan}: {error!r}")
+        core = (core_lx, core_ly, die[2] - core_lx, core_uy)
+        check(all(abs(a - b) < 0.001 for a, b in zip(die + list(core), plan_die + plan_core)),
+              f"die {die_width:.2f} x {die_height:.2f} um and core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um "
+              f"as the plan's ({args.plan})")
+        off = [name for name, (x, y, orient) in plan_macros.items()
+               if name not in macros or abs(macros[name][1] - x) > 0.001 or abs(macros[name][2] - y) > 0.001
+               or macros[name][3] != orient]
+        at_place = len(plan_macros) - len(off)
+        off += sorted(set(macros) - set(plan_macros))
+        first = ""
+        if off:
+            name = off[0]
+            placed = f"{macros[name][1]:.3f} {macros[name][2]:.3f} {macros[name][3]}" if name in macros else "missing"
+            planned = f"{plan_macros[name][0]:.3f} {plan_macros[name][1]:.3f} {plan_macros[name][2]}" \
+                if name in plan_macros else "none"
+            first = f" (first: {name} at {placed}, plan {planned})"
+        check(not off, f"{at_place} of {len(plan_macros)} macros at the plan's places and orientations" + first)
 
     # Keep-outs: no cell in a macro or a blockage
     inside = 0

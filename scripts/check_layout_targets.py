@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -19,9 +20,6 @@ LIBERTY = ["fakeram_256x64.lib", "fakeregfile_128x64.lib"]
 CLOCKS = {"clk": 1000.0, "ring_clk": 10000.0}
 FILL = ("FILLER", "DECAP")
 
-# Targets
-START_UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
 SLVT_SHARE = 0.25
 
 # The bank read loop of the specification allows 100 ps for corner register
@@ -34,6 +32,16 @@ TREE_FANOUT = 64
 
 class Failure(Exception):
     pass
+
+
+def start_targets(path):
+    """Planned utilization at the start of placement and its tolerance"""
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)["layout"]
+        return float(table["start_utilization"]), float(table["start_tolerance"])
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
+        raise Failure(f"targets {path}: {error!r}")
 
 
 # ----------------------------------------------------------------------------
@@ -209,6 +217,7 @@ def main():
                         help="layout at the start of placement, for the planned utilization")
     parser.add_argument("--spef", default="", help="parasitics of the routed layout; else estimated from placement")
     parser.add_argument("--build", default="build/checks/layout")
+    parser.add_argument("--targets", required=True, help="the configuration's targets (flow/targets/*.toml)")
     parser.add_argument("--max-slvt", type=float, default=SLVT_SHARE)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--clk-period", type=float, default=CLOCKS["clk"], help="compute clock period, ps")
@@ -225,16 +234,16 @@ def main():
         print(f"{'pass' if good else 'FAIL'}  {text}")
 
     try:
+        planned_use, tolerance = start_targets(args.targets)
         sizes = lef_sizes()
 
         # Utilization at the start and now
         planned = layout_figures(args.start_def, sizes)
         figures = layout_figures(args.def_file, sizes)
         start_use = planned["area"] / planned["core"]
-        check(abs(start_use - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
+        check(abs(start_use - planned_use) <= tolerance,
               f"start utilization {100 * start_use:.1f}% ({planned['area']:.0f} of {planned['core']:.0f} um2, "
-              f"{args.start_def}), planned {100 * START_UTILIZATION:.0f}% within "
-              f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+              f"{args.start_def}), planned {100 * planned_use:.0f}% within {100 * tolerance:.0f} points")
         use = figures["area"] / figures["core"]
         print(f"      utilization now {100 * use:.1f}% ({figures['area']:.0f} of {figures['core']:.0f} um2: "
               f"{figures['cells']} cells, {figures['taps']} taps, {figures['macros']} macros)")

@@ -100,6 +100,20 @@ def flip_bank(lines, args):
     sys.exit(f"damage_def: {args.instance} not found")
 
 
+def move_macro(lines, args):
+    """Shifts one placed macro east by dx, off its planned place."""
+    units = next(int(match.group(1)) for line in lines if (match := re.match(r"UNITS DISTANCE MICRONS (\d+)", line)))
+    pattern = re.compile(rf"(\s+- {re.escape(args.instance)} \S+ \+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \) \S+ ;)")
+    for i, line in enumerate(lines):
+        match = pattern.match(line)
+        if match:
+            x = int(match.group(2)) + round(args.dx * units)
+            lines[i] = f"{match.group(1)}{x}{match.group(3)}"
+            print(f"{args.instance}: x {int(match.group(2)) / units} to {x / units} um")
+            return
+    sys.exit(f"damage_def: {args.instance} not found")
+
+
 def use_spare(lines, args):
     """Joins a spare's output to the net of a logic cell, as a half-made
     ECO would."""
@@ -148,6 +162,12 @@ command = faults.add_parser("flip-bank")
 command.add_argument("def_file")
 command.add_argument("--instance", default=r"u_smp.u_col\[1\].u_bank_n.u_ram")
 command.set_defaults(action=flip_bank)
+
+command = faults.add_parser("move-macro")
+command.add_argument("def_file")
+command.add_argument("--instance", default="u_prep.u_ctx.u_ctx1.u_ram")
+command.add_argument("--dx", type=float, default=1.0)
+command.set_defaults(action=move_macro)
 
 command = faults.add_parser("use-spare")
 command.add_argument("def_file")

@@ -1,0 +1,143 @@
+# Taranto-DSA sign-off limits of the compact derivative, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# The 1.0 GHz grade's logic in a smaller outline: the same clocks, OCV,
+# uncertainties, port budgets, layers, drop and macro power; the die at
+# least 20% smaller than the 26,958 um2 of the fixed outline.
+
+# planned size ceiling, twice the 48,000-cell estimate
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power added to the grid for static drop
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeregfile_128x64 = 2.0
+
+[timing]
+max_delay_ns = 1.0
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+# query stream
+[[timing.port]]
+name = "q_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# fill stream
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# output stream
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# pass-through bus, west in and east out
+[[timing.port]]
+name = "act_w_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "act_e_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ring data
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# sustained rate on the recorded workload, percent of the conflict-free figure
+[[goal]]
+figure = "bench_sustained_pct"
+min = 80
+
+# outline: a 2:1 die, long side east-west, of at most 80% of the fixed
+# outline's 26,958.4 um2
+[[goal]]
+figure = "die_area_um2"
+max = 21566
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
+
+# no cycles of the workload given up, the whole workload run timed for
+# power, and no more than 1% more energy on it than the 663.2 nJ of the
+# 1.0 GHz grade's layout R14 (run F21)
+[[goal]]
+figure = "bench_cycles"
+max = 12252
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 670
+
+[[goal]]
+figure = "workload_ns"
+min = 14230
