@@ -21,3 +21,14 @@ export PLACE_DENSITY = 0.70
 # 23 um from the nearest cluster. Five rows at 20.52 um (76 cell rows)
 # reach every cell.
 export SPARE_PITCH_Y = 20.52
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The ring clock gates are set beside their registers before the tree is
+# built (flow/ring_gates.tcl, which then reads the grades' own
+# flow/clock_prepare.tcl). Left where the placer put them, up to 100 um
+# away, they gave 1,314 clk and 332 ring_clk tree buffers against R14's 868
+# and 148.
+export PRE_CTS_TCL = $(FLOW_DIR)/ring_gates.tcl

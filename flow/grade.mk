@@ -46,6 +46,9 @@ export CLK_PERIOD_PS := 1000
 # The derivative's die: 2:1 on whole row pairs, at most 80% of the fixed
 # outline's area
 COMPACT_DIE_HEIGHT := 103.68
+
+# Its own step ahead of the clock tree
+COMPACT_CTS_FILES := flow/ring_gates.tcl
 else
 $(error GRADE is 1000, 1100 or compact, not $(GRADE))
 endif
@@ -116,7 +119,7 @@ CONFIG_FILES = flow/config.mk flow/grade_config.mk $(filter-out flow/grade_confi
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/grade_pins.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/grade_first_place.tcl flow/spares.tcl flow/place_repair.tcl flow/report.tcl,))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk,))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk $(COMPACT_CTS_FILES),))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))
 
