@@ -1452,7 +1452,8 @@ and 1 facing across channel A and columns 2 and 3 across channel B, the
 backs of columns 1 and 2 two halos apart, and the context macros in the
 northwest, facing across their own channel.
 The bank block is centred and 104.14 µm wide, as before.
-The centre band between the rows falls from 29.93 µm to 17.52 µm.
+The centre band between the rows falls from 29.93 µm to 17.50 µm (the north row sits on the M4 grid
+just inside the core edge).
 The band keeps the arbiter, column selects and corner registers at the
 channel mouths, and the wires that cross it may also run on M5 to M7 over
 both bank rows, since the macros block M1 to M4 only.

@@ -49,6 +49,12 @@ COMPACT_DIE_HEIGHT := 103.68
 
 # Its own step ahead of the clock tree
 COMPACT_CTS_FILES := flow/ring_gates.tcl
+
+# Its own repair of the routed layout: slew and load within 10% of their
+# limits at the extracted routes (run F26 found three pins at the slow
+# corner up to 10.5 ps over the 320 ps slew limit)
+COMPACT_FINAL_FILES := flow/eco_electrical.tcl
+COMPACT_ECO         := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
 else
 $(error GRADE is 1000, 1100 or compact, not $(GRADE))
 endif
@@ -121,7 +127,7 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/grade_first_place.tcl flow/spares.tcl flow/place_repair.tcl flow/report.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk $(COMPACT_CTS_FILES),))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl,))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl $(COMPACT_FINAL_FILES),$(COMPACT_ECO)))
 
 $(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def $(if $(filter compact,$(GRADE)),$(GRADE_PINS))
 $(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
@@ -174,11 +180,27 @@ $(FLOW_BUILD)/route.def: $(STAMPS)/route.sum
 	STAGE=route ODB=5_route.odb SDC=5_route.sdc $(call layout_run,flow/report.tcl)
 	cat $(FLOW_BUILD)/reports/route.txt
 
+ifeq ($(GRADE),compact)
+# The derivative's routed layout gets a scripted repair of slew and load
+# (flow/eco_electrical.tcl) between fill and the final report. Its input is
+# kept as 6_1_eco_start.odb.
+$(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
+	$(layout_flow) do-6_1_fill do-6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco_start.odb
+	$(COMPACT_ECO) $(call layout_run,flow/eco_electrical.tcl) > $(FLOW_BUILD)/reports/eco.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/reports/eco.log; false)
+	grep -E '^(before|after) repair|^ECO' $(FLOW_BUILD)/reports/eco.log
+	$(layout_flow) do-6_final.sdc do-6_report
+	STAGE=final ODB=6_final.odb SDC=6_final.sdc $(call layout_run,flow/report.tcl)
+	cp $(RESULTS)/6_final.def $@
+	cat $(FLOW_BUILD)/reports/final.txt
+else
 $(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
 	$(layout_flow) do-finish
 	STAGE=final ODB=6_final.odb SDC=6_final.sdc $(call layout_run,flow/report.tcl)
 	cp $(RESULTS)/6_final.def $@
 	cat $(FLOW_BUILD)/reports/final.txt
+endif
 
 $(FLOW_BUILD)/taranto_dsa.gds: $(FLOW_BUILD)/final.def
 	$(layout_flow) do-gds
