@@ -591,3 +591,175 @@ the run or check that covers it.
      - ID names the function seen at the ports and registers and its metal
        revision (Interface Specification, section 7.3).
      - review of the Interface Specification for the release
+
+7. Compact derivative
+=====================
+
+Release 1.5 lays out the logic of the 1.0 GHz grade in a smaller die as
+the compact derivative (Specification, section 14).
+The next table gives the change as the first row of DR-26, its risks
+below it, and then the faults that the review of its plan found, each
+with the run, check or commit that covers it.
+D1 was the derivative's first layout.
+D2 sets the ring clock gates beside their registers before the tree, and
+its whole sign-off run F26 failed on its ``electrical`` check alone.
+D3 is D2 with a scripted repair of slew and load on the routed layout,
+and its whole sign-off run F27 passes every check, as do the project's
+own checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-26
+     - The derivative must hold the 1.0 GHz grade's RTL and closure
+       targets in a die of at most 80% of the fixed outline's
+       26,958.4 µm², 21,566 µm², while the ten macros keep their
+       6,180 µm², so every region of R14's plan loses area and the core
+       starts near 65% full instead of 52%.
+     - medium
+     - A 2:1 die of 207.36 x 103.68 µm (21,499.1 µm², 79.7%) with R14's
+       arrangement: the bank block keeps its 104.14 µm and stays centred,
+       the band between the bank rows takes the height that the die
+       loses, and the west and east regions take the width. D3 starts at
+       64.7% and ends at 68.7% after routing.
+     - the sign-off goals ``die_area_um2`` and ``die_aspect`` (F27);
+       ``make compact-check`` and ``make compact-layout-targets``
+   * -
+     - The band between the bank rows falls from 29.93 to 17.50 µm and
+       keeps 59% of R14's free horizontal tracks, while the bank read data
+       and the corner data run along it. Global routing may overflow
+       there, and the bank read and the arbiter loop may stretch.
+     - high
+     - The band keeps the arbiter, column selects and corner registers at
+       the channel mouths, and wires that cross it may also use M5 to M7
+       over both bank rows. The global routes of D1 and D2 end without
+       overflow, and D3 keeps D2's routes. D2's tightest gcells reach
+       121% of what detailed routing can fill, at the south edge over
+       the pins of the south bank of column 2 and not in the band, with
+       4.6% of the die above 100% against R14's 120% and 2.3%. At the
+       first placement, which D1 to D3 share, every path class has
+       positive slack at SS, the bank read to the corner registers
+       +590.5 ps (R14 +576.7 ps) and the arbiter loop +275.7 ps (R14
+       +258.3 ps).
+     - global routes of D1 and D2 (``5_1_grt.log``); ``make
+       compact-path-classes`` at the first placement; the sign-off
+       ``routing`` and ``slack`` checks (F27)
+   * -
+     - The same power in a core 20.5% smaller raises the current density,
+       and at the pad rule of the grades the smaller die gets 8 VDD pads
+       instead of 10. Scaled from R14's drop map, the drop was estimated
+       at about 2.6% on VDD, 0.4 points inside the 3% limit (Run Record:
+       The Compact Derivative, section 1.4).
+     - medium
+     - The grid keeps the grades' rules, and sign-off feeds it from 8 VDD
+       and 10 VSS pads of 16 µm on the 50 µm grid, placed by the rule of
+       the 1.0 GHz grade. F27 reads 1.65% on VDD and 0.97% on VSS,
+       against 2.06% and 1.55% for R14 in F21.
+     - the sign-off ``ir`` check (F27); D1 read 1.55% and 0.94% in a
+       sign-off run of its power, drop, timing and clock checks alone
+   * -
+     - Each edge is 10.7% shorter and carries the same 1,406 pins, so
+       pins moved into the smaller spans could come closer than two
+       tracks, leave their edge or change their order.
+     - medium
+     - Each pin is moved to the same fraction of its interface's span and
+       set on the M4 or M5 tracks at least two tracks from its
+       neighbour. In D3's LEF the least distance between neighbouring
+       pins is 0.096 µm, two tracks, on every interface, and every edge
+       keeps release 1.2's order.
+     - ``make compact-lef-check`` (edges, spans, order and no two pins at
+       one place) and its planted fault ``lef_pin_moved`` (F27); the
+       least distance from ``scripts/pin_map.py``, since the LEF check
+       does not measure it
+   * -
+     - A denser placement lengthens the clock tree and the hold repair.
+       In D1 the placer left the 78 ring clock gates up to 130 µm from
+       their registers, and with the 50 ps lead of the macro clock pins
+       built as skew the tree of ``clk`` grew to 1,314 buffers in 10
+       levels and that of ``ring_clk`` to 332, against R14's 868 in 7 and
+       148, with 2,670 hold buffers at the tree against R14's 2,274.
+     - medium
+     - Before the tree the flow sets each ring clock gate at the centre of
+       its registers (``flow/ring_gates.tcl``, commit ``843780c``). D2's
+       tree of ``clk`` has 907 buffers in 7 levels and that of
+       ``ring_clk`` 142, with 1,930 hold buffers at the tree, and D3
+       keeps that tree. D3's final layout holds 2,599 hold cells and 595
+       plain buffers of the hold repair against R14's 2,926 and 19, and
+       F27 reads +8.5 ps of hold slack at FF (R14 +4.3 ps in F21).
+     - ``make compact-clock-trees``; ``scripts/hold_cells.py`` on both
+       final layouts; the sign-off hold timing at FF (F27)
+   * -
+     - The repair during routing works on estimated parasitics, and with
+       the extracted ones a net of the routed layout can exceed its slew
+       limit. In F26 three pins of one pass-through scan net exceed the
+       320 ps slew limit at SS, the worst by 10.5 ps (``rebuffer1776/A``),
+       and the ``electrical`` check, the only check of F26 to fail,
+       fails.
+     - medium
+     - The derivative's routed layout gets a scripted repair of slew and
+       load with margins of 10% between fill and the final report
+       (``flow/eco_electrical.tcl``, commit ``4674d27``). In D3 it
+       inserts one buffer on that net and leaves setup and hold as they
+       were.
+     - the sign-off ``electrical`` check of D3 in F27, in which no pin
+       exceeds its slew or load limit (worst slew ``rebuffer1727/A``
+       255.2 ps at SS)
+   * -
+     - The plan's own checks and planted faults read the released build
+       of the 1.0 GHz grade in ``build/flow``, so the derivative's
+       sign-off would find R14's layout free of faults and never look at
+       its own.
+     - high
+     - The derivative's configuration points every own check and every
+       planted fault at ``build/compact``, and adds a fault that moves a
+       context macro off the plan (commit ``8038d5b``).
+     - the sign-off ``faults`` check of F27, which catches all 11 faults
+       planted outside a release run, ``context_off_plan`` among them
+   * -
+     - The own layout checks held every layout to the released outline,
+       release 1.2's LEF and a start utilization of 50 to 54%, so the
+       derivative would fail them, or pass only with targets loosened for
+       all configurations.
+     - high
+     - Each configuration reads its own targets (``flow/targets/*.toml``,
+       commit ``8038d5b``). The derivative is held to its plan's outline,
+       with every macro within 1 nm of its planned place, to a start
+       utilization of 63 to 67%, and its LEF to the plan's outline,
+       edges and spans and to release 1.2's pin order. The grades keep
+       their targets.
+     - ``make compact-check``, ``make compact-layout-targets`` and ``make
+       compact-lef-check``, with the faults ``context_off_plan``,
+       ``bank_flipped`` and ``lef_pin_moved`` (F27), and ``core_widened``
+       and ``slvt_third``, which are planted at a release run only
+   * -
+     - A die of 207.7 x 103.8 µm rounded up to whole row pairs would be
+       21,724 µm², over the 21,566 µm² limit. At the grades' placement
+       density of 0.60 global placement cannot place the derivative,
+       whose least feasible density at its first placement is 0.6946
+       (``3_3_place_gp.log``, GPL-1004).
+     - high
+     - The die is exactly 207.36 x 103.68 µm (21,499.1 µm²), with a core
+       of 376 rows of 0.27 µm. The derivative's placement density is 0.70
+       (``flow/compact_config.mk``), which converged with no global-route
+       overflow, but it lies only 0.005 above the least feasible density,
+       so a netlist grown by more than about 0.8% of its movable area
+       stops global placement (Run Record: The Compact Derivative,
+       section 1.1).
+     - the sign-off goals ``die_area_um2`` and ``die_aspect`` (F27); the
+       GPL-1004 line of the first placement, which D1 to D3 share
+   * -
+     - The grade comparison had one latency row, sign-off's
+       ``clock_latency_ns``, which is one clock's mean arrival without the
+       clock's name (``ring_clk`` for R14, ``clk`` for G5), so the
+       derivative would be compared on the wrong clock.
+     - medium
+     - ``scripts/grade_table.py`` gives one latency row for each clock,
+       from sign-off's clock arrival at the port registers of that clock
+       (commit ``e7ae71b``).
+     - the grade table of D3 against R14 from F27 and F21

@@ -68,3 +68,8 @@ F22,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grad
 F23,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit 938d481 from a fresh clone: G5 rebuilt byte for byte (ab420986e687); SIGNOFF FAIL on faults alone: core_widened expected G4's 47.0% and G5 prints 47.1% with its rows widened; 29 passed; 39 min,G5
 F24,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit 458b257 (release 1.4) from a fresh clone: G5 rebuilt byte for byte (ab420986e687) and R12's views as the LEF reference; SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; goals 6 of 6; own checks pass; 44 min beside CI,G5
 F25,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 458b257 (release 1.4) from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e) with R12's plan and pins from b672318; SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 44 min,R14
+D1,rtl,13cdab93b9f5,final,50.4,0.0,8.4,0,0,8289.4,48094,0.695,4.8,compact derivative's first layout in a 207.36 x 103.68 um die with its own plan and release 1.2's pins in their order moved into it; density 0.70; spare rows at 20.52 um after 22.8 um left the north edge 23.1 um from a cluster; every path class at SS met at placement (bank read to corners +590.5 ps); global route without overflow (tightest 122%); clk tree 1314 buffers in 10 levels and ring_clk 332 against R14's 868 and 148; own sign-off run with --only: 46.87 mW and drop 1.55/0.94%,R14
+F26,rtl,13cdab93b9f5,signoff,55.6,0.0,8.5,,0,8026.1,46699,0.687,7.2,whole sign-off of D2 with --record on commit 5c441da: SIGNOFF FAIL on electrical alone (3 pins of one pass-through scan net up to 10.5 ps over the 320 ps slew limit at SS); 28 passed; 666.9 nJ (goal at most 670); drop VDD 1.65% VSS 0.97%; faults 11 of 11,D2
+D2,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46699,0.687,7.2,D1 with the 78 ring clock gates moved beside their registers before the tree: clk tree 907 buffers in 7 levels and ring_clk 142; hold buffers at the tree 1930 against D1's 2670; global route without overflow (tightest 121%),D1
+D3,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46700,0.687,7.2,D2 with the scripted slew and load repair of the routed layout (one buffer on the pass-through scan net); final.def dfa09fcc94d3,D2
+F27,rtl,13cdab93b9f5,signoff,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,whole sign-off of D3 with --record on commit 4674d27: SIGNOFF PASS (29 passed); power 46.84 mW and 666.9 nJ (goal at most 670); die 21499 um2 at aspect 2.000; drop VDD 1.65% VSS 0.97%; clk latency 252.1 ps and ring_clk 281.0 ps at SS; faults 11 of 11,D3

@@ -29,3 +29,19 @@ taranto_dsa_1100,setup_slack_ns,0.05461
 taranto_dsa_1100,synth_cells,38611
 taranto_dsa_1100,timed_endpoints,50962
 taranto_dsa_1100,wire_length_um,483215
+taranto_dsa_compact,bench_cycles,12252
+taranto_dsa_compact,bench_sustained_pct,94
+taranto_dsa_compact,cell_area_um2,8026.16
+taranto_dsa_compact,core_area_um2,20831.9
+taranto_dsa_compact,die_area_um2,21499.1
+taranto_dsa_compact,die_aspect,2
+taranto_dsa_compact,excepted_endpoints,8148
+taranto_dsa_compact,exceptions,16
+taranto_dsa_compact,hold_slack_ns,0.008506
+taranto_dsa_compact,max_delays_ns,1
+taranto_dsa_compact,period_ns,1
+taranto_dsa_compact,power_mw,46.8411
+taranto_dsa_compact,setup_slack_ns,0.055579
+taranto_dsa_compact,synth_cells,37665
+taranto_dsa_compact,timed_endpoints,50962
+taranto_dsa_compact,wire_length_um,463945
