@@ -28,6 +28,9 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
+1.5      ``763c52f``  D3 (compact           F28, F29, F30      D3: +55.6 ps, +8.5 ps, 46.8 mW,
+                      derivative), R14,                        46,700 cells (F27). R14, G5: as
+                      G5                                       release 1.4
 1.4      ``458b257``  R14 (1.0 GHz grade),  F24, F25           R14: +59.7 ps, +4.3 ps, 46.6 mW,
                       G5 (1.1 GHz grade),   (F22, F23 on       46,543 cells (F21). G5: +54.6 ps,
                       macro clocks gated    ``938d481``)       +7.3 ps, 52.4 mW, 49,442 cells (F20)
@@ -44,7 +47,8 @@ Release  Commit       Layouts               Release runs       Main figures
 
 The release runs, with the sign-off lines of each, are in Run Record:
 Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18), and in
-section 2.3 for release 1.4 (F22 to F25).
+section 3.3 for release 1.4 (F22 to F25), and in section 2.3 for release 1.5
+(F28 to F30).
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
 SDC) are built by ``make views`` and are not committed.
@@ -64,10 +68,114 @@ Each fails on a planted bad input, entered as a fault of the sign-off
 configuration or, for the ring mutants, as a mutant that changes only a
 comment.
 
-2. Release 1.4
+2. Release 1.5
 ==============
 
-2.1 Power recovery
+2.1 The compact derivative
+--------------------------
+
+Release 1.5 adds ``taranto_dsa_compact``, the 1.0 GHz grade's RTL, clocks,
+modes, port budgets and layers in a die of 207.36 x 103.68 µm, 79.7% of
+the fixed outline's area, for the NPU's four instances (Taranto-DSA
+Specification, section 14).
+Its layout D3 keeps R14's arrangement of macros, with its own plan, pins
+in release 1.2's order on each edge, grid feed points and sign-off
+configuration (``signoff/taranto_dsa_compact.toml``), and is made by
+``make compact-gds`` in ``build/compact``.
+Two steps are its own: the ring clock gates are set beside their
+registers before the tree, and the routed layout gets a scripted slew and
+load repair.
+Run Record: The Compact Derivative gives the plan, the layouts D1 to D3
+and the runs, and the design review row DR-26 the risks.
+The own checks and planted faults read their targets per configuration,
+and the grades' checks and faults print as before.
+R14 and G5 are not laid out again.
+
+2.2 Sign-off
+------------
+
+F27, the whole sign-off of D3 with ``--record`` on commit ``4674d27``,
+ended ``SIGNOFF PASS taranto_dsa_compact: 29 passed``, and every own check
+passed after it.
+The next table gives D3 against R14.
+
+==========================  ============  ============
+Figure                      R14 (F21)     D3 (F27)
+==========================  ============  ============
+die                         26,958 µm²    21,499 µm²
+utilization, routed         54.6%         68.7%
+setup slack at SS           +59.7 ps      +55.6 ps
+hold slack at FF            +4.3 ps       +8.5 ps
+power on the workload       46.58 mW      46.84 mW
+workload energy             663.2 nJ      666.9 nJ
+energy goal                 834 nJ        670 nJ
+static drop, VDD and VSS    2.06, 1.55%   1.65, 0.97%
+placed cells                46,543        46,700
+hold cells                  2,926         2,599
+``clk`` skew (own bound)    69.4 ps       62.7 ps
+==========================  ============  ============
+
+F26, the first whole run, on layout D2, failed on three pins of one
+pass-through scan net over the slew limit at SS, which the routed repair
+of D3 fixes with one buffer.
+
+2.3 Release runs
+----------------
+
+Release 1.5 is commit ``763c52f``.
+Three fresh clones of it, each with an empty ``build/``, were built to
+GDS and views side by side, and then signed off one after the other with
+``SIGNOFF_ARGS=--release``, as the next table gives.
+
+======  ============  ==========================  ==========================  =======
+Run     Layout        Command                     Result                      Time
+======  ============  ==========================  ==========================  =======
+F28     D3            ``make compact-signoff``    SIGNOFF PASS, 30 passed;    23 min
+                                                  D3 ``dfa09fcc94d3``
+F29     G5            ``make grade-signoff``      SIGNOFF PASS, 30 passed;    30 min
+                                                  G5 ``ab420986e687``
+F30     R14           ``make signoff``            SIGNOFF PASS, 30 passed;    28 min
+                                                  R14 ``2558bf5a763e``
+======  ============  ==========================  ==========================  =======
+
+The builds to GDS and views took 18 minutes for the derivative, 12 for the
+1.1 GHz grade and 13 for the 1.0 GHz grade, side by side, and gave D3
+(``dfa09fcc94d3``), G5 (``ab420986e687``) and R14 (``2558bf5a763e``) byte
+for byte.
+Every own check passed after each sign-off (scan shift, four-state,
+equivalence, layout targets, spares, floorplan, flow checks, the LEF
+against the plan or release 1.2's, the views' test top, and the ring
+mutants for the 1.0 GHz grade), and the planted faults were all caught
+(13, 9 and 12).
+CI passed on ``763c52f`` from a fresh clone with an empty ``HOME`` in 10
+minutes (``ci: 20 passed, 0 failed``), beside F29.
+Commit ``220683e`` then takes pytest from the system's packages, since
+pip refuses to install into an externally managed system Python, and CI
+passed there in 8 minutes.
+
+2.4 Open at release 1.5
+-----------------------
+
+The items of release 1.4 stay open (section 3.4), with these changes and
+additions.
+
+* The deeper tree of G5 is traced, by trees built alone on its placed
+  database, to the 50 ps macro clock lead and to the ring clock gate
+  ``u_ring.u_cg_address`` placed 121 µm from its registers (Run Record:
+  The Compact Derivative, section 2.1). G5 keeps its tree, since it is
+  not laid out again in this release.
+* The derivative's static drop at the least favourable pad offset (8 pads
+  on each rail) was estimated only, at 2.6% to 4.4% on VDD by two methods
+  that disagree.
+* The derivative's hold repair places 249 more cells than R14's, on the
+  fill side, and the cause was not established.
+* The derivative cannot take the grades' slot, since none of its pins
+  stands at release 1.2's places.
+
+3. Release 1.4
+==============
+
+3.1 Power recovery
 ------------------
 
 Release 1.4 gates the clock of each of the ten SRAM macros by the cycles
@@ -95,7 +203,7 @@ first placement of R14 left a projection cell 20.6 um from every cluster
 Release 1.2's metal patch, its scripts and layout R13 stay at commit
 ``5190980``.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The next table gives each grade against its release 1.3 layout, from the
@@ -121,7 +229,7 @@ clock gates                 205           217           205           217
 ``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
 ==========================  ============  ============  ============  ============
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 Release 1.4 is commit ``458b257``.
@@ -153,7 +261,7 @@ sign-off reads.
 CI passed on ``458b257`` from a fresh clone with an empty ``HOME`` in 8.4
 minutes (``ci: 14 passed, 0 failed``), and on ``7f79400`` in 8.6 minutes.
 
-2.4 Open at release 1.4
+3.4 Open at release 1.4
 -----------------------
 
 These items stay open at release 1.4.
@@ -177,10 +285,10 @@ These items stay open at release 1.4.
   would save about 0.86 mW (11 nJ). The cause was not found (Run Record:
   Power, section 3.2).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Release runs
+4.1 Release runs
 ----------------
 
 Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
@@ -212,7 +320,7 @@ CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
 13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
 on ``e43b2be`` alone in 15.0 minutes.
 
-3.2 The 1.1 GHz grade
+4.2 The 1.1 GHz grade
 ---------------------
 
 The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
@@ -252,7 +360,7 @@ The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
 ``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
 run by ``make grade-signoff``.
 
-3.3 The grades compared
+4.3 The grades compared
 -----------------------
 
 The next table gives what differs between the grades (Run Record: The
@@ -275,7 +383,7 @@ final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
 
 Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
 
-3.4 Open at release 1.3
+4.4 Open at release 1.3
 -----------------------
 
 These items stay open at release 1.3.
@@ -305,10 +413,10 @@ These items stay open at release 1.3.
   R12's cells. The grade's own cells are placed to them, and no pin was
   moved for the grade's sake.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Layout R13
+5.1 Layout R13
 --------------
 
 Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
@@ -355,7 +463,7 @@ of ``5190980``.
 On the later bench, sign-off's design, bench, coverage, mutants and
 gate-level checks passed again on R13 (run F12), and so did CI.
 
-4.2 The metal patch
+5.2 The metal patch
 -------------------
 
 The ring node's STATUS bit 4 is set once for each run of valid words
@@ -402,7 +510,7 @@ final DEF, marks the used spares.
 ``make views-compare`` compares the LEF and the Liberty arcs of the views
 with R12's.
 
-4.3 Changes from release 1.1
+5.3 Changes from release 1.1
 ----------------------------
 
 The next table gives what changed from release 1.1.
@@ -420,7 +528,7 @@ LEF                       V4                          identical to V4
 ``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
 ========================  ==========================  ==========================
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
@@ -454,7 +562,7 @@ Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
   Counts, section 3 defines them.
   The tree of R12 is one buffer level deeper than R10's.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
@@ -472,7 +580,7 @@ Its layout places the pass-through stages in bands along their own edges,
 as the plan places them, and holds their bus to M6 and M7 (Run Record:
 Clock Tree, Hold and Route Closure).
 
-7. RTL freeze
+8. RTL freeze
 =============
 
 The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.

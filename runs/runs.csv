@@ -73,3 +73,6 @@ F26,rtl,13cdab93b9f5,signoff,55.6,0.0,8.5,,0,8026.1,46699,0.687,7.2,whole sign-o
 D2,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46699,0.687,7.2,D1 with the 78 ring clock gates moved beside their registers before the tree: clk tree 907 buffers in 7 levels and ring_clk 142; hold buffers at the tree 1930 against D1's 2670; global route without overflow (tightest 121%),D1
 D3,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46700,0.687,7.2,D2 with the scripted slew and load repair of the routed layout (one buffer on the pass-through scan net); final.def dfa09fcc94d3,D2
 F27,rtl,13cdab93b9f5,signoff,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,whole sign-off of D3 with --record on commit 4674d27: SIGNOFF PASS (29 passed); power 46.84 mW and 666.9 nJ (goal at most 670); die 21499 um2 at aspect 2.000; drop VDD 1.65% VSS 0.97%; clk latency 252.1 ps and ring_clk 281.0 ps at SS; faults 11 of 11,D3
+F28,rtl,13cdab93b9f5,release,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,compact derivative's release run on commit 763c52f (release 1.5) from a fresh clone built to GDS beside the two grades' clones: D3 rebuilt byte for byte (dfa09fcc94d3); SIGNOFF PASS (30 passed) with lock; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 23 min after an 18 min build,D3
+F29,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit 763c52f (release 1.5) from a fresh clone: G5 rebuilt byte for byte (ab420986e687); SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; goals 6 of 6; own checks pass; 30 min after a 12 min build,G5
+F30,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 763c52f (release 1.5) from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e) with R12's plan and pins from b672318; SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 28 min after a 13 min build,R14
