@@ -662,7 +662,9 @@ own checks on it.
        the 1.0 GHz grade. F27 reads 1.65% on VDD and 0.97% on VSS,
        against 2.06% and 1.55% for R14 in F21.
      - the sign-off ``ir`` check (F27); D1 read 1.55% and 0.94% in a
-       sign-off run of its power, drop, timing and clock checks alone
+       sign-off run of its power, drop, timing and clock checks alone;
+       at the pad offset with 8 pads on each rail D3 reads 1.27% and
+       0.93% (F31)
    * -
      - Each edge is 10.7% shorter and carries the same 1,406 pins, so
        pins moved into the smaller spans could come closer than two

@@ -164,9 +164,6 @@ additions.
   ``u_ring.u_cg_address`` placed 121 µm from its registers (Run Record:
   The Compact Derivative, section 2.1). G5 keeps its tree, since it is
   not laid out again in this release.
-* The derivative's static drop at the least favourable pad offset (8 pads
-  on each rail) was estimated only, at 2.6% to 4.4% on VDD by two methods
-  that disagree.
 * The derivative's hold repair places 249 more cells than R14's, on the
   fill side, and the cause was not established.
 * The derivative cannot take the grades' slot, since none of its pins
