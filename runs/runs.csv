@@ -78,3 +78,4 @@ F29,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grad
 F30,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 763c52f (release 1.5) from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e) with R12's plan and pins from b672318; SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 28 min after a 13 min build,R14
 F31,rtl,13cdab93b9f5,ir study,,,,,,,46700,0.687,,sign-off's ir check alone on D3 with the feed points at the pad offset that leaves the fewest pads (origin 7.5 4.0 um: 8 VDD and 8 VSS pads) from a study copy of the configuration: drop VDD 1.27% VSS 0.93%,D3
 F32,rtl,13cdab93b9f5,ir study,,,,,,,46543,0.546,,sign-off's ir check alone on R14 with the feed points at its offset of the fewest pads (origin 32.5 16.5 um: 8 VDD and 10 VSS pads) from a study copy of the configuration: drop VDD 1.53% VSS 1.61%,R14
+E2,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46700,0.687,7.2,trial of the routed slew and load repair on a copy of D2's build while F26 read D2: D2's stages rebuilt byte for byte (route DEF af26f20d49ad) and one buffer fixed the three slew misses (flow extraction 337.7 ps before at SS); the step then went into the flow as D3,D2
