@@ -659,3 +659,172 @@ domain's.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 ASAP7's scan flop has only an inverted output, so the chains invert; the
 scan shift test in tests/ gives the expected pattern of each chain.
+
+12. Bank parity derivative
+==========================
+
+The bank parity derivative ``taranto_dsa_parity`` has the ports, clocks,
+modes and function of the 1.0 GHz grade, and adds even parity on every
+feature bank word.
+It is built from the same RTL with the define ``DSA_PARITY``.
+This section gives what the derivative adds; the rest of this document
+holds for it unchanged.
+
+12.1 Parity groups
+------------------
+
+A feature word is four 16-bit groups, group ``g`` being bits
+``[16g+15:16g]``.
+Each feature bank is two ``fakeram7_256x34`` macros at the same address,
+enable and write enable, as the next table gives.
+
+=========  ==================  ==================================
+Macro      Bits [31:0]         Bits [33:32]
+=========  ==================  ==================================
+``lo``     word bits [31:0]    parity of groups 0 (bit 32) and 1
+``hi``     word bits [63:32]   parity of groups 2 (bit 32) and 3
+=========  ==================  ==================================
+
+The parity bit of group ``g`` is written as the XOR of the group's 16 bits
+and bit ``g`` of the injection mask of the load that writes the word
+(section 12.4), so that each stored group with its parity bit has an even
+number of ones unless an error was planted.
+
+Every bank read of a valid corner (section 8.2) is checked in the cycle in
+which its data leaves the macros, one check for each group.
+A read is erroneous when one or more of its groups has an odd number of
+ones.
+The word is used as read: the check detects and records, and changes no
+output of the query stream.
+
+The check covers the macros' storage and read.
+It does not cover the gather crossbar, the corner registers or the lanes,
+which hold no parity, nor the context macros, for which the kit has no
+wider 1R1W macro.
+A fault there is not seen by this check.
+
+12.2 Error state
+----------------
+
+The error state lives in the compute domain and is cleared by ``rst_n``
+and by a clearing write (section 12.3).
+It has three parts:
+
+* the error flag, set by the first erroneous read;
+* the error count, the number of erroneous reads, which saturates at 255;
+* the first-error record: the bank, row, port, failing groups and query of
+  the first erroneous read since the state was last cleared.
+
+A read with errors in several groups counts once, and the record holds
+all its failing groups.
+Several erroneous reads in one ``clk`` cycle (up to four a port, one in
+each column, from both ports) each count, and the record, if empty, takes
+the read of the lowest port and, within a port, of the lowest bank number.
+The bank number is ``2 * column + half`` (section 8.3).
+The query number is the query's position in the output stream since the
+last ``rst_n``, counting from 0 and modulo 65,536, so the first query
+after a reset is query 0.
+
+12.3 Registers
+--------------
+
+The derivative maps the registers of the next table in addition to those
+of section 7.3.
+In the grades and the compact derivative these addresses are unmapped:
+they read 0 and ignore writes, and STATUS bit 5 reads 0.
+
+==============  =============  =========  ==========  ==================================================
+Address         Name           Access     Reset       Contents
+==============  =============  =========  ==========  ==================================================
+0x000           ID             RO         0x7D5A0201  [31:8] 0x7D5A02, the design with bank parity;
+                                                      [7:0] metal revision, 0x01
+0x001           STATUS         RO/W1C     0           bits 0 to 4 as section 7.3; bit 5 parity error
+                                                      (sticky, write 1 to clear)
+0x00C           PARITY_INJECT  RW         0           [3:0] injection mask, one bit a group
+0x010           PARITY_COUNT   RO         0           [7:0] error count, saturating at 255
+0x011           PARITY_FIRST   RO         0           [7:0] row, [10:8] bank, [11] port,
+                                                      [15:12] failing groups, [31:16] query number
+==============  =============  =========  ==========  ==================================================
+
+PARITY_INJECT is a configuration register: it is written, dropped and
+committed under the rules of section 7.4, and moves to the compute domain
+with the configuration copy.
+Unused high bits read 0.
+PARITY_FIRST reads 0 while the flag is clear.
+ID's function byte (bits [15:8]) is 0x02 in the derivative and 0x01 in
+the grades and the compact derivative, and the metal revision is 0x01 in
+all, since all carry STATUS bit 4.
+
+The ring domain reads STATUS bit 5, PARITY_COUNT and PARITY_FIRST from a
+held snapshot of the error state.
+The compute domain takes the snapshot whole in one ``clk`` cycle and
+passes it by a request and acknowledge handshake, each through a two-flop
+synchronizer, and the ring domain copies it while the request is high.
+At 1.0 GHz and 100 MHz a change of the error state is seen by every read
+executed 16 or more ``ring_clk`` cycles after the ``clk`` edge of the
+change.
+A read of the three registers in three packets can see three snapshots:
+software that needs one set reads PARITY_COUNT before and after the
+others and repeats if it changed.
+
+12.4 Clearing and injection
+---------------------------
+
+A write to STATUS with data bit 5 set requests a clear.
+The request crosses to the compute domain by a request and acknowledge
+handshake of its own, each through a two-flop synchronizer, since the
+configuration copy moves only at a commit.
+The ring domain raises the request at the next ``ring_clk`` edge at which
+no earlier clear is in flight, and a clearing write that arrives while one
+is in flight raises a second request after it.
+The compute domain takes the clear at the first ``clk`` edge at which it
+sees the request, and the clear takes the flag, the count and the record
+to zero at that edge.
+Reads executed 20 or more ``ring_clk`` cycles after the clearing write
+see the cleared state, together with any error recorded after the clear.
+
+Where a clear and an erroneous read meet, the order is fixed in ``clk``
+cycles:
+
+===========================================  =====================================================
+Event at one ``clk`` edge                    Error state after the edge
+===========================================  =====================================================
+clear taken, no erroneous read               flag 0, count 0, record 0
+clear taken and ``n`` erroneous reads        flag 1, count ``n``, record of the first of the ``n``
+``n`` erroneous reads, no clear              count raised by ``n`` (at most 255); flag set; record
+                                             taken only if the flag was clear
+===========================================  =====================================================
+
+An erroneous read recorded at an edge before the clear is cleared with
+the rest.
+
+The injection mask lets software plant errors through the fill stream in
+words that it can name.
+The compute domain takes its copy's mask when it accepts a load's
+descriptor, and inverts the parity bits of the masked groups in every word
+that the load writes.
+A commit in mid-load changes the mask of later loads only.
+A read of a word of such a load is erroneous in the masked groups.
+
+12.5 Resets
+-----------
+
+========================  ==================================================  ==============================================
+Event                     Compute domain                                      Ring domain
+========================  ==================================================  ==============================================
+``rst_n`` asserted        error state cleared, and held clear during the      snapshot shows the cleared state 16 cycles
+                          reset; a clear in flight is acknowledged            after the reset is seen
+``ring_rst_n`` asserted   error state kept; the copy's injection mask is      PARITY_INJECT reads 0 under the rules of
+                          kept, so loads go on planting until the next        section 7.4; a clear in flight completes;
+                          commit, which copies the reset value 0              the snapshot is reloaded after the reset
+========================  ==================================================  ==============================================
+
+A bank word holds a random value after power-up and after a scan test,
+and a read of a word that no load has written since then can be
+erroneous.
+A load that ``fill_last`` ends early leaves such words in its window, and
+sampling can read them through valid corners.
+Software must therefore write every word of both buffers (256 data beats
+a buffer, one complete load of each) after power-up and after each scan
+test, and clear the error state, before it relies on the flag.
+The testbench does the same before it counts errors.

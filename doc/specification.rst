@@ -1506,3 +1506,88 @@ Sign-off feeds it, as for the grades, from 16 µm pads on a 50 µm grid for
 each rail, at the offset chosen by the same rule.
 Its closure targets are those of the 1.0 GHz grade (section 12.2), with
 the outline of section 14.1 and workload energy of at most 670 nJ.
+
+15. Bank parity derivative
+==========================
+
+15.1 Function
+-------------
+
+The bank parity derivative ``taranto_dsa_parity`` protects the feature
+banks with parity for the NPU's safety case.
+It is the 1.0 GHz grade's function plus even parity on every bank word,
+in the grade's outline and with release 1.2's pins, so it can take the
+1.0 GHz grade's slot in the chip.
+It is built from the same RTL with the define ``DSA_PARITY``, which only
+its design file (``design_parity.json``) and its flow set.
+Logic that only the derivative has lies in modules of its own under
+``rtl/parity/``, which only its file list names, and the shared files
+hold their additions in blocks under the define, so the other
+configurations' preprocessed sources do not change.
+A package constant was not used, since choosing the bank's macros by a
+constant needs a generate block, which renames the grades' macro
+instances.
+
+Each feature bank is two ``fakeram7_256x34`` macros (8.93 x 42.00 µm,
+1RW, pins on the west edge on M4).
+The low macro holds word bits 31:0 and the high macro bits 63:32, each
+with the even parity of its two 16-bit groups in its two extra bits
+(Interface Specification, section 12.1).
+Both macros of a bank take the same address, enable and write enable, and
+the bank's one clock gate (section 13.1) drives both clock pins.
+The context macros are unchanged and unprotected, since the kit has no
+wider 1R1W macro.
+The block then has 18 macros of 6,563 µm², 383 µm² more than the grade.
+
+15.2 Parity path
+----------------
+
+Parity is formed from the fill data, together with the load's injection
+mask, in the cycle in which the column's write data register is loaded,
+and written with the word.
+A granted read is checked in the cycle in which its data leaves the
+macros: the 68 bits of each bank are checked group by group, in parallel
+with the column select, into check registers of their own, beside the
+corner registers.
+The one-cycle bank read into the corner registers and the gather
+crossbar keep their logic and their 512 bits.
+The check's result then passes two further stages: one that forms, for
+each port and column, the erroneous read with its bank, row and groups,
+and one that counts the reads, saturates the count and keeps the first
+error's record.
+No cycle is added to any query, so the grade's runs give the same outputs
+in the same cycles (12,252 on the workload).
+
+The check covers the macros' storage and read path up to the macro
+outputs.
+The gather crossbar, the corner registers and the lanes carry no parity
+and are not covered, because checking them would put logic in front of
+the corner registers on the one-cycle bank read, or widen the 512-bit
+crossbar across the centre band.
+The context macros are not covered, as above.
+
+15.3 Error state and crossings
+------------------------------
+
+The error flag, the saturating count and the first-error record live in
+the compute domain, where the errors arise (Interface Specification,
+sections 12.2 to 12.5).
+Two crossings of their own join them to the ring domain:
+
+* the status snapshot, compute to ring: the compute domain loads a holding
+  register with the whole state in one cycle and raises a request; the
+  ring domain copies the register through a clock gate opened by the
+  synchronized request, and acknowledges; the holding register does not
+  change while the request is high;
+* the clear, ring to compute: a write to STATUS with bit 5 set raises a
+  request, which the compute domain takes at the first edge at which it
+  sees it, and acknowledges.
+
+Each request and acknowledge passes a two-flop synchronizer.
+The snapshot crossing is declared as a qualified crossing of held data
+behind its synchronized request, and the four handshake bits as
+synchronizer crossings, in the derivative's sign-off configuration.
+The injection mask does not cross on its own: it is a configuration
+register, copied at a commit with the others and taken by each load at
+its descriptor, so the planted words follow from the order of commits and
+loads and not from crossing timing.
