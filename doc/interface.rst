@@ -819,6 +819,9 @@ Event                     Compute domain                                      Ri
                           commit, which copies the reset value 0              the snapshot is reloaded after the reset
 ========================  ==================================================  ==============================================
 
+A clearing write that still waits behind a clear in flight (section 12.4)
+is dropped by ``ring_rst_n``.
+
 A bank word holds a random value after power-up and after a scan test,
 and a read of a word that no load has written since then can be
 erroneous.

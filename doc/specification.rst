@@ -1551,10 +1551,10 @@ with the column select, into check registers of their own, beside the
 corner registers.
 The one-cycle bank read into the corner registers and the gather
 crossbar keep their logic and their 512 bits.
-The check's result then passes two further stages: one that forms, for
-each port and column, the erroneous read with its bank, row and groups,
-and one that counts the reads, saturates the count and keeps the first
-error's record.
+The check's result then passes two further stages: the first counts the
+cycle's erroneous reads and picks the record of the lowest port and,
+within it, the lowest bank, and the second adds that count to the error
+count, saturates it and keeps the first error's record.
 No cycle is added to any query, so the grade's runs give the same outputs
 in the same cycles (12,252 on the workload).
 
@@ -1591,3 +1591,86 @@ The injection mask does not cross on its own: it is a configuration
 register, copied at a commit with the others and taken by each load at
 its descriptor, so the planted words follow from the order of commits and
 loads and not from crossing timing.
+
+15.4 Floorplan
+--------------
+
+The derivative has the 1.0 GHz grade's outline, a die of 232.2 x 116.1 µm
+with a core of 230.04 x 113.94 µm, and keeps R14's arrangement: context
+macros in the northwest, bank rows flush with the north and south core
+edges with their read data towards the centre band, the sample path in
+the band, and the pass-through stages in their bands along the west and
+east edges.
+The two macros of a bank stand side by side in the bank's column place,
+with both pin edges facing a channel of their own: the low half to the
+west, mirrored so that its pins face east, and the high half to the
+east.
+The channel holds the column's write data and parity registers for both
+bank rows and the hold cells of the macro inputs, the column's address,
+corner and check registers stand at its mouths in the centre band, and
+neighbouring columns stand back to back two halos apart under hard
+keep-outs.
+The next table gives the lower left corners.
+
+==============================  ====================================  ==========  ==============
+Macros                          x (µm), columns 0 to 3                y (µm)      Orientation
+==============================  ====================================  ==========  ==============
+north banks, low half           54.810, 86.454, 118.098, 149.742      73.008      MY
+north banks, high half          73.494, 105.138, 136.782, 168.426     73.008      R0
+south banks, low half           as north                              1.08        R180
+south banks, high half          as north                              1.08        MX
+context macros 0 and 1          8.64, 27.81                           81.408      MY, R0
+==============================  ====================================  ==========  ==============
+
+The channel between the halves of a bank is 9.754 µm, the narrowest that
+gives each macro pin facing it as many free vertical tracks (M3, M5 and
+M7) as R14's channels give theirs.
+With channels of R14's 16.63 µm the bank block would be 150.2 µm wide and
+the west region would hold its cells at 72% of its free area.
+The bank block is 122.55 µm wide and centred, the west and east regions
+are 53.7 µm wide each, and the centre band keeps its height of 29.93 µm.
+Turning the outer half of each outer column towards the west or east
+region was not taken, because it splits a bank's address and data over
+two channels.
+
+Utilization counts cells, tap cells and macros over the core, as in
+section 6.1.
+The next table gives the derivative's band against the grades'.
+
+==============================  ==============  ==============
+Item                            1.0 GHz grade   Derivative
+==============================  ==============  ==============
+macros (µm²)                    6,180           6,563
+start utilization, planned      52%             54%
+start utilization, accepted     50 to 54%       52 to 56%
+placed layout, accepted         48 to 62%       50 to 64%
+placement density               0.60            0.62
+==============================  ==============  ==============
+
+The placement density leaves at least 5% of the placed cell area above
+the least feasible density, the placed cell area over the free area of
+the placer's top-level region (the core less macros with their halos,
+keep-outs, fixed cells and the pass-through regions).
+
+15.5 Pins, grid and targets
+---------------------------
+
+The derivative has release 1.2's pins at their places and in their order,
+from the grades' pin placement (section 12.3), so its LEF must have
+release 1.2's outline and pins.
+``make parity-lef-check`` compares it with R12's LEF as
+``make lef-check`` does for the 1.0 GHz grade.
+
+The grid is that of section 7, with its macro grids over both halves of
+every bank.
+Sign-off feeds it from the same pads as the 1.0 GHz grade, 10 VDD and 10
+VSS pads of 16 µm on the 50 µm grid at the origin 28.9, 45.55 µm, since
+the grades' rule for the pad offset gives the same pads on the same
+grid.
+Static drop is computed with 1.6 mW for each ``fakeram7_256x34`` and
+2 mW for each context macro, 29.6 mW of macro power in all.
+
+The closure targets are those of the 1.0 GHz grade (section 12.2), with
+a workload energy of at most 800 nJ.
+Every clock gate of both clocks is set beside its registers before the
+tree is built, the ring clock gates as in the compact derivative.
