@@ -7,10 +7,18 @@ package dsa_pkg;
   // Configuration bundle
   // [31:0] window base, [95:32] level sizes ({height, width} per level),
   // then m[c][r][k] at 96 + 16 * (12c + 4r + k).
+`ifdef DSA_PARITY
+  localparam int CFG_BITS      = 32 + 64 + 72 * 16 + 4;
+`else
   localparam int CFG_BITS      = 32 + 64 + 72 * 16;
+`endif
   localparam int CFG_BASE_LSB  = 0;
   localparam int CFG_LEVEL_LSB = 32;
   localparam int CFG_M_LSB     = 96;
+`ifdef DSA_PARITY
+  // Parity injection mask after the matrices
+  localparam int CFG_INJECT_LSB = 96 + 72 * 16;
+`endif
 
   // Context word map
   localparam int CTX_HEADER    = 0;

@@ -17,6 +17,13 @@ module feature_column (
   input  logic                 fill_half,
   input  logic [7:0]           fill_row,
   input  logic [63:0]          fill_data,
+`ifdef DSA_PARITY
+  input  logic [3:0]           fill_inject,
+
+  // parity check registers, by port
+  output logic [1:0][3:0]      check_groups,
+  output logic [1:0]           check_half,
+`endif
 
   // corner registers, by port
   output logic [1:0][63:0]     corner_word
@@ -74,6 +81,18 @@ module feature_column (
   always_ff @(posedge write_clk) begin
     write_data <= fill_data;
   end
+`ifdef DSA_PARITY
+
+  // Write parity, inverted in the groups that the load plants errors in
+  logic [3:0]       write_parity;
+  logic [1:0][3:0]  read_parity;
+
+  always_ff @(posedge write_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      write_parity[g] <= (^fill_data[16 * g +: 16]) ^ fill_inject[g];
+    end
+  end
+`endif
 
   // Banks
   bank_ram u_bank_n (
@@ -83,6 +102,10 @@ module feature_column (
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (write_data),
+`ifdef DSA_PARITY
+    .write_parity (write_parity),
+    .read_parity  (read_parity[0]),
+`endif
     .read_data  (read_data[0])
   );
 
@@ -93,6 +116,10 @@ module feature_column (
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (write_data),
+`ifdef DSA_PARITY
+    .write_parity (write_parity),
+    .read_parity  (read_parity[1]),
+`endif
     .read_data  (read_data[1])
   );
 
@@ -144,5 +171,27 @@ module feature_column (
 
     assign corner_word[p] = corner;
   end
+`ifdef DSA_PARITY
+
+  // Parity check
+  // The syndromes are taken from the macro outputs beside the corner select,
+  // so the one-cycle path into the corner registers keeps its logic.
+  logic [1:0][3:0] syndrome;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int g = 0; g < 4; g++) begin
+        syndrome[h][g] = (^read_data[h][16 * g +: 16]) ^ read_parity[h][g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      check_groups[p] <= {4{valid_corner[p]}} & syndrome[half_corner[p]];
+      check_half[p]   <= half_corner[p];
+    end
+  end
+`endif
 
 endmodule

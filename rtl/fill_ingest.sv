@@ -18,6 +18,9 @@ module fill_ingest (
   // configuration copy
   input  logic [15:0]                  window_base_x,
   input  logic [15:0]                  window_base_y,
+`ifdef DSA_PARITY
+  input  logic [3:0]                   inject_mask,
+`endif
 
   // window state, [buffer][slot][level]
   output logic [1:0]                   buf_complete,
@@ -33,6 +36,9 @@ module fill_ingest (
   output logic                         fw_half,
   output logic [7:0]                   fw_row,
   output logic [3:0][63:0]             fw_data,
+`ifdef DSA_PARITY
+  output logic [3:0]                   fw_inject,
+`endif
   output logic [3:0]                   fw_pending,
   input  logic [3:0]                   fw_written
 );
@@ -255,6 +261,13 @@ module fill_ingest (
     base_x <= window_base_x;
     base_y <= window_base_y;
   end
+`ifdef DSA_PARITY
+
+  // Injection mask of the load, for all its words
+  always_ff @(posedge base_clk) begin
+    fw_inject <= inject_mask;
+  end
+`endif
 
   logic [15:0] level_base_x;
   logic [15:0] level_base_y;

@@ -31,6 +31,9 @@ module prepare_path
   input  logic [6:0]          smp_rd_addr,
   output logic [63:0]         smp_rd_data,
   output logic [15:0]         window_base_x,
+`ifdef DSA_PARITY
+  output logic [3:0]          parity_inject,
+`endif
   output logic [15:0]         window_base_y
 );
 
@@ -54,6 +57,9 @@ module prepare_path
 
   assign window_base_x = config_data[CFG_BASE_LSB +: 16];
   assign window_base_y = config_data[CFG_BASE_LSB + 16 +: 16];
+`ifdef DSA_PARITY
+  assign parity_inject = config_data[CFG_INJECT_LSB +: 4];
+`endif
 
   // Query ingest
   logic        ctx_free;

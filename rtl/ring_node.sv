@@ -15,6 +15,15 @@ module ring_node
   output logic                ring_out_valid,
   output logic [31:0]         ring_out_data,
 
+`ifdef DSA_PARITY
+  // parity status crossings
+  input  logic                parity_snapshot_req,
+  input  logic [39:0]         parity_snapshot_data,
+  output logic                parity_snapshot_ack,
+  output logic                parity_clear_req,
+  input  logic                parity_clear_ack,
+
+`endif
   // configuration crossing
   output logic                cfg_req,
   output logic [CFG_BITS-1:0] cfg_data,
@@ -23,7 +32,11 @@ module ring_node
   input  logic                copy_valid
 );
 
+`ifdef DSA_PARITY
+  localparam logic [31:0] ID_VALUE  = 32'h7D5A_0201;  // [7:0] metal revision
+`else
   localparam logic [31:0] ID_VALUE  = 32'h7D5A_0101;  // [7:0] metal revision
+`endif
   localparam int          LEVELS    = 4;
   localparam int          M_ENTRIES = 72;
 
@@ -34,6 +47,11 @@ module ring_node
   localparam logic [11:0] ADDR_BASE   = 12'h004;
   localparam logic [11:0] ADDR_LEVEL  = 12'h008;
   localparam logic [11:0] ADDR_M      = 12'h040;
+`ifdef DSA_PARITY
+  localparam logic [11:0] ADDR_INJECT = 12'h00C;
+  localparam logic [11:0] ADDR_COUNT  = 12'h010;
+  localparam logic [11:0] ADDR_FIRST  = 12'h011;
+`endif
 
   // Packet header fields
   localparam int HDR_DONE  = 22;
@@ -181,6 +199,11 @@ module ring_node
   logic [31:0] window_base;
   logic [15:0] level_size [LEVELS];
   logic [15:0] matrix     [M_ENTRIES];
+`ifdef DSA_PARITY
+  logic [3:0]  parity_inject;
+  logic [7:0]  parity_count;
+  logic [31:0] parity_first;
+`endif
 
   logic       matrix_hit;
   logic [2:0] matrix_camera;
@@ -194,9 +217,16 @@ module ring_node
 
   assign write_strobe  = data_here && exec_write;
   assign write_value   = stage_data[1];
+`ifdef DSA_PARITY
+  assign config_addr   = (exec_addr == ADDR_BASE) ||
+                         (exec_addr[11:2] == ADDR_LEVEL[11:2]) ||
+                         (exec_addr == ADDR_INJECT) ||
+                         matrix_hit;
+`else
   assign config_addr   = (exec_addr == ADDR_BASE) ||
                          (exec_addr[11:2] == ADDR_LEVEL[11:2]) ||
                          matrix_hit;
+`endif
   assign write_blocked = cfg_req || commit_pending;
   assign config_write  = write_strobe && config_addr && !write_blocked;
 
@@ -205,14 +235,27 @@ module ring_node
     if (exec_addr == ADDR_ID) begin
       read_value = ID_VALUE;
     end else if (exec_addr == ADDR_STATUS) begin
+`ifdef DSA_PARITY
+      read_value = {26'd0, parity_count != 8'd0, packet_dropped, copy_valid_seen, written,
+                    write_dropped, commit_pending};
+`else
       read_value = {27'd0, packet_dropped, copy_valid_seen, written, write_dropped,
                     commit_pending};
+`endif
     end else if (exec_addr == ADDR_BASE) begin
       read_value = window_base;
     end else if (exec_addr[11:2] == ADDR_LEVEL[11:2]) begin
       read_value = {16'd0, level_size[exec_addr[1:0]]};
     end else if (matrix_hit) begin
       read_value = {16'd0, matrix[matrix_index]};
+`ifdef DSA_PARITY
+    end else if (exec_addr == ADDR_INJECT) begin
+      read_value = {28'd0, parity_inject};
+    end else if (exec_addr == ADDR_COUNT) begin
+      read_value = {24'd0, parity_count};
+    end else if (exec_addr == ADDR_FIRST) begin
+      read_value = parity_first;
+`endif
     end
   end
 
@@ -356,6 +399,21 @@ module ring_node
       assign matrix[12*c + t] = value;
     end
   end
+`ifdef DSA_PARITY
+
+  logic inject_clk;
+
+  clock_gate u_cg_inject (
+    .clk         (ring_clk),
+    .enable      (load_defaults || (config_write && (exec_addr == ADDR_INJECT))),
+    .test_enable (scan_en),
+    .gclk        (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    parity_inject <= load_defaults ? 4'd0 : write_value[3:0];
+  end
+`endif
 
   // Configuration bundle
   always_comb begin
@@ -366,8 +424,31 @@ module ring_node
     for (int i = 0; i < M_ENTRIES; i++) begin
       cfg_data[CFG_M_LSB + 16*i +: 16] = matrix[i];
     end
+`ifdef DSA_PARITY
+    cfg_data[CFG_INJECT_LSB +: 4] = parity_inject;
+`endif
   end
 
+`ifdef DSA_PARITY
+  // ==========================================================================
+  // Parity status
+  // ==========================================================================
+
+  parity_status u_parity (
+    .ring_clk      (ring_clk),
+    .ring_rst      (ring_rst),
+    .scan_en       (scan_en),
+    .clear_write   (write_strobe && (exec_addr == ADDR_STATUS) && write_value[5]),
+    .clear_req     (parity_clear_req),
+    .clear_ack     (parity_clear_ack),
+    .snapshot_req  (parity_snapshot_req),
+    .snapshot_data (parity_snapshot_data),
+    .snapshot_ack  (parity_snapshot_ack),
+    .error_count   (parity_count),
+    .error_record  (parity_first)
+  );
+
+`endif
   // Invariants
   a_held_while_request: assert property (@(posedge ring_clk)
     disable iff ($isunknown(cfg_req))

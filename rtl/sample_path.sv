@@ -35,6 +35,16 @@ module sample_path #(
 
   // configuration
   input  logic [15:0]  window_base_x,
+`ifdef DSA_PARITY
+  input  logic [3:0]   parity_inject,
+
+  // parity status crossings
+  output logic         parity_snapshot_req,
+  output logic [39:0]  parity_snapshot_data,
+  input  logic         parity_snapshot_ack,
+  input  logic         parity_clear_req,
+  output logic         parity_clear_ack,
+`endif
   input  logic [15:0]  window_base_y
 );
 
@@ -55,6 +65,9 @@ module sample_path #(
   logic [3:0][63:0]            fw_data;
   logic [3:0]                  fw_pending;
   logic [3:0]                  fw_written;
+`ifdef DSA_PARITY
+  logic [3:0]                  fw_inject;
+`endif
 
   fill_ingest u_fill (
     .clk           (clk),
@@ -68,6 +81,10 @@ module sample_path #(
     .fill_data     (fill_data),
     .window_base_x (window_base_x),
     .window_base_y (window_base_y),
+`ifdef DSA_PARITY
+    .inject_mask   (parity_inject),
+    .fw_inject     (fw_inject),
+`endif
     .buf_complete  (buf_complete),
     .buf_load      (buf_load),
     .slot_valid    (slot_valid),
@@ -484,6 +501,10 @@ module sample_path #(
   // u_col[j].u_bank_n.u_ram and u_col[j].u_bank_s.u_ram.
   logic [3:0][1:0][7:0]  column_row;
   logic [3:0][1:0][63:0] corner_word;
+`ifdef DSA_PARITY
+  logic [3:0][1:0][3:0]  check_groups;
+  logic [3:0][1:0]       check_half;
+`endif
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -505,8 +526,38 @@ module sample_path #(
     .fill_half   (fw_half),
     .fill_row    (fw_row),
     .fill_data   (fw_data),
+`ifdef DSA_PARITY
+    .fill_inject  (fw_inject),
+    .check_groups (check_groups),
+    .check_half   (check_half),
+`endif
     .corner_word (corner_word)
   );
+`ifdef DSA_PARITY
+
+  // ==========================================================================
+  // Bank parity
+  // ==========================================================================
+
+  parity_monitor u_parity (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .check_groups  (check_groups),
+    .check_half    (check_half),
+    .port_request  (port_request),
+    .port_row      (port_row),
+    .word_land     (word_land),
+    .word_group    (word_group),
+    .query_pop     (drain_pop),
+    .query_landed  (drain_count),
+    .snapshot_req  (parity_snapshot_req),
+    .snapshot_data (parity_snapshot_data),
+    .snapshot_ack  (parity_snapshot_ack),
+    .clear_req     (parity_clear_req),
+    .clear_ack     (parity_clear_ack)
+  );
+`endif
 
   // ==========================================================================
   // Output stream

@@ -90,6 +90,16 @@ module taranto_dsa #(
   logic [63:0] smp_rd_data;
   logic [15:0] window_base_x;
   logic [15:0] window_base_y;
+`ifdef DSA_PARITY
+
+  // Bank parity
+  logic [3:0]  parity_inject;
+  logic        parity_snapshot_req;
+  logic [39:0] parity_snapshot_data;
+  logic        parity_snapshot_ack;
+  logic        parity_clear_req;
+  logic        parity_clear_ack;
+`endif
 
   // Handshake outputs
   logic q_ready_unit;
@@ -126,6 +136,9 @@ module taranto_dsa #(
     .smp_rd_addr    (smp_rd_addr),
     .smp_rd_data    (smp_rd_data),
     .window_base_x  (window_base_x),
+`ifdef DSA_PARITY
+    .parity_inject  (parity_inject),
+`endif
     .window_base_y  (window_base_y)
   );
 
@@ -154,6 +167,14 @@ module taranto_dsa #(
     .smp_rd_addr    (smp_rd_addr),
     .smp_rd_data    (smp_rd_data),
     .window_base_x  (window_base_x),
+`ifdef DSA_PARITY
+    .parity_inject        (parity_inject),
+    .parity_snapshot_req  (parity_snapshot_req),
+    .parity_snapshot_data (parity_snapshot_data),
+    .parity_snapshot_ack  (parity_snapshot_ack),
+    .parity_clear_req     (parity_clear_req),
+    .parity_clear_ack     (parity_clear_ack),
+`endif
     .window_base_y  (window_base_y)
   );
 
@@ -169,6 +190,13 @@ module taranto_dsa #(
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid_unit),
     .ring_out_data  (ring_out_data),
+`ifdef DSA_PARITY
+    .parity_snapshot_req  (parity_snapshot_req),
+    .parity_snapshot_data (parity_snapshot_data),
+    .parity_snapshot_ack  (parity_snapshot_ack),
+    .parity_clear_req     (parity_clear_req),
+    .parity_clear_ack     (parity_clear_ack),
+`endif
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),
     .cfg_ack        (cfg_ack),
