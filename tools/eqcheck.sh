@@ -44,6 +44,14 @@ folder=$(realpath "$folder")
 mkdir -p "$folder/in" "$folder/out"
 rm -rf "$folder/out/"*
 
+# Macro masters and RTL defines of the configuration, as synthesis takes them
+export SYNTH_MACROS=${SYNTH_MACROS:-fakeram_256x64 fakeregfile_128x64}
+export SYNTH_DEFINES=${SYNTH_DEFINES:-}
+defines=()
+for define in $SYNTH_DEFINES; do
+  defines+=(-D "$define")
+done
+
 libs=$platform/lib/NLDM
 liberty=()
 for vt in LVT SLVT; do
@@ -53,7 +61,9 @@ for vt in LVT SLVT; do
   done
   liberty+=("$libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
 done
-liberty+=("$libs/fakeram_256x64.lib" "$libs/fakeregfile_128x64.lib")
+for macro in $SYNTH_MACROS; do
+  liberty+=("$libs/$macro.lib")
+done
 for path in "${liberty[@]}"; do
   [ -f "$path" ] || fail "missing $path"
 done
@@ -65,7 +75,7 @@ done
 # Synthesis runs again only when the sources or its script change. Both
 # proofs need its stages: without them the placed proof gave no answer,
 # having found no relation between the registers.
-stamp=$(cat "${sources[@]}" "$tools/synth.tcl" "$tools/eqcheck_synth.tcl" | sha256sum)
+stamp=$({ cat "${sources[@]}" "$tools/synth.tcl" "$tools/eqcheck_synth.tcl"; [ -z "$SYNTH_DEFINES" ] || echo "$SYNTH_DEFINES $SYNTH_MACROS"; } | sha256sum)
 if [ "$(cat "$folder/in/stages.sum" 2> /dev/null)" != "$stamp" ]; then
   rm -rf "$folder/in/stages" "$folder/in/stages.sum"
   mkdir -p "$folder/synth"
@@ -90,7 +100,7 @@ reference() {
   local out=$1
   shift
   gatesyn ref --top taranto_dsa $(printf -- '--lib %s ' "${liberty[@]}") \
-    -I "$(dirname "$(realpath "${sources[0]}")")" -o "$folder/in/$out.v" --findings "$folder/in/$out.findings" \
+    -I "$(dirname "$(realpath "${sources[0]}")")" "${defines[@]}" -o "$folder/in/$out.v" --findings "$folder/in/$out.findings" \
     "$@" "${sources[@]}" > "$folder/out/$out.log" 2>&1 || fail "$out.v was not written, see $folder/out/$out.log"
   grep -q '^stop' "$folder/in/$out.findings" && fail "$out.v stopped, see $folder/in/$out.findings"
   grep -q '^z' "$folder/in/$out.findings" && fail "$out.v holds z, see $folder/in/$out.findings"

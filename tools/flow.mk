@@ -17,10 +17,16 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version | head -1; $(LAYOUT_TOOL) -versi
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Macro masters and RTL defines of the configuration; a derivative's flow
+# sets its own before this file is read.
+SYNTH_MACROS  ?= fakeram_256x64 fakeregfile_128x64
+SYNTH_DEFINES ?=
+
 # synthesize NETLIST REPORTS SOURCES
 define synthesize
 mkdir -p $(2)
 PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) RTL_DIR=$(CURDIR)/rtl \
+  SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
   SYNTH_SOURCES="$(abspath $(3))" SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
   SYNTH_REPORTS=$(abspath $(2)) SYNTH_NETLIST=$(abspath $(1)) \
   $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
@@ -57,5 +63,6 @@ PROOF_THREADS   := $(EQCHECK_THREADS)
 # past the build link, since eqcheck refuses paths through links
 define equivalence_check
 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(EQCHECK_THREADS) BUDGET=$(EQCHECK_BUDGET) \
+  SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
   tools/eqcheck.sh $(1) $(2) $(3) $(abspath $(4))
 endef

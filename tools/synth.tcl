@@ -18,11 +18,15 @@ foreach vt {LVT SLVT} {
   }
   read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
 }
-read_liberty $libs/fakeram_256x64.lib $libs/fakeregfile_128x64.lib
+foreach macro $::env(SYNTH_MACROS) {
+  read_liberty $libs/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 
 # The layout swaps every flop for its SDFH twin, so flops without one are
 # barred (DFFHQx4 has Q only), as are latches and set/reset flops. The scan
@@ -33,7 +37,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top taranto_dsa -include $::env(RTL_DIR) {*}$::env(SYNTH_SOURCES)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top taranto_dsa -include $::env(RTL_DIR) {*}$defines {*}$::env(SYNTH_SOURCES)
 
 # Registers keep their names, values and polarity, so that the sign-off
 # equivalence and crossing checks pair them with the RTL.
