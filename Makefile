@@ -2,10 +2,11 @@
 # Makefile: taranto_dsa from RTL to GDS
 # ============================================================================
 
-# Both speed grades and the compact derivative are laid out by flow/grade.mk
-# from the same RTL: 'make TARGET' makes the 1.0 GHz grade in build/flow,
-# 'make grade-TARGET' the 1.1 GHz grade in build/g1100, and 'make
-# compact-TARGET' the derivative in build/compact.
+# Both speed grades and the two derivatives are laid out by flow/grade.mk:
+# 'make TARGET' makes the 1.0 GHz grade in build/flow, 'make grade-TARGET'
+# the 1.1 GHz grade in build/g1100, 'make compact-TARGET' the compact
+# derivative in build/compact, and 'make parity-TARGET' the bank parity
+# derivative in build/parity.
 
 include tools/flow.mk
 include flow/base.mk
@@ -22,7 +23,7 @@ GRADE_TARGETS = synth floorplan place cts route final gds check picture route-pi
   views views-top views-top-bad lef-check release-views signoff-early flow-checks scan-sim \
   equivalence layout-targets clock-report clock-trees spare-check clean
 
-.PHONY: $(GRADE_TARGETS) grade compact signoff signoff-function
+.PHONY: $(GRADE_TARGETS) grade compact parity signoff signoff-function
 
 $(GRADE_TARGETS):
 	$(GRADE_FLOW) GRADE=1000 $@
@@ -54,6 +55,15 @@ compact: compact-gds
 
 compact-%:
 	$(GRADE_FLOW) GRADE=compact $*
+
+# ----------------------------------------------------------------------------
+# The bank parity derivative of the 1.0 GHz grade
+# ----------------------------------------------------------------------------
+
+parity: parity-gds
+
+parity-%:
+	$(GRADE_FLOW) GRADE=parity $*
 
 # ----------------------------------------------------------------------------
 # Model, bench and RTL checks

@@ -70,8 +70,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # The SRAM macros have a typical view only, so they carry twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+# The pattern takes whichever masters the configuration loads (the bank
+# parity derivative's banks are fakeram7_256x34).
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fake*]
 
 # ----------------------------------------------------------------------------
 # clk interfaces, budgets from the mean clock arrival at the registers

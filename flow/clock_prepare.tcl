@@ -17,9 +17,11 @@ set_wire_rc -clock -layer M5
 # instead. The read paths gain that time, and the macro inputs, which have
 # about 500 ps of setup slack, lose it.
 set lead [expr {-$::env(MACRO_CLOCK_LEAD)}]
+source $::env(FLOORPLAN_PLAN)
+set planned [llength [dict get $plan macros]]
 set macros [get_cells -filter "ref_name =~ fake*" *]
-if {[llength $macros] != 10} {
-  error "expected 10 macros, found [llength $macros]"
+if {[llength $macros] != $planned} {
+  error "expected $planned macros, found [llength $macros]"
 }
 set macro_clocks {}
 foreach inst $macros {

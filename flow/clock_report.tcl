@@ -136,7 +136,7 @@ puts $out "arrival branch means behind gates [summary $offsets]"
 # Macro paths
 # ----------------------------------------------------------------------------
 
-set banks [get_cells -filter "ref_name == fakeram_256x64" *]
+set banks [get_cells -filter "ref_name =~ fakeram*" *]
 set contexts [get_cells -filter "ref_name == fakeregfile_128x64" *]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

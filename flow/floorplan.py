@@ -105,18 +105,33 @@ def outline(logic_area, macro_area, tap_area_per_row, height=None):
 # ----------------------------------------------------------------------------
 
 
-def place_macros(instances, sizes, core):
+def place_macros(instances, sizes, core, bank_channel=None):
     core_lx, core_ly, core_ux, core_uy = core
     banks = {}
+    halves = {}
     contexts = {}
     for master, name in instances:
-        bank = re.search(r"u_col\[(\d+)\]\.(?:\w+\.)?u_bank_([ns])\.", name)
+        bank = re.search(r"u_col\[(\d+)\]\.(?:\w+\.)?u_bank_([ns])\.(?:u_ram_(lo|hi))?", name)
         context = re.search(r"u_ctx(\d)\.", name)
-        if bank:
+        if bank and bank.group(3):
+            halves[(int(bank.group(1)), bank.group(2), bank.group(3))] = (master, name)
+        elif bank:
             banks[(int(bank.group(1)), bank.group(2))] = (master, name)
         elif context:
             contexts[int(context.group(1))] = (master, name)
 
+    if halves:
+        if bank_channel is None or banks:
+            raise SystemExit("banks of two macros need --bank-channel, and no bank of one macro")
+        placed, bank_block, gaps, bank_height = place_split_banks(halves, sizes, core, bank_channel)
+    else:
+        placed, bank_block, gaps, bank_height = place_banks(banks, sizes, core)
+    placed += place_contexts(contexts, sizes, core)
+    return placed, bank_block, gaps, bank_height
+
+
+def place_banks(banks, sizes, core):
+    core_lx, core_ly, core_ux, core_uy = core
     placed = []
 
     # Bank block in the middle. Macro pins sit on the west edge, so the left
@@ -145,8 +160,58 @@ def place_macros(instances, sizes, core):
                            "x": snap(x, SITE_WIDTH), "y": round(y, 4), "orient": orient,
                            "width": bank_width, "height": bank_height})
 
+    bank_block = (left, core_ly, left + block_width, core_uy)
+    gaps = [(columns[1] + bank_width, columns[2])]
+    return placed, bank_block, gaps, bank_height
+
+
+def place_split_banks(halves, sizes, core, channel):
+    # A bank of two macros takes its column's place with both pin edges
+    # facing a channel of its own between them: the low half to the west,
+    # mirrored to face east, the high half to the east. The channel holds
+    # the column's registers for both bank rows, and neighbouring columns
+    # stand back to back two halos apart. Read data faces the centre band
+    # in both rows, as with one macro a bank.
+    core_lx, core_ly, core_ux, core_uy = core
+    columns = sorted({column for column, _, _ in halves})
+    macro_width, macro_height = sizes[halves[(columns[0], "n", "lo")][0]]
+
+    # Places from the block's west edge on the site grid, the channel and
+    # the gaps rounded up
+    offsets = []
+    right = 0.0
+    for column in columns:
+        low = snap(right + COLUMN_GAP, SITE_WIDTH, up=True) if offsets else 0.0
+        high = snap(low + macro_width + channel, SITE_WIDTH, up=True)
+        offsets.append((low, high))
+        right = high + macro_width
+    left = snap((core_lx + core_ux) / 2 - right / 2, SITE_WIDTH)
+
+    north_y = snap(core_uy - macro_height - M4_PITCH / 2, M4_PITCH)
+    placed = []
+    gaps = []
+    for column, (low, high) in zip(columns, offsets):
+        for part, x, facing_east in (("lo", left + low, True), ("hi", left + high, False)):
+            for half in ("n", "s"):
+                master, name = halves[(column, half, part)]
+                if half == "n":
+                    y, orient = north_y, ("MY" if facing_east else "R0")
+                else:
+                    y, orient = core_ly, ("R180" if facing_east else "MX")
+                placed.append({"name": name, "master": master, "role": f"bank {half}{column} {part}",
+                               "x": round(x, 4), "y": round(y, 4), "orient": orient,
+                               "width": macro_width, "height": macro_height})
+    for (_, high), (low, _) in zip(offsets, offsets[1:]):
+        gaps.append((round(left + high + macro_width, 4), round(left + low, 4)))
+    bank_block = (left, core_ly, round(left + right, 4), core_uy)
+    return placed, bank_block, gaps, macro_height
+
+
+def place_contexts(contexts, sizes, core):
     # Context macros in the northwest, facing each other across their own
     # channel. A strip along the west edge holds the first pass-through stage.
+    core_lx, core_ly, core_ux, core_uy = core
+    placed = []
     context_width, context_height = sizes[contexts[0][0]]
     first_stage = 264 * sizes["SDFHx1_ASAP7_75t_L"][0] * sizes["SDFHx1_ASAP7_75t_L"][1]
     strip = snap(first_stage / (UTILIZATION * context_height) + HALO, SITE_WIDTH, up=True)
@@ -156,9 +221,7 @@ def place_macros(instances, sizes, core):
         placed.append({"name": name, "master": master, "role": f"context {index}",
                        "x": snap(x, SITE_WIDTH), "y": snap(core_uy - context_height - M4_PITCH / 2, M4_PITCH),
                        "orient": orient, "width": context_width, "height": context_height})
-
-    bank_block = (left, core_ly, left + block_width, core_uy)
-    return placed, bank_block, columns, bank_width, bank_height
+    return placed
 
 
 # ----------------------------------------------------------------------------
@@ -205,16 +268,17 @@ def pin_regions(die, bank_block, context_bottom):
     ]
 
 
-def keep_outs(core, columns, bank_width, bank_height):
+def keep_outs(core, gaps, bank_height):
     _, core_ly, _, core_uy = core
-    # The gap between the back-to-back columns 1 and 2 is too narrow for
-    # logic, in both bank rows.
-    gap_lx = columns[1] + bank_width
-    gap_ux = columns[2]
-    return [
-        {"kind": "hard", "box": [gap_lx, core_uy - bank_height, gap_ux, core_uy]},
-        {"kind": "hard", "box": [gap_lx, core_ly, gap_ux, core_ly + bank_height]},
-    ]
+    # A gap between back-to-back columns is too narrow for logic, in both
+    # bank rows.
+    boxes = []
+    for gap_lx, gap_ux in gaps:
+        boxes += [
+            {"kind": "hard", "box": [gap_lx, core_uy - bank_height, gap_ux, core_uy]},
+            {"kind": "hard", "box": [gap_lx, core_ly, gap_ux, core_ly + bank_height]},
+        ]
+    return boxes
 
 
 # ----------------------------------------------------------------------------
@@ -238,6 +302,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--die-height", type=float,
                         help="die height in um, a whole number of row pairs (default: sized for 52%% utilization)")
+    parser.add_argument("--bank-channel", type=float,
+                        help="channel between the two macros of a bank, um (banks of two macros)")
+    parser.add_argument("--pin-plan", help="floorplan.json whose pin spans this plan keeps")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -254,7 +321,7 @@ def main():
         return (width / TAP_PITCH + 10) * tap_width * tap_height
 
     die, core = outline(logic_area, macro_area, tap_area_per_row, args.die_height)
-    placed, bank_block, columns, bank_width, bank_height = place_macros(macros, sizes, core)
+    placed, bank_block, gaps, bank_height = place_macros(macros, sizes, core, args.bank_channel)
     rows = (core[3] - core[1]) / ROW_HEIGHT
     tap_area = rows * tap_area_per_row(core[2] - core[0])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -270,8 +337,10 @@ def main():
         "bank_block": bank_block,
         "macros": placed,
         "pins": pin_regions(die, bank_block, min(m["y"] for m in placed if m["role"].startswith("context"))),
-        "keep_outs": keep_outs(core, columns, bank_width, bank_height),
+        "keep_outs": keep_outs(core, gaps, bank_height),
     }
+    if args.pin_plan:
+        plan["pins"] = json.loads(Path(args.pin_plan).read_text())["pins"]
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

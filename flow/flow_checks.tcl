@@ -81,8 +81,10 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 10} {
-  lappend failures "macro: [llength $macros] macros placed, 10 expected"
+source $::env(FLOORPLAN_PLAN)
+set planned [llength [dict get $plan macros]]
+if {[llength $macros] != $planned} {
+  lappend failures "macro: [llength $macros] macros placed, $planned expected"
 }
 
 # ----------------------------------------------------------------------------

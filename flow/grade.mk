@@ -5,7 +5,10 @@
 # Called from the Makefile: 'make TARGET' for the 1.0 GHz grade (GRADE=1000,
 # in build/flow) and 'make grade-TARGET' for the 1.1 GHz grade (GRADE=1100,
 # in build/g1100). Both lay out the same RTL in release 1.2's outline and
-# with release 1.2's pins, on R12's floorplan plan.
+# with release 1.2's pins, on R12's floorplan plan. The compact derivative
+# (GRADE=compact) has its own outline and plan, and the bank parity
+# derivative (GRADE=parity) the grade's outline and pins with a plan of its
+# own for its 18 macros.
 
 GRADE ?= 1100
 
@@ -55,8 +58,36 @@ COMPACT_CTS_FILES := flow/ring_gates.tcl
 # corner up to 10.5 ps over the 320 ps slew limit)
 COMPACT_FINAL_FILES := flow/eco_electrical.tcl
 COMPACT_ECO         := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
+else ifeq ($(GRADE),parity)
+GRADE_VARIANT  := parity
+FLOW_BUILD     := build/parity
+CHECKS         := $(FLOW_BUILD)/checks
+SIGNOFF_CONFIG := signoff/taranto_dsa_parity.toml
+SIGNOFF_OUT    := build/signoff/parity
+FUNCTION_ONLY  := lock,design,bench
+FUNCTION_OUT   := build/signoff/parity_function
+EARLY_OUT      := build/signoff/parity_early
+export CLK_PERIOD_PS := 1000
+
+# Sources, macros and define from the derivative's design file, so that the
+# grades' sources and netlists stay as they are
+PARITY_DESIGN := design_parity.json
+design_list    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(PARITY_DESIGN) $(1))
+RTL_FILES     := $(call design_list,files)
+SYNTH_MACROS  := $(call design_list,macros)
+SYNTH_DEFINES := $(call design_list,defines)
+
+# The same die as the grades (R12's), whole row pairs
+PARITY_DIE_HEIGHT := 116.1
+
+# Channel between the two macros of a bank, which holds the column's
+# registers for both bank rows (scripts/parity_plan.py)
+PARITY_BANK_CHANNEL := 9.72
+
+# Its own steps ahead of the clock tree
+COMPACT_CTS_FILES := flow/clock_gates.tcl flow/ring_gates.tcl
 else
-$(error GRADE is 1000, 1100 or compact, not $(GRADE))
+$(error GRADE is 1000, 1100, compact or parity, not $(GRADE))
 endif
 
 include tools/flow.mk tools/layout.mk
@@ -67,7 +98,7 @@ RTL_INCLUDES = $(wildcard rtl/*.svh)
 NETLIST  = $(FLOW_BUILD)/synth/taranto_dsa.v
 RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/taranto_dsa/$(GRADE_VARIANT)
 STAMPS   = $(FLOW_BUILD)/stamps
-LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+LEFS     = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(SYNTH_MACROS)))
 
 .DEFAULT_GOAL := gds
 
@@ -84,6 +115,12 @@ ifeq ($(GRADE),compact)
 PLAN_DIR    = $(FLOW_BUILD)/plan
 GRADE_PINS  = $(PLAN_DIR)/pins.tcl
 GRADE_CONFIG = flow/compact_config.mk
+else ifeq ($(GRADE),parity)
+# The derivative has its own plan for its 18 macros in R12's outline, and
+# release 1.2's pins at their places, with R12's pin spans.
+PLAN_DIR    = $(FLOW_BUILD)/plan
+GRADE_PINS  = $(RELEASE_PINS)
+GRADE_CONFIG = flow/parity_config.mk
 else
 PLAN_DIR    = $(BASE_BUILD)/plan
 GRADE_PINS  = $(RELEASE_PINS)
@@ -122,14 +159,15 @@ FORCE:
 
 CONFIG_FILES = flow/config.mk flow/grade_config.mk $(filter-out flow/grade_config.mk,$(GRADE_CONFIG))
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) constraints/func.sdc tools/synth.tcl tools/flow.mk,$(RTL_FILES) $(CLK_PERIOD_PS) $(THREADS) $(TOOL_VERSIONS)$(if $(SYNTH_DEFINES), $(SYNTH_DEFINES) $(SYNTH_MACROS))))
 $(eval $(call stamp,floorplan,$(NETLIST) $(PLAN) $(GRADE_PINS) constraints/func.sdc $(CONFIG_FILES) tools/flow.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/grade_pins.tcl flow/report.tcl,$(DONT_USE) $(CLK_PERIOD_PS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(CONFIG_FILES) flow/pass_regions.tcl flow/scan_stitch.tcl flow/grade_first_place.tcl flow/spares.tcl flow/place_repair.tcl flow/report.tcl,))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb constraints/func.sdc $(CONFIG_FILES) flow/clock.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/scan_restitch.tcl tools/layout.mk $(COMPACT_CTS_FILES),))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(CONFIG_FILES) flow/route.mk flow/route_prepare.tcl flow/route_repair.tcl tools/layout.mk tools/route_layers.tcl,))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(CONFIG_FILES) flow/final.mk flow/final_prepare.tcl $(COMPACT_FINAL_FILES),$(COMPACT_ECO)))
 
-$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def $(if $(filter compact,$(GRADE)),$(GRADE_PINS))
+$(STAMPS)/floorplan.sum: $(NETLIST) $(BASE_BUILD)/place.def $(if $(filter compact,$(GRADE)),$(GRADE_PINS)) \
+  $(if $(filter parity,$(GRADE)),$(PLAN))
 $(STAMPS)/place.sum:     $(FLOW_BUILD)/floorplan.def
 $(STAMPS)/cts.sum:       $(FLOW_BUILD)/place.def
 $(STAMPS)/route.sum:     $(FLOW_BUILD)/cts.def
@@ -153,6 +191,16 @@ $(PLAN) $(GRADE_PINS) &: $(STAMPS)/plan.sum
 	  --plan $(PLAN_DIR)/floorplan.json --out $(GRADE_PINS)
 endif
 
+ifeq ($(GRADE),parity)
+$(eval $(call stamp,plan,$(NETLIST) flow/floorplan.py $(BASE_BUILD)/plan/floorplan.json,$(PARITY_DIE_HEIGHT) $(PARITY_BANK_CHANNEL)))
+
+$(STAMPS)/plan.sum: $(NETLIST) $(BASE_BUILD)/place.def
+
+$(PLAN): $(STAMPS)/plan.sum
+	python3 flow/floorplan.py --netlist $(NETLIST) --out $(PLAN_DIR) --lef $(LEFS) --die-height $(PARITY_DIE_HEIGHT) \
+	  --bank-channel $(PARITY_BANK_CHANNEL) --pin-plan $(BASE_BUILD)/plan/floorplan.json
+endif
+
 $(FLOW_BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
 	mkdir -p $(RESULTS) $(FLOW_BUILD)/reports
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -174,6 +222,14 @@ $(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum
 	cp $(RESULTS)/scan_chains_tree.txt $(FLOW_BUILD)/scan_chains_tree.txt
 	STAGE=cts ODB=4_cts.odb SDC=4_cts.sdc $(call layout_run,flow/report.tcl)
 	cat $(FLOW_BUILD)/reports/cts.txt
+
+# Global route alone, from the tree's database, to judge congestion before
+# a detailed route; the route stage makes it again.
+.PHONY: global-route
+
+global-route: $(FLOW_BUILD)/cts.def
+	$(layout_flow) do-5_1_grt
+	grep -iE 'overflow|congest' $(FLOW_BUILD)/orfs/logs/asap7/taranto_dsa/$(GRADE_VARIANT)/5_1_grt.log | tail -20
 
 $(FLOW_BUILD)/route.def: $(STAMPS)/route.sum
 	$(layout_flow) do-route
@@ -214,11 +270,11 @@ picture: $(FLOW_BUILD)/place.png
 route-picture: $(FLOW_BUILD)/route.png
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
-	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/picture.log 2>&1
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(SYNTH_MACROS)" QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/picture.log 2>&1
 
 # The routed picture shows cells and clock nets, cut to 32 colours.
 $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/final.def flow/picture.tcl
-	DEF=$< PNG=$@.full.png CELLS=1 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/route_picture.log 2>&1
+	DEF=$< PNG=$@.full.png CELLS=1 PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(SYNTH_MACROS)" QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_BUILD)/reports/route_picture.log 2>&1
 	convert $@.full.png -colors 32 PNG8:$@
 	rm $@.full.png
 
@@ -310,7 +366,7 @@ scan-sim:
 	python3 scripts/scan_shift_sim.py --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) --build $(CHECKS)/scan
 
 four-state:
-	python3 scripts/four_state.py --build $(CHECKS)/four_state
+	python3 scripts/four_state.py --build $(CHECKS)/four_state $(if $(PARITY_DESIGN),--design $(PARITY_DESIGN))
 
 # The synthesized netlist is proved first, then the one written from the
 # final database (EQ_ODB) with its scan chains, tree and repair buffers.

@@ -163,7 +163,7 @@ proc pin_names {cells} {
 
 proc macros {master hierarchy} {
   set found {}
-  foreach cell [get_cells -hierarchical * -filter "ref_name == $master"] {
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ $master"] {
     if {[string match $hierarchy [get_full_name $cell]]} {
       lappend found $cell
     }
@@ -232,12 +232,12 @@ timed_from "arbiter grant and stall" $grant_inputs
 lappend classes "arbiter grant and stall" \
   [concat $grant_reach $arbiter_ends]
 
-# from u_smp.u_col[*] fakeram_256x64
-set bank_macros [macros fakeram_256x64 u_smp.u_col*]
+# from u_smp.u_col[*] bank macros
+set bank_macros [macros fakeram* u_smp.u_col*]
 lappend classes "bank read to corners" \
   [timed_from "bank read to corners" $bank_macros]
 
-# into u_smp.u_col[*] fakeram_256x64 pins
+# into u_smp.u_col[*] bank macro pins
 lappend classes "bank inputs" \
   [pin_names $bank_macros]
 

@@ -45,7 +45,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids: supply pins on M4, tied up by M5 straps over each macro
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name srams -macro -cells [lsort -unique $sram_masters] \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.0

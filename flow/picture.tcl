@@ -4,7 +4,8 @@
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_128x64} {
+# MACROS names the configuration's macro masters.
+foreach lef [concat asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a $::env(MACROS)] {
   read_lef $platform/lef/$lef.lef
 }
 read_def $::env(DEF)

@@ -13,7 +13,7 @@ VIEW_THREADS = 4
 
 FINAL_ODB  = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
-CELL_LEFS  = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+CELL_LEFS  = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(SYNTH_MACROS)))
 
 # Parasitics of each corner. The kit has one set of extraction rules, so
 # both corners read the one SPEF of the flow.

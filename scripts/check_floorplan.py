@@ -95,12 +95,16 @@ def read_targets(path):
             "north_orient": list(table["north_orient"]),
             "south_orient": list(table["south_orient"]),
             "at_plan": bool(table["at_plan"]),
+            "pin_spans": str(table.get("pin_spans", "block")),
         }
     except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
         sys.exit(f"FAIL  targets {path}: {error!r}")
     orients = targets["north_orient"] + targets["south_orient"]
-    if len(targets["utilization"]) != 2 or len(orients) != 8 or not set(orients) <= set(PIN_FACING):
-        sys.exit(f"FAIL  targets {path}: utilization needs two bounds, and each bank row four orientations")
+    rows = len(targets["north_orient"])
+    if len(targets["utilization"]) != 2 or rows not in (4, 8) or len(targets["south_orient"]) != rows \
+            or not set(orients) <= set(PIN_FACING) or targets["pin_spans"] not in ("block", "plan"):
+        sys.exit(f"FAIL  targets {path}: utilization needs two bounds, each bank row four orientations "
+                 f"(eight for banks of two macros), and pin_spans is block or plan")
     return targets
 
 
@@ -152,33 +156,41 @@ def main():
     check(utilization_band[0] <= utilization <= utilization_band[1],
           f"utilization {utilization:.3f} within {utilization_band[0]} to {utilization_band[1]}")
 
-    # Bank block
+    # Bank block. A bank of two macros has a low and a high half, named
+    # by part, and each half is held to its own orientation.
     banks = {}
     for name, c in macros.items():
-        match = re.search(r"u_col\[(\d)\]\.(?:\w+\.)?u_bank_([ns])\.", name)
+        match = re.search(r"u_col\[(\d)\]\.(?:\w+\.)?u_bank_([ns])\.(?:u_ram_(lo|hi))?", name)
         if match:
-            banks[(int(match.group(1)), match.group(2))] = name
-    check(len(banks) == 8, f"{len(banks)} feature banks found")
-    for column in range(4):
-        north, south = boxes[banks[(column, "n")]], boxes[banks[(column, "s")]]
-        north_orient = macros[banks[(column, "n")]][3]
-        south_orient = macros[banks[(column, "s")]][3]
-        north_wanted = targets["north_orient"][column]
-        south_wanted = targets["south_orient"][column]
-        check(abs(north[3] - core_uy) < FLUSH, f"bank n{column} flush with the north core edge")
-        check(abs(south[1] - core_ly) < FLUSH, f"bank s{column} flush with the south core edge")
-        check(abs(north[0] - south[0]) < 0.01, f"column {column} stacks bank n{column} over s{column}")
+            banks[(int(match.group(1)), match.group(2), match.group(3) or "")] = name
+    parts = ["lo", "hi"] if len(targets["north_orient"]) == 8 else [""]
+    places = [(column, part) for column in range(4) for part in parts]
+    check(len(banks) == 8 * len(parts), f"{len(banks)} feature {'banks' if parts == [''] else 'bank macros'} found")
+    for index, (column, part) in enumerate(places):
+        label = f"{column}{' ' + part if part else ''}"
+        north, south = boxes[banks[(column, "n", part)]], boxes[banks[(column, "s", part)]]
+        north_orient = macros[banks[(column, "n", part)]][3]
+        south_orient = macros[banks[(column, "s", part)]][3]
+        north_wanted = targets["north_orient"][index]
+        south_wanted = targets["south_orient"][index]
+        check(abs(north[3] - core_uy) < FLUSH, f"bank n{label} flush with the north core edge")
+        check(abs(south[1] - core_ly) < FLUSH, f"bank s{label} flush with the south core edge")
+        check(abs(north[0] - south[0]) < 0.01, f"column {label} stacks bank n{label} over s{label}")
         check(north_orient == north_wanted,
-              f"bank n{column} is {north_orient}: pins {PIN_FACING[north_wanted]}, rd_out to the centre")
+              f"bank n{label} is {north_orient}: pins {PIN_FACING[north_wanted]}, rd_out to the centre")
         check(south_orient == south_wanted,
-              f"bank s{column} is {south_orient}: pins {PIN_FACING[south_wanted]}, rd_out to the centre")
-    lefts = [boxes[banks[(column, "n")]][0] for column in range(4)]
-    rights = [boxes[banks[(column, "n")]][2] for column in range(4)]
+              f"bank s{label} is {south_orient}: pins {PIN_FACING[south_wanted]}, rd_out to the centre")
+    lefts = [boxes[banks[(column, "n", part)]][0] for column, part in places]
+    rights = [boxes[banks[(column, "n", part)]][2] for column, part in places]
     check(lefts == sorted(lefts), "columns 0 to 3 run west to east")
-    channel_a, channel_b = lefts[1] - rights[0], lefts[3] - rights[2]
-    check(channel_a > 10 and channel_b > 10, f"channels A and B are {channel_a:.2f} and {channel_b:.2f} um wide")
+    if parts == [""]:
+        channel_a, channel_b = lefts[1] - rights[0], lefts[3] - rights[2]
+        check(channel_a > 10 and channel_b > 10, f"channels A and B are {channel_a:.2f} and {channel_b:.2f} um wide")
+    else:
+        channels = [lefts[index + 1] - rights[index] for index in range(0, 8, 2)]
+        check(min(channels) > 8, "bank channels 0 to 3 are " + ", ".join(f"{w:.2f}" for w in channels) + " um wide")
     centre = (die[0] + die[2]) / 2
-    block_lx, block_ux = lefts[0], rights[3]
+    block_lx, block_ux = lefts[0], rights[-1]
     check(abs((block_lx + block_ux) / 2 - centre) < 1.0, "bank block in the middle")
 
     contexts = [name for name in macros if re.search(r"u_ctx\d\.", name)]
@@ -239,6 +251,14 @@ def main():
         return "right"
 
     east_lx = block_ux
+    if targets["pin_spans"] == "plan":
+        # Pins that keep release 1.2's places keep its spans, which the
+        # plan holds, whatever the bank block's width.
+        if not args.plan:
+            sys.exit("FAIL  the targets take the pin spans from the plan, and no --plan is given")
+        spans = {group["interface"]: group["span"] for group in json.load(open(args.plan))["pins"]}
+        block_lx, east_lx = spans["fill west"][0], spans["output"][0]
+        block_ux = spans["fill east"][1]
     rules = [
         (r"q_", "top", die[0], block_lx),
         (r"fill_", "top", block_lx, block_ux),

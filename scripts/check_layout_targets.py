@@ -15,8 +15,8 @@ import tomllib
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef", "fakeregfile_128x64.lef"]
-LIBERTY = ["fakeram_256x64.lib", "fakeregfile_128x64.lib"]
+        "fakeram_256x64.lef", "fakeram7_256x34.lef", "fakeregfile_128x64.lef"]
+LIBERTY = ["fakeram_256x64.lib", "fakeram7_256x34.lib", "fakeregfile_128x64.lib"]
 CLOCKS = {"clk": 1000.0, "ring_clk": 10000.0}
 FILL = ("FILLER", "DECAP")
 

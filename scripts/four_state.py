@@ -87,6 +87,7 @@ def main():
         files = f"{args.build}/files.f"
         with open(files, "w") as handle:
             handle.writelines(f"-I{os.path.abspath(folder)}\n" for folder in design["inc"])
+            handle.writelines(f"+define+{name}\n" for name in design.get("defines", []))
             handle.writelines(f"{os.path.abspath(path)}\n" for path in sources)
         results = {}
         ready = {}

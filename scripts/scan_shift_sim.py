@@ -17,8 +17,9 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef", "fakeregfile_128x64.lef"]
-MACRO_MODELS = {"fakeram_256x64": "models/fakeram_256x64.sv", "fakeregfile_128x64": "models/fakeregfile_128x64.sv"}
+        "fakeram_256x64.lef", "fakeram7_256x34.lef", "fakeregfile_128x64.lef"]
+MACRO_MODELS = {"fakeram_256x64": "models/fakeram_256x64.sv", "fakeram7_256x34": "models/fakeram7_256x34.sv",
+                "fakeregfile_128x64": "models/fakeregfile_128x64.sv"}
 CHAINS = 8
 EXTRA_CYCLES = 256
 
