@@ -47,6 +47,14 @@ STATUS_WRITTEN = 1 << 2
 STATUS_COPY_VALID = 1 << 3
 STATUS_PACKET_DROPPED = 1 << 4
 
+# bank parity derivative
+ID_PARITY = 0x7D5A0201
+ADDR_PARITY_INJECT = 0x00C
+ADDR_PARITY_COUNT = 0x010
+ADDR_PARITY_FIRST = 0x011
+STATUS_PARITY = 1 << 5
+PARITY_COUNT_MAX = 255
+QUERY_NUMBERS = 1 << 16
 
 
 def word_cycles(lanes=LANES):
@@ -117,14 +125,17 @@ class Config:
     width: list = field(default_factory=lambda: [0] * LEVELS)
     height: list = field(default_factory=lambda: [0] * LEVELS)
     matrix: list = field(default_factory=lambda: [[[0] * 4 for _ in range(3)] for _ in range(CAMERAS)])
+    inject: int = 0
 
     def copy(self):
         return Config(self.base_x, self.base_y, list(self.width), list(self.height),
-                      [[list(row) for row in cam] for cam in self.matrix])
+                      [[list(row) for row in cam] for cam in self.matrix], self.inject)
 
-    def registers(self):
+    def registers(self, parity=False):
         """Register address to value, as the ring reads them back."""
         regs = {ADDR_WINDOW_BASE: (self.base_x & 0xFFFF) | ((self.base_y & 0xFFFF) << 16)}
+        if parity:
+            regs[ADDR_PARITY_INJECT] = self.inject & 0xF
         for level in range(LEVELS):
             regs[ADDR_LEVEL + level] = (self.width[level] & 0xFF) | ((self.height[level] & 0xFF) << 8)
         for cam in range(CAMERAS):
@@ -147,6 +158,7 @@ class Config:
             for row in range(3):
                 for col in range(4):
                     cfg.matrix[cam][row][col] = signed(regs.get(matrix_address(cam, row, col), 0), 16)
+        cfg.inject = regs.get(ADDR_PARITY_INJECT, 0) & 0xF
         return cfg
 
 
@@ -353,21 +365,30 @@ def bank_location(buffer, slot, level, group, wx, wy):
     return half, column, row
 
 
+def bank_number(half, column):
+    return 2 * column + half
+
+
 class FeatureBanks:
-    """The eight 256 x 64 feature banks, written by fill beats."""
+    """The eight 256 x 64 feature banks, written by fill beats.
+    planted holds, for each written word, the injection mask of the load that wrote it."""
 
     def __init__(self):
         self.words = {}
+        self.planted = {}
 
     def clear(self):
         self.words = {}
+        self.planted = {}
 
-    def write_beat(self, buffer, addr, data):
+    def write_beat(self, buffer, addr, data, inject=0):
         slot, level, group, qy, qx = split_data_address(addr)
         for w in range(4):
             wx = 2 * qx + (w & 1)
             wy = 2 * qy + (w >> 1)
-            self.words[bank_location(buffer, slot, level, group, wx, wy)] = get_field(data, 64 * w, 64)
+            key = bank_location(buffer, slot, level, group, wx, wy)
+            self.words[key] = get_field(data, 64 * w, 64)
+            self.planted[key] = inject & 0xF
 
     def read(self, buffer, slot, level, group, wx, wy):
         key = bank_location(buffer, slot, level, group, wx, wy)
@@ -386,6 +407,7 @@ class Window:
     origin_x: list                # [slot][level], base applied
     origin_y: list
     banks: dict                   # snapshot of the bank words of this buffer
+    planted: dict = field(default_factory=dict)   # injection mask of each of those words
 
     def slot_of(self, camera):
         for s in range(2):
@@ -408,8 +430,9 @@ class FillIngest:
         self.events = []
         self.banks.clear()
 
-    def beat(self, desc, last, addr, data, base_x, base_y):
-        """Take one fill beat. Returns the Window when the beat completes a load."""
+    def beat(self, desc, last, addr, data, base_x, base_y, inject=0):
+        """Take one fill beat. Returns the Window when the beat completes a load.
+        inject is the compute copy's injection mask, taken at a descriptor."""
         if desc:
             descriptor = Descriptor.from_beat(addr, data)
             self.events.append(("desc", descriptor.buffer, descriptor.load, bool(last)))
@@ -418,12 +441,13 @@ class FillIngest:
                 self._forget(self.open.buffer)
             self.open = descriptor
             self.open_base = (base_x, base_y)
+            self.open_inject = inject & 0xF
             self._forget(descriptor.buffer)
             done = None
         elif self.open is None:
             return None
         else:
-            self.banks.write_beat(self.open.buffer, addr, data)
+            self.banks.write_beat(self.open.buffer, addr, data, self.open_inject)
             if last:
                 self.events.append(("last",))
             done = None
@@ -433,7 +457,8 @@ class FillIngest:
             window = Window(d.buffer, d.load, d.slots,
                             [[window_origin(d.slots[s].origin_x[l], bx, l) for l in range(LEVELS)] for s in range(2)],
                             [[window_origin(d.slots[s].origin_y[l], by, l) for l in range(LEVELS)] for s in range(2)],
-                            {k: v for k, v in self.banks.words.items() if k[2] >> 7 == d.buffer})
+                            {k: v for k, v in self.banks.words.items() if k[2] >> 7 == d.buffer},
+                            {k: v for k, v in self.banks.planted.items() if k[2] >> 7 == d.buffer})
             self.completed.append(window)
             self.open = None
             done = window
@@ -443,6 +468,7 @@ class FillIngest:
         # Words of a buffer whose load restarts are treated as unknown, so the
         # model refuses any read that the new load does not cover.
         self.banks.words = {k: v for k, v in self.banks.words.items() if k[2] >> 7 != buffer}
+        self.banks.planted = {k: v for k, v in self.banks.planted.items() if k[2] >> 7 != buffer}
 
 
 # ----------------------------------------------------------------------------
@@ -460,6 +486,7 @@ class SampleStats:
     valid_corners: int = 0
     invalid_corners: int = 0
     bank_reads: list = field(default_factory=list)   # per port, per word: set of (half, column)
+    word_reads: list = field(default_factory=lambda: [[], []])   # per port, per word: [(half, column, row)]
 
 
 def bilinear(fx, fy):
@@ -508,9 +535,11 @@ def head_samples(cfg, query, anchors, kept, window, head, weights, stats):
                 cws = [corner_weight(weights[4 * level + point], b, stats) for b in bil]
                 for group in range(GROUPS):
                     locs = set()
+                    keys = []
                     for j, wx, wy in found:
                         half, column, row = bank_location(window.buffer, slot, level, group, wx, wy)
                         locs.add((half, column))
+                        keys.append((half, column, row))
                         word = window.banks[(half, column, row)] if (half, column, row) in window.banks else None
                         if word is None:
                             raise KeyError("sample reads a feature word that its load did not write: camera %d "
@@ -518,6 +547,8 @@ def head_samples(cfg, query, anchors, kept, window, head, weights, stats):
                         for i in range(8):
                             acc[8 * group + i] += cws[j] * signed(word >> (8 * i), 8)
                     reads.append(locs)
+                    if keys:
+                        stats.word_reads[head & 1].append(sorted(keys, key=lambda k: bank_number(k[0], k[1])))
     for value in acc:
         assert -(1 << 23) <= value < (1 << 23)
     return acc, reads
@@ -551,6 +582,7 @@ def sample_query(cfg, query, window, stats=None):
     anchors, kept = project(cfg, query)
     results = []
     port_reads = [[], []]
+    stats.word_reads = [[], []]
     for head in range(HEADS):
         weights = head_weights(query, head)
         acc, reads = head_samples(cfg, query, anchors, kept, window, head, weights, stats)
@@ -577,6 +609,110 @@ def lockstep_collisions(stats):
             if a & b:
                 count += 1
     return count
+
+
+# ----------------------------------------------------------------------------
+# Bank parity
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class ParityRead:
+    """A bank read of a word that its load planted, so erroneous in the load's masked groups."""
+    query: int
+    port: int
+    bank: int
+    row: int
+    groups: int
+
+    def record(self):
+        """The read as PARITY_FIRST holds it."""
+        return (self.row | (self.bank << 8) | (self.port << 11) | (self.groups << 12)
+                | ((self.query % QUERY_NUMBERS) << 16))
+
+
+def planted_reads(cfg, query, window, number):
+    """Erroneous reads of one query, numbered as given, in each port's sampling order.
+    The four corners of a word are read in one cycle and listed in ascending bank
+    number. The specification fixes no order between the two ports' reads."""
+    stats = SampleStats()
+    sample_query(cfg, query, window, stats)
+    ports = [[], []]
+    for port in range(2):
+        for word in stats.word_reads[port]:
+            for half, column, row in word:
+                groups = window.planted.get((half, column, row), 0)
+                if groups:
+                    ports[port].append(ParityRead(number, port, bank_number(half, column), row, groups))
+    return ports
+
+
+class ParityState:
+    """Error flag, saturating error count and first-error record of the compute domain."""
+
+    def __init__(self, flag=False, count=0, first=None):
+        self.flag = flag
+        self.count = count
+        self.first = first
+
+    def clear(self):
+        self.flag = False
+        self.count = 0
+        self.first = None
+
+    def copy(self):
+        return ParityState(self.flag, self.count, self.first)
+
+    def is_clear(self):
+        return not self.flag and self.count == 0
+
+    def __eq__(self, other):
+        return isinstance(other, ParityState) and self.registers() == other.registers()
+
+    def __repr__(self):
+        return "ParityState(flag=%d, count=%d, first=%s)" % (self.flag, self.count, self.first)
+
+    def edge(self, reads=(), clear=False):
+        """One clk edge: a clear taken at it, and the erroneous reads of that cycle, which
+        each count. An empty record takes the lowest port's read, and within a port the
+        lowest bank number's."""
+        if clear:
+            self.clear()
+        for read in sorted(reads, key=lambda r: (r.port, r.bank)):
+            if not self.flag:
+                self.flag = True
+                self.first = read
+            self.count = min(PARITY_COUNT_MAX, self.count + 1)
+
+    def take(self, reads):
+        """Reads in a known order, one edge each."""
+        for read in reads:
+            self.edge([read])
+
+    def registers(self):
+        """STATUS bit 5, PARITY_COUNT and PARITY_FIRST."""
+        return (STATUS_PARITY if self.flag else 0, self.count, self.first.record() if self.flag else 0)
+
+
+def after_ports(state, ports):
+    """Every state that the reads of both ports can leave. The flag and the count do not
+    depend on how the ports interleave; an empty record takes the first read of either."""
+    firsts = [reads[0] for reads in ports if reads] if not state.flag else [state.first]
+    total = sum(len(reads) for reads in ports)
+    if not total:
+        return [state.copy()]
+    count = min(PARITY_COUNT_MAX, state.count + total)
+    return [ParityState(True, count, first) for first in firsts]
+
+
+def after_clear(reads):
+    """Every state that a clear leaves when it meets an ordered list of reads: the clear
+    falls before read k for some k from 0 to len(reads), and reads k onwards follow it."""
+    states = []
+    for k in range(len(reads) + 1):
+        state = ParityState()
+        state.take(reads[k:])
+        states.append(state)
+    return states
 
 
 # ----------------------------------------------------------------------------
@@ -693,7 +829,9 @@ def ring_header(addr, write, hops=0, done=False, reserved=0):
             | ((hops & 0xFF) << HOPS_LSB))
 
 
-def is_config_address(addr):
+def is_config_address(addr, parity=False):
+    if parity and addr == ADDR_PARITY_INJECT:
+        return True
     if addr == ADDR_WINDOW_BASE or ADDR_LEVEL <= addr < ADDR_LEVEL + LEVELS:
         return True
     offset = addr - ADDR_MATRIX
@@ -701,6 +839,8 @@ def is_config_address(addr):
 
 
 def register_mask(addr):
+    if addr == ADDR_PARITY_INJECT:
+        return 0xF
     if addr == ADDR_WINDOW_BASE:
         return 0xFFFFFFFF
     if ADDR_LEVEL <= addr < ADDR_LEVEL + LEVELS:
@@ -709,9 +849,14 @@ def register_mask(addr):
 
 
 class RingRegisters:
-    """Ring-domain registers. Bits whose value depends on crossing timing are tracked as unknown."""
+    """Ring-domain registers. Bits whose value depends on crossing timing are tracked as unknown.
+    With parity, errors is the compute domain's error state and view the snapshot that
+    the ring reads, or None while it may be either side of a change."""
 
-    def __init__(self):
+    def __init__(self, parity=False):
+        self.parity = parity
+        self.errors = ParityState() if parity else None
+        self.view = ParityState() if parity else None
         self.reset()
         self.copy_valid = None
 
@@ -723,6 +868,19 @@ class RingRegisters:
         self.packet_dropped = False
         self.request = False
         self.snapshot = None
+        # The snapshot is reloaded after the reset, so it reads the kept state, or 0
+        # before the reload; only a clear state reads the same either way.
+        if self.parity and not self.errors.is_clear():
+            self.view = None
+
+    def errors_changed(self):
+        """The compute domain's state moved; reads are unknown until settle()."""
+        if self.view != self.errors:
+            self.view = None
+
+    def settle(self):
+        """Enough ring cycles have passed for reads to see the compute domain's state."""
+        self.view = self.errors.copy()
 
     def config_value(self, addr):
         return self.config.get(addr, 0)
@@ -730,7 +888,7 @@ class RingRegisters:
     def read(self, addr):
         """(value, mask of known bits)."""
         if addr == ADDR_ID:
-            return ID_VALUE, 0xFFFFFFFF
+            return (ID_PARITY if self.parity else ID_VALUE), 0xFFFFFFFF
         if addr == ADDR_STATUS:
             value = int(bool(self.pending)) | (int(self.dropped) << 1) | (int(self.written) << 2)
             value |= int(self.packet_dropped) << 4
@@ -741,9 +899,18 @@ class RingRegisters:
                 mask &= ~STATUS_COPY_VALID
             elif self.copy_valid:
                 value |= STATUS_COPY_VALID
+            if self.parity:
+                if self.view is None:
+                    mask &= ~STATUS_PARITY
+                else:
+                    value |= self.view.registers()[0]
             return value, mask & 0xFFFFFFFF
-        if is_config_address(addr):
+        if is_config_address(addr, self.parity):
             return self.config_value(addr), 0xFFFFFFFF
+        if self.parity and addr in (ADDR_PARITY_COUNT, ADDR_PARITY_FIRST):
+            if self.view is None:
+                return 0, 0
+            return self.view.registers()[1 if addr == ADDR_PARITY_COUNT else 2], 0xFFFFFFFF
         return 0, 0xFFFFFFFF
 
     def write(self, addr, data):
@@ -752,12 +919,15 @@ class RingRegisters:
                 self.dropped = False
             if data & STATUS_PACKET_DROPPED:
                 self.packet_dropped = False
+            if self.parity and data & STATUS_PARITY:
+                self.errors.clear()
+                self.errors_changed()
         elif addr == ADDR_COMMIT:
             self.pending = True
             self.written = False
             self.request = True
             self.snapshot = Config.from_registers(self.config)
-        elif is_config_address(addr):
+        elif is_config_address(addr, self.parity):
             if self.request:
                 self.dropped = True
             else:

@@ -461,3 +461,189 @@ def test_naming_order():
     assert model.stream_progress(queries, events) == (1, 1)
     events = [("desc", 0, 1, True), ("desc", 1, 1, True), ("desc", 0, 2, True), ("desc", 1, 1, True)]
     assert model.stream_progress(queries, events) == (5, 4)
+
+
+# Bank parity derivative
+
+def _parity_load(inject, buffer=0, origin=(10, 5)):
+    """A complete load of slot 0 on camera 0, every word planted with the given mask."""
+    fill = model.FillIngest()
+    slot = model.Slot(0, True, [origin[0]] * 4, [origin[1]] * 4)
+    empty = model.Slot(0, False, [0] * 4, [0] * 4)
+    addr, data = model.Descriptor(buffer, 1, [slot, empty]).beat()
+    fill.beat(1, 0, addr, data, 0, 0, inject)
+    beats = [model.data_address(buffer, 0, level, group, qy, qx)
+             for level, group, qy, qx in itertools.product(range(4), range(4), range(2), range(4))]
+    window = None
+    for i, beat in enumerate(beats):
+        window = fill.beat(0, int(i == len(beats) - 1), beat, 0x0102030405060708 * (i + 1), 0, 0, 0xF)
+    return window
+
+
+def _parity_query(points):
+    """Query on the exact camera (u = ref_x, v = ref_y) with the given points in 1/16 pixel
+    at level 0; every other point lies left of the image."""
+    offsets = [(-3000, 0)] * model.SAMPLES
+    for p, (px, py) in points.items():
+        offsets[p] = (px, py)
+    return model.Query(0, 0, [0] * 4, 0, 1, True, offsets, [0] * model.SAMPLES)
+
+
+def _exact_config():
+    return _camera([1024, 0, 0, 0], [0, 1024, 0, 0], [0, 0, 0, 64])
+
+
+def test_parity_id_and_registers():
+    grade = model.RingRegisters()
+    regs = model.RingRegisters(parity=True)
+    assert grade.read(model.ADDR_ID)[0] == 0x7D5A0101
+    assert regs.read(model.ADDR_ID)[0] == 0x7D5A0201
+    for addr in (model.ADDR_PARITY_INJECT, model.ADDR_PARITY_COUNT, model.ADDR_PARITY_FIRST):
+        grade.write(addr, 0xFFFFFFFF)
+        assert grade.read(addr) == (0, 0xFFFFFFFF)
+    assert not grade.written
+    regs.write(model.ADDR_PARITY_INJECT, 0xFFFFFFF6)
+    assert regs.read(model.ADDR_PARITY_INJECT) == (6, 0xFFFFFFFF)
+    assert regs.written
+    regs.write(model.ADDR_PARITY_COUNT, 7)
+    regs.write(model.ADDR_PARITY_FIRST, 7)
+    assert regs.read(model.ADDR_PARITY_COUNT) == (0, 0xFFFFFFFF)
+    assert regs.read(model.ADDR_PARITY_FIRST) == (0, 0xFFFFFFFF)
+    assert regs.read(model.ADDR_STATUS)[0] & model.STATUS_PARITY == 0
+
+
+def test_parity_inject_is_committed():
+    regs = model.RingRegisters(parity=True)
+    regs.write(model.ADDR_PARITY_INJECT, 0x9)
+    regs.write(model.ADDR_COMMIT, 1)
+    regs.write(model.ADDR_PARITY_INJECT, 0x3)              # dropped while the commit is pending
+    assert regs.dropped and regs.read(model.ADDR_PARITY_INJECT)[0] == 0x9
+    assert regs.commit_done().inject == 0x9
+    cfg = model.Config(inject=0x9)
+    assert cfg.registers(parity=True)[model.ADDR_PARITY_INJECT] == 0x9
+    assert model.ADDR_PARITY_INJECT not in cfg.registers()
+    assert model.Config.from_registers(cfg.registers(parity=True)).inject == 0x9
+
+
+def test_parity_mask_taken_at_descriptor():
+    # the mask passed with the data beats, as after a commit in mid-load, is not used
+    window = _parity_load(0x5)
+    assert len(window.planted) == 512
+    assert set(window.planted.values()) == {0x5}
+    assert set(_parity_load(0).planted.values()) == {0}
+
+
+def test_parity_reads_in_sampling_order():
+    cfg = _exact_config()
+    window = _parity_load(0x5)
+    # head 0, level 0, point 0 at pixel (12.25, 6.5): window corners (2, 1), (3, 1), (2, 2), (3, 2)
+    query = _parity_query({0: (16 * 12 + 4, 16 * 6 + 8)})
+    ports = model.planted_reads(cfg, query, window, 3)
+    assert ports[1] == []
+    # banks 5, 7, 0, 2 for the corners; row {b, s, l, g, wx[2], wx[1]} = 4g + 1
+    expected = [model.ParityRead(3, 0, bank, 4 * group + 1, 0x5) for group in range(4) for bank in (0, 2, 5, 7)]
+    assert ports[0] == expected
+    assert expected[0].record() == 0x0003_5001
+
+
+def test_parity_reads_per_port_and_edge():
+    cfg = _exact_config()
+    window = _parity_load(0x2)
+    # head 1 (port 1) at level 0 point 1, and head 2 (port 0) at level 1 point 0 on the window's
+    # right edge, where two corners lie in it
+    query = _parity_query({16 + 1: (16 * 11 + 3, 16 * 5 + 3), 32 + 4: (16 * 2 * 17 + 8, 16 * 2 * 6 + 8)})
+    ports = model.planted_reads(cfg, query, window, 0)
+    assert len(ports[1]) == 16 and {r.port for r in ports[1]} == {1}
+    assert len(ports[0]) == 8 and {r.port for r in ports[0]} == {0}
+    assert all(r.row >> 4 == 1 for r in ports[0])        # level 1
+    assert model.planted_reads(cfg, query, _parity_load(0), 0) == [[], []]
+
+
+def test_parity_count_saturates():
+    state = model.ParityState()
+    reads = [model.ParityRead(1, 0, i % 8, i % 256, 0x1) for i in range(300)]
+    state.take(reads[:254])
+    assert state.registers() == (model.STATUS_PARITY, 254, reads[0].record())
+    state.take(reads[254:])
+    assert state.registers() == (model.STATUS_PARITY, 255, reads[0].record())
+
+
+def test_parity_record_within_one_edge():
+    state = model.ParityState()
+    reads = [model.ParityRead(0, 1, 1, 9, 0x1), model.ParityRead(0, 0, 6, 9, 0x2), model.ParityRead(0, 0, 3, 9, 0x4)]
+    state.edge(reads)
+    assert state.count == 3 and state.first == reads[2]
+    state.edge([model.ParityRead(0, 0, 0, 0, 0xF)])
+    assert state.count == 4 and state.first == reads[2]
+
+
+def test_parity_clear_meets_reads():
+    state = model.ParityState()
+    state.take([model.ParityRead(0, 0, 1, 1, 0x1)])
+    late = [model.ParityRead(1, 1, 4, 7, 0x8), model.ParityRead(1, 1, 2, 7, 0x8)]
+    state.edge(late, clear=True)
+    assert state.registers() == (model.STATUS_PARITY, 2, late[1].record())
+    state.edge(clear=True)
+    assert state.registers() == (0, 0, 0)
+
+
+def test_parity_after_clear_is_a_suffix():
+    reads = [model.ParityRead(2, 0, i % 8, i, 0x3) for i in range(300)]
+    states = model.after_clear(reads)
+    assert len(states) == 301
+    assert states[0].registers() == (model.STATUS_PARITY, 255, reads[0].record())
+    assert states[100].registers() == (model.STATUS_PARITY, 200, reads[100].record())
+    assert states[300].registers() == (0, 0, 0)
+
+
+def test_parity_two_ports_leave_the_record_open():
+    ports = [[model.ParityRead(5, 0, 2, 3, 0x1)] * 3, [model.ParityRead(5, 1, 6, 3, 0x1)] * 4]
+    states = model.after_ports(model.ParityState(), ports)
+    assert [s.count for s in states] == [7, 7]
+    assert {s.first.port for s in states} == {0, 1}
+    kept = model.ParityState()
+    kept.take([model.ParityRead(4, 1, 0, 0, 0x8)])
+    states = model.after_ports(kept, ports)
+    assert len(states) == 1 and states[0].count == 8 and states[0].first.query == 4
+    assert model.after_ports(kept, [[], []]) == [kept]
+
+
+def test_parity_query_number_wraps():
+    assert model.ParityRead(65536 + 7, 1, 7, 255, 0xF).record() == 0x0007_FFFF
+
+
+def test_parity_snapshot_and_clearing_write():
+    regs = model.RingRegisters(parity=True)
+    regs.errors.take([model.ParityRead(9, 1, 3, 17, 0x6)])
+    regs.errors_changed()
+    assert regs.read(model.ADDR_PARITY_COUNT)[1] == 0          # not yet seen by the ring
+    assert regs.read(model.ADDR_STATUS)[1] & model.STATUS_PARITY == 0
+    regs.settle()
+    assert regs.read(model.ADDR_STATUS)[0] & model.STATUS_PARITY
+    assert regs.read(model.ADDR_PARITY_COUNT) == (1, 0xFFFFFFFF)
+    assert regs.read(model.ADDR_PARITY_FIRST) == (0x0009_6B11, 0xFFFFFFFF)
+    regs.write(model.ADDR_STATUS, 0xFFFFFFDF)                   # bit 5 clear: no clear
+    assert regs.errors.count == 1
+    regs.write(model.ADDR_STATUS, model.STATUS_PARITY)
+    assert regs.errors.is_clear() and regs.view is None
+    regs.settle()
+    regs.write(model.ADDR_STATUS, model.STATUS_PARITY)          # a clear of a clear state
+    assert regs.read(model.ADDR_PARITY_COUNT) == (0, 0xFFFFFFFF)
+
+
+def test_parity_ring_reset():
+    regs = model.RingRegisters(parity=True)
+    regs.write(model.ADDR_PARITY_INJECT, 0xC)
+    regs.write(model.ADDR_COMMIT, 1)
+    copy = regs.commit_done()
+    regs.errors.take([model.ParityRead(0, 0, 0, 0, 0xC)])
+    regs.settle()
+    regs.reset()
+    assert regs.read(model.ADDR_PARITY_INJECT)[0] == 0
+    assert copy.inject == 0xC                                   # the compute copy goes on planting
+    assert regs.errors.count == 1 and regs.view is None
+    regs.settle()
+    assert regs.read(model.ADDR_PARITY_COUNT)[0] == 1
+    clear = model.RingRegisters(parity=True)
+    clear.reset()
+    assert clear.read(model.ADDR_PARITY_COUNT) == (0, 0xFFFFFFFF)

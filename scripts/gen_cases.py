@@ -3,6 +3,7 @@
 # gen_cases.py: testbench cases from the reference model
 # ============================================================================
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -21,6 +22,7 @@ FILL_MAX = 8192
 EXPECT_MAX = 1024
 RING_MAX = 4096
 SCRIPT_MAX = 1024
+PARITY_MAX = 4096
 
 # ----------------------------------------------------------------------------
 # Script operations of the bench
@@ -41,6 +43,8 @@ OUT_LOW = 2
 # Ring program entries
 RING_CYCLE = 0
 RING_POLL = 1
+RING_CAPTURE = 2
+RING_JUDGE = 3
 FLAG_VALID = 1
 FLAG_RST_N = 2
 FLAG_EXPECT = 4
@@ -109,14 +113,16 @@ class Load:
 
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, derivative=False):
         self.name = name
+        self.derivative = derivative
         self.rng = random.Random(seed)
         self.q = []
         self.f = []
         self.script = []
         self.ring = []
-        self.regs = M.RingRegisters()
+        self.parity_rows = []
+        self.regs = M.RingRegisters(parity=derivative)
         self.node = M.RingNode(self.regs)
         self.epochs = [Epoch()]
         self.cfg = None
@@ -214,7 +220,7 @@ class Run:
 
     def fill_beat(self, desc, last, addr, data):
         self.f.append((desc, last, addr, data))
-        self.epochs[-1].fill.beat(desc, last, addr, data, self.cfg.base_x, self.cfg.base_y)
+        self.epochs[-1].fill.beat(desc, last, addr, data, self.cfg.base_x, self.cfg.base_y, self.cfg.inject)
 
     def random_windows(self, cameras):
         rng = self.rng
@@ -311,14 +317,17 @@ class Run:
         return (dx, dy)
 
     # ---- ring program
-    def ring_cycle(self, valid, word=0, rst_n=True):
+    def ring_cycle(self, valid, word=0, rst_n=True, capture=None):
         if rst_n:
             assert self.ring_reset_cycles == 0 or self.ring_reset_cycles >= 4, "ring reset pulse under 4 cycles"
             self.ring_reset_cycles = 0
         else:
             self.ring_reset_cycles += 1
         self.node.step(M.RingCycle(bool(valid), word & 0xFFFFFFFF, rst_n))
-        self.ring.append(["cycle", bool(valid), word & 0xFFFFFFFF, rst_n, self.node.cycle - 1])
+        item = ["cycle", bool(valid), word & 0xFFFFFFFF, rst_n, self.node.cycle - 1]
+        if capture is not None:
+            item.append(capture)
+        self.ring.append(item)
 
     def ring_idle(self, count=1):
         for _ in range(count):
@@ -334,12 +343,17 @@ class Run:
             reserved = self.rng.randrange(1024)
         self.ring_packet(M.ring_header(addr, True, reserved=reserved), data)
 
-    def ring_read(self, addr, reserved=None, data=None):
+    def ring_read(self, addr, reserved=None, data=None, capture=None):
         if reserved is None:
             reserved = self.rng.randrange(1024)
         if data is None:
             data = self.rng.getrandbits(32)
-        self.ring_packet(M.ring_header(addr, False, reserved=reserved), data)
+        if capture is None:
+            self.ring_packet(M.ring_header(addr, False, reserved=reserved), data)
+        else:
+            self.ring_cycle(True, M.ring_header(addr, False, reserved=reserved))
+            self.ring_cycle(True, data, capture=capture)
+            self.ring_cycle(False)
 
     def ring_run(self, words):
         for word in words:
@@ -360,7 +374,7 @@ class Run:
 
     def write_config(self, cfg):
         """Write every configuration register whose ring value differs from cfg."""
-        for addr, value in sorted(cfg.registers().items()):
+        for addr, value in sorted(cfg.registers(self.derivative).items()):
             if self.regs.config_value(addr) != value:
                 self.ring_write(addr, value)
 
@@ -442,7 +456,7 @@ class Run:
         return [blocks[i] for i in range(self.blocks)]
 
     # ---- files
-    def write(self):
+    def write(self, folder):
         blocks = self.resolve()
         expect = []
         alts = {}
@@ -459,7 +473,6 @@ class Run:
         script += self.script
         assert len(self.q) <= QUERY_MAX and len(self.f) <= FILL_MAX and len(expect) <= EXPECT_MAX
         assert len(self.ring) <= RING_MAX and len(script) <= SCRIPT_MAX
-        folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
 
         def dump(name, lines, width):
@@ -483,6 +496,10 @@ class Run:
             alt_lines += ["@%x" % index, "%066x" % ((h << 260) | (l << 259) | (hits << 256) | data)]
         dump("alt.memh", alt_lines, 66)
         dump("ring.memh", self.ring_lines(), 26)
+        if self.parity_rows:
+            assert len(self.parity_rows) <= PARITY_MAX
+            dump("parity.memh", [(int(flag != 0) << 64) | (count << 32) | first
+                                 for flag, count, first in self.parity_rows], 17)
         return len(expect)
 
     def ring_lines(self):
@@ -492,13 +509,21 @@ class Run:
                 _, header, value, mask = item
                 lines.append((RING_POLL << 100) | (header << 64) | (value << 32) | mask)
                 continue
-            _, valid, word, rst_n, index = item
+            if item[0] == "judge":
+                _, first, rows = item
+                lines.append((RING_JUDGE << 100) | (first << 32) | rows)
+                continue
+            _, valid, word, rst_n, index = item[:5]
             exp = self.node.expectation(index + M.RING_LATENCY)
             flags = int(valid) * FLAG_VALID | int(rst_n) * FLAG_RST_N
             if exp.dontcare:
                 flags |= FLAG_DONTCARE
             elif exp.valid:
                 flags |= FLAG_EXPECT
+            if len(item) > 5:
+                assert flags & FLAG_EXPECT, "%s: a captured read-back leaves no word" % self.name
+                lines.append((RING_CAPTURE << 100) | (flags << 96) | (word << 64) | (item[5] << 32))
+                continue
             lines.append((RING_CYCLE << 100) | (flags << 96) | (word << 64) | ((exp.word & exp.mask) << 32)
                          | (exp.mask if exp.valid else 0))
         return lines
@@ -523,8 +548,8 @@ def schedule(run, plan, inside=0.85):
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_workload():
-    run = Run("workload", 101)
+def run_workload(derivative=False):
+    run = Run("workload", 101, derivative)
     cfg = base_config(run.rng)
     run.start(cfg, 120000)
     run.cf_figure = True
@@ -539,8 +564,8 @@ def run_workload():
     return run
 
 
-def run_random():
-    run = Run("random", 202)
+def run_random(derivative=False):
+    run = Run("random", 202, derivative)
     rng = run.rng
     cfg = base_config(rng)
     run.start(cfg, 160000)
@@ -585,8 +610,8 @@ def run_random():
     return run
 
 
-def run_lockstep():
-    run = Run("lockstep", 303)
+def run_lockstep(derivative=False):
+    run = Run("lockstep", 303, derivative)
     cfg = base_config(run.rng)
     run.start(cfg, 80000)
     first = run.add_load(0, 7, run.random_windows([0, 1]))
@@ -646,8 +671,8 @@ def threshold_camera(cfg, cam):
     cfg.matrix[cam] = [[0, 0, 0, 800], [0, 0, 0, 400], [0, 0, 1, 0]]
 
 
-def run_bounds():
-    run = Run("bounds", 404)
+def run_bounds(derivative=False):
+    run = Run("bounds", 404, derivative)
     rng = run.rng
     cfg = base_config(rng, cameras=(0, 1))
     threshold_camera(cfg, 4)
@@ -705,8 +730,8 @@ def run_bounds():
     return run
 
 
-def run_windows():
-    run = Run("windows", 505)
+def run_windows(derivative=False):
+    run = Run("windows", 505, derivative)
     rng = run.rng
     cfg = base_config(rng)
     run.start(cfg, 90000)
@@ -829,8 +854,8 @@ def planned_load(buffer, number, slots):
     return Load(buffer, number, slots if slots is not None else [None, None], 0, 0)
 
 
-def run_extremes():
-    run = Run("extremes", 606)
+def run_extremes(derivative=False):
+    run = Run("extremes", 606, derivative)
     rng = run.rng
     cfg = base_config(rng, cameras=(0, 1))
     # camera 5 saturates u and v upward at anchor 0 and v downward at anchor 2
@@ -905,8 +930,8 @@ def run_extremes():
     return run
 
 
-def run_ring():
-    run = Run("ring", 707)
+def run_ring(derivative=False):
+    run = Run("ring", 707, derivative)
     rng = run.rng
     cfg = base_config(rng, cameras=(0, 1))
     cfg.matrix[5][0][0] = 0x1234
@@ -926,7 +951,12 @@ def run_ring():
     run.ring_write(M.ADDR_ID, 0xFFFFFFFF)
     run.ring_read(M.ADDR_ID)
     for addr in (0x003, 0x005, 0x00C, 0x04C, 0x04F, 0x09C, 0x0A0, 0xFFF):
-        run.ring_write(addr, rng.getrandbits(32))
+        data = rng.getrandbits(32)
+        # In the parity derivative 0x00C is the injection mask, which the commit
+        # below would carry into every later load, so its bits stay clear there.
+        if derivative and addr == M.ADDR_PARITY_INJECT:
+            data &= ~0xF
+        run.ring_write(addr, data)
         run.ring_read(addr)
     level_old = run.regs.config_value(M.ADDR_LEVEL + 3)
     run.ring_write(M.ADDR_LEVEL + 3, 0xFFFFFFFF)
@@ -1020,8 +1050,8 @@ def run_ring():
     return run
 
 
-def run_reset_compute():
-    run = Run("reset_compute", 808)
+def run_reset_compute(derivative=False):
+    run = Run("reset_compute", 808, derivative)
     cfg = base_config(run.rng, cameras=(0, 1), base=(0, 0))
     run.start(cfg, 120000)
     windows = run.random_windows([0, 1])
@@ -1116,8 +1146,8 @@ def run_reset_compute():
     return run
 
 
-def run_reset_ring():
-    run = Run("reset_ring", 909)
+def run_reset_ring(derivative=False):
+    run = Run("reset_ring", 909, derivative)
     rng = run.rng
     cfg = base_config(rng, cameras=(0, 1))
     run.start(cfg, 120000)
@@ -1206,8 +1236,8 @@ def run_reset_ring():
     return run
 
 
-def run_ring_drop():
-    run = Run("ring_drop", 1111)
+def run_ring_drop(derivative=False):
+    run = Run("ring_drop", 1111, derivative)
     rng = run.rng
     cfg = base_config(rng, cameras=(0,))
     run.start(cfg, 40000)
@@ -1340,8 +1370,8 @@ def run_ring_drop():
     return run
 
 
-def run_passthrough():
-    run = Run("passthrough", 1010)
+def run_passthrough(derivative=False):
+    run = Run("passthrough", 1010, derivative)
     cfg = base_config(run.rng, cameras=(0,))
     run.start(cfg, 40000)
     load = run.add_load(0, 1, [None, None])
@@ -1379,22 +1409,428 @@ def run_passthrough():
     return run
 
 
+# ----------------------------------------------------------------------------
+# Bank parity derivative
+# ----------------------------------------------------------------------------
+
+# Ring cycles from a change of the error state, or from a clearing write, to
+# the first read that must see it
+PARITY_SETTLE = 20
+RING_RESET_SETTLE = 40
+
+PORT_HEADS = ((0, 2, 4, 6), (1, 3, 5, 7))
+OUTSIDE = (-4, -3)
+
+
+class ParityRun(Run):
+    """A run of the derivative that follows the error state as a list of the
+    states that the specification allows at each read-back."""
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed, derivative=True)
+        self.states = [M.ParityState()]
+        self.windows = {}
+        self.bank_hits = {}
+        self.parity_checks = 0
+
+    def add_load(self, buffer, number, slots, **options):
+        load = super().add_load(buffer, number, slots, **options)
+        completed = self.epochs[-1].fill.completed
+        if completed and (completed[-1].buffer, completed[-1].load) == (buffer, number):
+            self.windows[(buffer, number)] = completed[-1]
+        return load
+
+    def aimed_query(self, load, camera, points, last_use=True):
+        """A query that keeps one camera and hits its window only at the given points,
+        {p: (wx, wy, fx, fy)} window-relative at the point's level. Every other point
+        lies left of and above the window, where its corners make no bank request."""
+        rng = self.rng
+        x, y, z = self.find_reference(self.cfg, (camera,))
+        query = M.Query(x, y, z, load.buffer, load.number, last_use, [(0, 0)] * 128, [0] * 128,
+                        rng.getrandbits(146))
+        anchors, kept = M.project(self.cfg, query)
+        assert kept == [camera]
+        _, ox, oy = load.window(camera)
+        offsets = []
+        for p in range(M.SAMPLES):
+            level, point = (p // 4) % 4, p % 4
+            wx, wy, fx, fy = points.get(p, OUTSIDE + (rng.randrange(16), rng.randrange(16)))
+            px = ((16 * (ox[level] + wx) + fx) << level) + rng.randrange(1 << level)
+            py = ((16 * (oy[level] + wy) + fy) << level) + rng.randrange(1 << level)
+            dx, dy = px - anchors[camera][point].u, py - anchors[camera][point].v
+            assert -32768 <= dx < 32768 and -32768 <= dy < 32768 and (dy >> 8) & 0xFF != M.START_CODE
+            offsets.append((dx, dy))
+        query.offsets = offsets
+        logits = [rng.randrange(-128, 128) for _ in range(M.SAMPLES)]
+        query.logits = [(-90 if (v == -89 and p % 32 == 31) else v) for p, v in enumerate(logits)]
+        return query
+
+    def random_points(self, heads, count, accept=None):
+        """count points on the given heads, most with all four corners in the window and
+        some on its right or lower edge with two. accept(level, wx, wy) can refuse one."""
+        rng = self.rng
+        points = {}
+        while len(points) < count:
+            p = 16 * rng.choice(heads) + rng.randrange(16)
+            if rng.random() < 0.25:
+                wx, wy = rng.choice([(7, rng.randint(0, 2)), (rng.randint(0, 6), 3)])
+            else:
+                wx, wy = rng.randint(0, 6), rng.randint(0, 2)
+            if accept is None or accept((p // 4) % 4, wx, wy):
+                points[p] = (wx, wy, rng.randrange(16), rng.randrange(16))
+        return points
+
+    def every_point(self, heads):
+        rng = self.rng
+        return {16 * h + i: (rng.randint(0, 6), rng.randint(0, 2), rng.randrange(16), rng.randrange(16))
+                for h in heads for i in range(16)}
+
+    def traffic(self, load, camera, points, all_banks=True):
+        """Send an aimed query on a complete load and follow the error state through its
+        reads. Returns its erroneous reads per port."""
+        window = self.windows[(load.buffer, load.number)]
+        for _ in range(50):
+            query = self.aimed_query(load, camera, points() if callable(points) else points)
+            number = len(self.epochs[-1].accepted)
+            ports = M.planted_reads(self.cfg, query, window, number)
+            banks = {read.bank for reads in ports for read in reads}
+            if not all_banks or len(banks) == 8 or not callable(points):
+                break
+        else:
+            raise ValueError("%s: no query reads every bank" % self.name)
+        self.send_query(query)
+        for reads in ports:
+            for read in reads:
+                self.bank_hits[(read.bank, read.groups)] = self.bank_hits.get((read.bank, read.groups), 0) + 1
+        states = []
+        for state in self.states:
+            for after in M.after_ports(state, ports):
+                if after not in states:
+                    states.append(after)
+        self.states = states
+        self.notes.append("query %d: erroneous reads %d on port 0, %d on port 1, banks %s"
+                          % (number, len(ports[0]), len(ports[1]), sorted(banks)))
+        return ports
+
+    def readback(self):
+        """Read STATUS, PARITY_COUNT and PARITY_FIRST once the state has settled, and judge
+        them together against every state the model allows."""
+        self.ring_idle(PARITY_SETTLE)
+        if len(self.states) == 1:
+            self.regs.errors = self.states[0].copy()
+            self.regs.settle()
+        else:
+            self.regs.view = None
+        for slot, addr in enumerate((M.ADDR_STATUS, M.ADDR_PARITY_COUNT, M.ADDR_PARITY_FIRST)):
+            self.ring_read(addr, capture=slot)
+        self.ring_idle(M.RING_LATENCY)
+        first = len(self.parity_rows)
+        self.parity_rows += [state.registers() for state in self.states]
+        self.node.step(M.RingCycle(False, 0))
+        self.ring.append(["judge", first, len(self.states)])
+        self.parity_checks += 1
+
+    def clear(self):
+        self.ring_write(M.ADDR_STATUS, M.STATUS_PARITY | (self.rng.getrandbits(26) << 6))
+        self.regs.errors = M.ParityState()
+        self.regs.view = None
+        self.states = [M.ParityState()]
+
+    def set_inject(self, mask):
+        """Commit a new injection mask and read it back; loads whose descriptor follows take it."""
+        self.ring_write(M.ADDR_PARITY_INJECT, mask | (self.rng.getrandbits(28) << 4))
+        self.commit()
+        self.ring_read(M.ADDR_PARITY_INJECT)
+        assert self.cfg.inject == mask
+
+
+def run_parity():
+    run = ParityRun("parity", 1212)
+    rng = run.rng
+    cfg = base_config(rng, cameras=(0, 1))
+    run.start(cfg, 150000)
+    numbers = [0, 0]
+
+    def load(buffer, cameras=(0, 1)):
+        numbers[buffer] = (numbers[buffer] + 1) % 16
+        return run.add_load(buffer, numbers[buffer], run.random_windows(list(cameras)))
+
+    def go_traffic():
+        run.op("FGO", len(run.f))
+        run.op("QGO", len(run.q))
+        run.op("WAIT_OUT", 16 * run.blocks)
+
+    def exact(heads, count=6):
+        return lambda: run.random_points(heads, count)
+
+    # every word of both buffers written, the state cleared
+    for buffer, cameras in ((0, (0, 1)), (1, (1, 0))):
+        first = load(buffer, cameras)
+        run.send_query(run.make_query(first, (cameras[0],), last_use=True, inside=1.0))
+    go_traffic()
+    run.ring_read(M.ADDR_ID)
+    run.ring_read(M.ADDR_PARITY_INJECT)
+    run.readback()
+    run.clear()
+    run.ring_idle(PARITY_SETTLE)
+    run.readback()
+    run.ring_go()
+
+    # one group at a time, on one port; the record keeps the first error
+    for mask, buffer, port, clear in ((0x1, 0, 0, False), (0x2, 1, 1, True), (0x4, 0, 1, True),
+                                      (0x8, 1, 0, True)):
+        run.set_inject(mask)
+        run.ring_go()
+        planted = load(buffer)
+        run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[port]))
+        go_traffic()
+        run.readback()
+        if mask == 0x1:
+            # the error registers ignore writes
+            run.ring_write(M.ADDR_PARITY_COUNT, rng.getrandbits(32))
+            run.ring_write(M.ADDR_PARITY_FIRST, rng.getrandbits(32))
+            run.readback()
+        if clear:
+            run.clear()
+            run.ring_idle(PARITY_SETTLE)
+            run.readback()
+        run.ring_go()
+
+    # a write to PARITY_INJECT while a commit waits for a projection is dropped
+    planted = load(0)
+    run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[0]))
+    run.op("FGO", len(run.f))
+    run.op("QGO", len(run.q) - 20)
+    run.op("WAIT_Q", len(run.q) - 20)
+    run.ring_write(M.ADDR_COMMIT, rng.getrandbits(32))
+    run.ring_write(M.ADDR_PARITY_INJECT, 0x7)
+    run.regs.pending = None
+    run.ring_read(M.ADDR_STATUS)
+    run.ring_poll(M.ADDR_STATUS, M.STATUS_COPY_VALID, M.STATUS_COPY_VALID | M.STATUS_PENDING)
+    run.cfg = run.regs.commit_done()
+    assert run.cfg.inject == 0x8
+    run.ring_read(M.ADDR_PARITY_INJECT)
+    run.ring_write(M.ADDR_STATUS, M.STATUS_DROPPED)
+    run.ring_read(M.ADDR_STATUS)
+    mark = run.ring_mark()
+    run.op("RGO", mark)
+    run.op("QGO", len(run.q))
+    run.op("WAIT_RING", mark)
+    run.op("WAIT_OUT", 16 * run.blocks)
+    run.readback()
+    run.clear()
+    run.ring_go()
+
+    # both macros of a bank, and several groups of one read counted once
+    for mask, buffer, port in ((0x5, 0, 0), (0xA, 1, 1), (0xF, 0, 1)):
+        run.set_inject(mask)
+        run.ring_go()
+        planted = load(buffer)
+        run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[port], 8))
+        go_traffic()
+        run.readback()
+        run.clear()
+        run.ring_go()
+
+    # a commit in mid-load changes later loads only; the query reads words that
+    # the load writes after the commit
+    run.set_inject(0x6)
+    run.ring_go()
+    planted = load(1)
+    run.op("FGO", planted.first + 3)
+    run.op("WAIT_F", planted.first + 3)
+    run.set_inject(0x0)
+    run.ring_go()
+    late = set()
+    for _, _, addr, _ in run.f[planted.first + 3:planted.end]:
+        slot, level, group, qy, qx = M.split_data_address(addr)
+        for w in range(4):
+            late.add(M.bank_location(1, slot, level, group, 2 * qx + (w & 1), 2 * qy + (w >> 1)))
+
+    def written_late(level, wx, wy):
+        return all(M.bank_location(1, 0, level, group, x, y) in late
+                   for group in range(4) for x in (wx, wx + 1) for y in (wy, wy + 1) if x < 8 and y < 4)
+    run.traffic(planted, planted.slots[0][0], lambda: run.random_points(PORT_HEADS[0], 8, written_late))
+    go_traffic()
+    run.readback()
+    clean = load(0)
+    run.traffic(clean, rng.choice((0, 1)), run.every_point(range(8)))
+    go_traffic()
+    run.readback()
+    run.clear()
+    run.ring_go()
+
+    # saturation, and a clear of a saturated count
+    run.set_inject(0xC)
+    run.ring_go()
+    planted = load(1)
+    run.traffic(planted, rng.choice((0, 1)), run.every_point(PORT_HEADS[1]))
+    go_traffic()
+    run.readback()
+    run.clear()
+    run.ring_idle(PARITY_SETTLE)
+    run.readback()
+    run.ring_go()
+
+    # both ports: the count is fixed, the record is the first read of either
+    run.set_inject(0x3)
+    run.ring_go()
+    planted = load(0)
+    run.traffic(planted, rng.choice((0, 1)), exact(range(8), 10))
+    go_traffic()
+    run.readback()
+    run.clear()
+    run.ring_go()
+
+    # a clear that meets errors: what follows it is a suffix of port 0's reads,
+    # fewer than 255 so that the count tells where the clear fell
+    run.set_inject(0x9)
+    run.ring_go()
+    planted = load(1)
+    ports = run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[0], 15))
+    assert len(ports[0]) < M.PARITY_COUNT_MAX
+    run.op("FGO", len(run.f))
+    run.op("WAIT_F", len(run.f))
+    run.op("QGO", len(run.q))
+    run.op("WAIT_Q", len(run.q))
+    run.op("WAIT_CYCLES", 900)
+    run.clear()
+    run.states = M.after_clear(ports[0])
+    run.ring_go()
+    run.op("WAIT_OUT", 16 * run.blocks)
+    run.readback()
+    run.clear()
+    run.ring_idle(PARITY_SETTLE)
+    run.readback()
+    run.ring_go()
+
+    # rst_n alone with an error recorded, a clear written during the reset, and
+    # a load and a query offered in the first cycle after it; query numbers
+    # start again from 0
+    run.set_inject(0x6)
+    run.ring_go()
+    planted = load(0)
+    run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[1]))
+    go_traffic()
+    run.readback()
+    run.ring_go()
+    run.reset_begin()
+    run.states = [M.ParityState()]
+    run.regs.errors = M.ParityState()
+    run.readback()
+    run.clear()
+    run.ring_idle(PARITY_SETTLE)
+    run.readback()
+    mark = run.ring_mark()
+    run.op("RGO", mark)
+    run.op("WAIT_RING", mark)
+    numbers = [0, 0]
+    planted = load(0)
+    run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[0]))
+    run.op("FGO", len(run.f))
+    run.op("QGO", len(run.q))
+    run.reset_end()
+    run.op("WAIT_OUT", 16 * run.blocks)
+    run.readback()
+
+    # the clear written during the reset was acknowledged, so the next is taken
+    run.clear()
+    run.ring_idle(PARITY_SETTLE)
+    run.readback()
+    run.ring_go()
+
+    # ring_rst_n alone with an error recorded, and a read in the first cycle
+    # after it: the state and the compute copy's mask are kept, PARITY_INJECT
+    # reads 0, and the next commit copies 0
+    planted = load(1)
+    run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[1]))
+    go_traffic()
+    run.readback()
+    run.ring_idle(2)
+    run.ring_reset(6)
+    run.ring_read(M.ADDR_PARITY_COUNT)
+    run.ring_idle(RING_RESET_SETTLE)
+    run.readback()
+    run.ring_read(M.ADDR_PARITY_INJECT)
+    run.ring_go()
+    planted = load(0)
+    run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[0]))
+    go_traffic()
+    run.readback()
+    run.write_config(cfg)
+    run.commit()
+    run.ring_read(M.ADDR_PARITY_INJECT)
+    run.ring_go()
+    assert run.cfg.inject == 0
+    clean = load(1)
+    run.traffic(clean, rng.choice((0, 1)), run.every_point(range(8)))
+    go_traffic()
+    run.readback()
+    run.ring_go()
+
+    # ring_rst_n with a clear in flight: the clear completes
+    run.ring_write(M.ADDR_STATUS, M.STATUS_PARITY)
+    run.ring_idle(2)
+    run.ring_reset(6)
+    run.ring_read(M.ADDR_ID)
+    run.regs.errors = M.ParityState()
+    run.states = [M.ParityState()]
+    run.ring_idle(RING_RESET_SETTLE)
+    run.readback()
+    run.ring_go()
+
+    missing = [(bank, group) for bank in range(8) for group in range(4)
+               if not any(hits for (b, groups), hits in run.bank_hits.items() if b == bank and groups >> group & 1)]
+    assert not missing, "%s: no erroneous read of bank and group %s" % (run.name, missing)
+    run.notes.append("read-backs %d of three registers, %d judge rows" % (run.parity_checks, len(run.parity_rows)))
+    return run
+
+
 RUNS = [run_workload, run_random, run_lockstep, run_bounds, run_windows, run_extremes, run_ring,
         run_ring_drop, run_reset_compute, run_reset_ring, run_passthrough]
 
+# Grade runs whose ring program reads otherwise in the derivative are copied
+# for it to this folder, with only those values changed.
+COPIES = "parity_copies"
+
+
+def report(run, beats):
+    s = run.stats
+    print("%-14s queries %3d beats %4d fill %5d ring %5d ops %3d cf %6d | corners %6d/%6d "
+          "ties %d/%d/%d largest %d saturated %d/%d"
+          % (run.name, run.blocks, beats, len(run.f), len(run.ring), len(run.script), run.cf_cycles,
+             s.valid_corners, s.valid_corners + s.invalid_corners, s.corner_ties,
+             s.output_ties_even, s.output_ties_odd, s.largest, s.saturated_high, s.saturated_low))
+    for note in run.notes:
+        print("    " + note)
+
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(CASES), help="folder of the case folders")
+    args = parser.parse_args()
+    out = Path(args.out)
+
     for build in RUNS:
         run = build()
-        beats = run.write()
-        s = run.stats
-        print("%-14s queries %3d beats %4d fill %5d ring %5d ops %3d cf %6d | corners %6d/%6d "
-              "ties %d/%d/%d largest %d saturated %d/%d"
-              % (run.name, run.blocks, beats, len(run.f), len(run.ring), len(run.script), run.cf_cycles,
-                 s.valid_corners, s.valid_corners + s.invalid_corners, s.corner_ties,
-                 s.output_ties_even, s.output_ties_odd, s.largest, s.saturated_high, s.saturated_low))
-        for note in run.notes:
-            print("    " + note)
+        report(run, run.write(out / run.name))
+
+    # derivative copies, kept only where a file differs from the grade's
+    for build in RUNS:
+        run = build(derivative=True)
+        folder = out / COPIES / run.name
+        beats = run.write(folder)
+        changed = [f.name for f in sorted(folder.iterdir()) if f.read_bytes() != (out / run.name / f.name).read_bytes()]
+        if not changed:
+            for f in folder.iterdir():
+                f.unlink()
+            folder.rmdir()
+            continue
+        assert changed == ["ring.memh"], "%s: the derivative copy changes %s" % (run.name, changed)
+        print("%-14s derivative copy in %s/%s" % (run.name, COPIES, run.name))
+
+    run = run_parity()
+    report(run, run.write(out / run.name))
 
 
 if __name__ == "__main__":

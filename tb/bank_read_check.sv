@@ -58,10 +58,18 @@ bind bank_ram bank_read_check u_bank_read_check (
   .address (address)
 );
 
-// The macro is bound too, because a flattened netlist keeps the macros but
-// not their wrappers. Its clock pin is gated, so this instance takes the
-// bench's clock by name. In the RTL every bank is therefore checked twice.
+// The macros are bound too, because a flattened netlist keeps the macros but
+// not their wrappers. Their clock pins are gated, so these instances take the
+// bench's clock by name. In the RTL every bank is therefore checked twice, and
+// in the parity derivative, whose bank is two 256x34 macros, three times.
 bind fakeram_256x64 bank_read_check u_bank_read_check (
+  .clk     (taranto_dsa_tb.clk),
+  .enable  (ce_in),
+  .write   (we_in),
+  .address (addr_in)
+);
+
+bind fakeram7_256x34 bank_read_check u_bank_read_check (
   .clk     (taranto_dsa_tb.clk),
   .enable  (ce_in),
   .write   (we_in),

@@ -60,11 +60,17 @@ module taranto_dsa_tb;
   logic [260:0] expect_mem [EXPECT_MAX];
   logic [260:0] alt_mem    [EXPECT_MAX];
   logic [103:0] ring_mem   [RING_MAX];
+`ifdef DSA_PARITY
+  localparam int PARITY_MAX = 4096;
+
+  logic [64:0]  parity_mem [PARITY_MAX];
+`endif
 
   localparam real RING_HALF_NS  = 5.001;
   localparam real RING_PHASE_NS = 3.37;
 
   string test      = "workload";
+  string cases;
   int    seed      = 1;
   real   period_ns = 1.0;
 
@@ -186,12 +192,21 @@ module taranto_dsa_tb;
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1;
-    $readmemh({"tests/cases/", test, "/script.memh"}, script_mem);
-    $readmemh({"tests/cases/", test, "/query.memh"},  query_mem);
-    $readmemh({"tests/cases/", test, "/fill.memh"},   fill_mem);
-    $readmemh({"tests/cases/", test, "/expect.memh"}, expect_mem);
-    $readmemh({"tests/cases/", test, "/alt.memh"},    alt_mem);
-    $readmemh({"tests/cases/", test, "/ring.memh"},   ring_mem);
+    cases = {"tests/cases/", test};
+`ifdef DSA_PARITY
+    // The derivative has another ID and maps PARITY_INJECT, so the runs whose
+    // ring program meets either read copies made for it.
+    if (test == "ring" || test == "ring_drop" || test == "reset_ring" || test == "passthrough")
+      cases = {"tests/cases/parity_copies/", test};
+    if (test == "parity")
+      $readmemh({cases, "/parity.memh"}, parity_mem);
+`endif
+    $readmemh({cases, "/script.memh"}, script_mem);
+    $readmemh({cases, "/query.memh"},  query_mem);
+    $readmemh({cases, "/fill.memh"},   fill_mem);
+    $readmemh({cases, "/expect.memh"}, expect_mem);
+    $readmemh({cases, "/alt.memh"},    alt_mem);
+    $readmemh({cases, "/ring.memh"},   ring_mem);
     if (script_mem[0][95:88] !== OP_SIZES)
       fail("case files missing or unreadable");
     $display("bench: test %s seed %0d clk %0.3f ns", test, seed, period_ns);
@@ -200,6 +215,22 @@ module taranto_dsa_tb;
   // --------------------------------------------------------------------------
   // Compute-clock side: streams, script, checks
   // --------------------------------------------------------------------------
+
+`ifdef DSA_PARITY
+  // closing read of the error state, after every run
+  localparam int CLOSING_NONE  = 0;
+  localparam int CLOSING_ASKED = 1;
+  localparam int CLOSING_READS = 2;
+  localparam int CLOSING_DONE  = 3;
+
+  int closing       = CLOSING_NONE;
+  int closing_cycle = 0;
+
+  // parity read-backs
+  int readbacks       = 0;
+  int readbacks_equal = 0;
+  int readback_misses = 0;
+`endif
 
   // script
   int  pc            = 0;
@@ -450,6 +481,14 @@ module taranto_dsa_tb;
 
   task automatic finish_run();
     real percent;
+`ifdef DSA_PARITY
+    if (closing == CLOSING_DONE) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    if (closing != CLOSING_NONE)
+      return;
+`endif
     if (q_idx != q_total || f_idx != f_total)
       fail($sformatf("streams not drained: query %0d of %0d, fill %0d of %0d", q_idx, q_total, f_idx, f_total));
     if (exp_idx != e_total)
@@ -460,6 +499,22 @@ module taranto_dsa_tb;
       $display("FIGURE cycles %0d", last_out_cycle - first_q_cycle);
       $display("FIGURE sustained_pct %0.1f", percent);
     end
+`ifdef DSA_PARITY
+    if (test == "parity") begin
+      if (readbacks == 0)
+        fail("no parity read-back was judged");
+      $display("bench: parity read-backs %0d, equal to the model %0d", readbacks, readbacks_equal);
+      $display("FIGURE parity_detected_pct %0.1f", 100.0 * readbacks_equal / readbacks);
+      if (readback_misses > 0)
+        fail($sformatf("%0d parity read-backs differ from the model", readback_misses));
+    end
+
+    // The closing read of the error state comes after the figures, so that it
+    // moves no cycle count.
+    closing       = CLOSING_ASKED;
+    closing_cycle = cycle;
+    return;
+`endif
     $display("BENCH PASS");
     $finish;
   endtask
@@ -489,6 +544,10 @@ module taranto_dsa_tb;
       fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
     if (cycle - last_progress > 60000)
       fail($sformatf("watchdog: no progress for 60000 cycles at script step %0d", pc));
+`ifdef DSA_PARITY
+    if (closing != CLOSING_NONE && cycle - closing_cycle > 5000)
+      fail("watchdog: the closing read of the error state did not return");
+`endif
   end
 
   // --------------------------------------------------------------------------
@@ -507,6 +566,19 @@ module taranto_dsa_tb;
   logic [31:0] poll_value   = '0;
   logic [31:0] poll_mask    = '0;
   logic [31:0] poll_seen    = '0;
+`ifdef DSA_PARITY
+  localparam logic [3:0]  RING_CAPTURE  = 4'd2;
+  localparam logic [3:0]  RING_JUDGE    = 4'd3;
+  localparam int          STATUS_PARITY = 5;
+  localparam logic [11:0] ADDR_STATUS   = 12'h001;
+  localparam logic [11:0] ADDR_COUNT    = 12'h010;
+
+  // captured words: 0 STATUS, 1 PARITY_COUNT, 2 PARITY_FIRST
+  int          exp_slot      [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  logic [31:0] parity_seen   [3];
+  bit   [2:0]  parity_fresh  = '0;
+  int          closing_phase = 0;
+`endif
 
   task automatic expect_ring(input int kind, input logic [31:0] word, input logic [31:0] mask, input bit capture);
     int slot;
@@ -530,6 +602,15 @@ module taranto_dsa_tb;
       if (exp_cap[slot])
         poll_seen = ring_out_data;
     end
+`ifdef DSA_PARITY
+    if (exp_slot[slot] >= 0) begin
+      if (exp_kind[slot] == 1) begin
+        parity_seen[exp_slot[slot]]  = ring_out_data;
+        parity_fresh[exp_slot[slot]] = 1'b1;
+      end
+      exp_slot[slot] = -1;
+    end
+`endif
   endtask
 
   task automatic drive_ring();
@@ -561,6 +642,15 @@ module taranto_dsa_tb;
         poll_header = item[95:64];
         poll_value  = item[63:32];
         poll_mask   = item[31:0];
+`ifdef DSA_PARITY
+      end else if (item[103:100] == RING_JUDGE) begin
+        judge_parity(item[63:32], item[31:0]);
+        ring_in_valid = 1'b0;
+        expect_ring(0, '0, '0, 1'b0);
+        ring_idx   = ring_idx + 1;
+        ring_quiet = ring_cycle + RING_LATENCY + 1;
+        drove      = 1'b1;
+`endif
       end else begin
         flags         = item[99:96];
         ring_in_valid = flags[FLAG_VALID];
@@ -572,6 +662,10 @@ module taranto_dsa_tb;
           expect_ring(1, item[63:32], item[31:0], 1'b0);
         else
           expect_ring(0, '0, '0, 1'b0);
+`ifdef DSA_PARITY
+        if (item[103:100] == RING_CAPTURE)
+          exp_slot[(ring_cycle + RING_LATENCY) % 8] = item[63:32];
+`endif
         ring_idx   = ring_idx + 1;
         ring_quiet = ring_cycle + RING_LATENCY + 1;
         drove      = 1'b1;
@@ -606,6 +700,72 @@ module taranto_dsa_tb;
     end
   endtask
 
+`ifdef DSA_PARITY
+  // The error state is read as a whole and judged against every state that the
+  // model allows there; rows holds one state unless the order is left open.
+  task automatic judge_parity(input int first, input int rows);
+    logic [64:0] row;
+    int          agree;
+    int          best;
+    int          matched;
+    best    = 0;
+    matched = -1;
+    if (parity_fresh != 3'b111)
+      fail("parity read-back judged before its three reads returned");
+    for (int r = 0; r < rows; r++) begin
+      row   = parity_mem[first + r];
+      agree = int'(parity_seen[0][STATUS_PARITY] === row[64]) + int'(parity_seen[1] === row[63:32])
+              + int'(parity_seen[2] === row[31:0]);
+      if (agree == 3 && matched < 0)
+        matched = r;
+      if (agree > best)
+        best = agree;
+    end
+    parity_fresh    = '0;
+    readbacks       = readbacks + 3;
+    readbacks_equal = readbacks_equal + best;
+    if (matched < 0) begin
+      row = parity_mem[first];
+      readback_misses = readback_misses + 1;
+      $display("bench: parity read-back %0d differs from the model", readbacks / 3);
+      $display("  seen      flag %b count %0d first %h", parity_seen[0][STATUS_PARITY], parity_seen[1], parity_seen[2]);
+      $display("  expected  flag %b count %0d first %h%s", row[64], row[63:32], row[31:0],
+               rows > 1 ? $sformatf(", or one of %0d other states", rows - 1) : "");
+    end else if (rows > 1) begin
+      $display("bench: parity read-back %0d is state %0d of the %0d allowed", readbacks / 3, matched, rows);
+    end
+  endtask
+
+  // STATUS and PARITY_COUNT read once the ring program has ended and the ring
+  // has been idle long enough for a packet to be executed.
+  task automatic drive_closing();
+    case (closing_phase)
+      0, 3: begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = {20'h0, closing_phase == 0 ? ADDR_STATUS : ADDR_COUNT};
+        expect_ring(1, ring_in_data | DONE_BIT, 32'hFFFF_FFFF, 1'b0);
+      end
+      1, 4: begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = next_random();
+        expect_ring(1, '0, '0, 1'b0);
+        exp_slot[(ring_cycle + RING_LATENCY) % 8] = closing_phase / 3;
+      end
+      default: begin
+        ring_in_valid = 1'b0;
+        expect_ring(0, '0, '0, 1'b0);
+      end
+    endcase
+    if (closing_phase == 9) begin
+      if (parity_seen[0][STATUS_PARITY] !== 1'b0 || parity_seen[1] !== 32'h0)
+        fail($sformatf("parity error recorded: STATUS %h PARITY_COUNT %h", parity_seen[0], parity_seen[1]));
+      $display("bench: no parity error recorded (STATUS %h, PARITY_COUNT %0d)", parity_seen[0], parity_seen[1]);
+      closing = CLOSING_DONE;
+    end
+    closing_phase = closing_phase + 1;
+  endtask
+`endif
+
   int ring_rst_edges = 0;
 
   always @(negedge ring_clk) begin
@@ -624,7 +784,17 @@ module taranto_dsa_tb;
       ring_on = 1'b1;
 
     check_ring_out();
+`ifdef DSA_PARITY
+    if (closing == CLOSING_ASKED && !poll_active && ring_idx >= ring_limit && ring_cycle >= ring_quiet
+        && ring_on && ring_rst_edges == 0)
+      closing = CLOSING_READS;
+    if (closing == CLOSING_READS)
+      drive_closing();
+    else
+      drive_ring();
+`else
     drive_ring();
+`endif
   end
 
 endmodule
