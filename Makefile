@@ -72,10 +72,11 @@ parity-%:
 .PHONY: test lanes four-state ring-mutants spare-map
 
 # The model's unit tests and every bench run in the simulator that sign-off
-# uses.
+# uses, for the grades' RTL and for the bank parity derivative's.
 test:
 	python3 -m pytest -q model/test_model.py
 	python3 scripts/run_bench.py --build build/bench
+	python3 scripts/run_bench.py --design design_parity.json --build build/bench_parity
 
 # The bench at every supported LANES value, outside sign-off.
 lanes:

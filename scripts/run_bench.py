@@ -27,6 +27,7 @@ files += design["files"] + bench["files"]
 # of its own.
 files += ["tb/head_weight_check.sv", "tb/reset_handshake_check.sv", "tb/bank_read_check.sv",
           "tb/exp_lookup_check.sv", "tb/ring_drop_check.sv"]
+defines = sorted(set(design.get("defines", []) + bench.get("defines", [])))
 period = design["clocks"][0]["period_ns"]
 os.makedirs(args.build, exist_ok=True)
 
@@ -34,6 +35,7 @@ os.makedirs(args.build, exist_ok=True)
 command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "-j", str(args.threads), "--top-module", bench["top"],
            *[f"-I{folder}" for folder in design["inc"]],
+           *[f"+define+{name}" for name in defines],
            "--Mdir", f"{args.build}/obj", "-o", "sim", *files]
 with open(f"{args.build}/build.log", "w") as log:
     if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
