@@ -109,6 +109,9 @@ The logic behind them is reset from one further register, so that no
 transfer happens at an edge at which that logic is in reset.
 A reset pulse must be at least four cycles of its clock long.
 The clock of a domain must run while its reset is asserted.
+With its reset released, ``clk`` may be held low for any time.
+The crossings wait meanwhile, and the compute domain takes a request
+raised in that time at the first edges after ``clk`` runs again.
 
 With ``test_mode`` high, each internal reset and the gating of the ready
 and valid outputs follow the port directly, so that test patterns control
@@ -774,14 +777,17 @@ A write to STATUS with data bit 5 set requests a clear.
 The request crosses to the compute domain by a request and acknowledge
 handshake of its own, each through a two-flop synchronizer, since the
 configuration copy moves only at a commit.
+The ring domain holds the request until it sees the acknowledge, and the
+compute domain lowers the acknowledge when it sees the request fall, as
+for the configuration copy (section 7.4).
 The ring domain raises the request at the next ``ring_clk`` edge at which
 no earlier clear is in flight, and a clearing write that arrives while one
 is in flight raises a second request after it.
 The compute domain takes the clear at the first ``clk`` edge at which it
 sees the request, and the clear takes the flag, the count and the record
 to zero at that edge.
-Reads executed 20 or more ``ring_clk`` cycles after the clearing write
-see the cleared state, together with any error recorded after the clear.
+With ``clk`` running at 1.0 GHz, reads executed 20 or more ``ring_clk``
+cycles after the clearing write see the cleared state, together with any error recorded after the clear.
 
 Where a clear and an erroneous read meet, the order is fixed in ``clk``
 cycles:
