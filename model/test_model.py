@@ -559,6 +559,20 @@ def test_parity_reads_per_port_and_edge():
     assert model.planted_reads(cfg, query, _parity_load(0), 0) == [[], []]
 
 
+def test_parity_one_port_reads_every_column():
+    cfg = _exact_config()
+    window = _parity_load(0x2)
+    # head 2 (port 0) at level 0 point 3 and pixel (14.5, 7.75): all four corners in the window
+    query = _parity_query({32 + 3: (16 * 14 + 8, 16 * 7 + 12)})
+    ports = model.planted_reads(cfg, query, window, 6)
+    assert ports[1] == []
+    assert sorted({r.bank // 2 for r in ports[0]}) == [0, 1, 2, 3]
+    assert len(ports[0]) == 16 and {r.groups for r in ports[0]} == {0x2}
+    states = model.after_ports(model.ParityState(), ports)
+    assert len(states) == 1
+    assert states[0].registers() == (model.STATUS_PARITY, 16, ports[0][0].record())
+
+
 def test_parity_count_saturates():
     state = model.ParityState()
     reads = [model.ParityRead(1, 0, i % 8, i % 256, 0x1) for i in range(300)]

@@ -31,7 +31,7 @@ PARITY_MAX = 4096
 OPS = {
     "END": 0x00, "QGO": 0x01, "FGO": 0x02, "RGO": 0x03,
     "WAIT_Q": 0x10, "WAIT_F": 0x11, "WAIT_OUT": 0x12, "WAIT_RING": 0x13, "WAIT_CYCLES": 0x14,
-    "RST": 0x20, "OUT_MODE": 0x21, "GAPS": 0x22, "EXP_SET": 0x23,
+    "RST": 0x20, "OUT_MODE": 0x21, "GAPS": 0x22, "EXP_SET": 0x23, "CLK_STOP": 0x24,
     "CHECK_Q": 0x30, "CHECK_F_MAX": 0x31, "CHECK_OUT": 0x32,
     "SIZES": 0x40, "FIGURE_CF": 0x41, "MAX_CYCLES": 0x42, "MARK": 0x43,
 }
@@ -1418,6 +1418,11 @@ def run_passthrough(derivative=False):
 PARITY_SETTLE = 20
 RING_RESET_SETTLE = 40
 
+# clk held low for a clearing write, and ring cycles from that write to past
+# the restart
+CLOCK_STOP_NS = 200
+CLOCK_STOP_RING = 22
+
 PORT_HEADS = ((0, 2, 4, 6), (1, 3, 5, 7))
 OUTSIDE = (-4, -3)
 
@@ -1431,6 +1436,7 @@ class ParityRun(Run):
         self.states = [M.ParityState()]
         self.windows = {}
         self.bank_hits = {}
+        self.alone_hits = set()
         self.parity_checks = 0
 
     def add_load(self, buffer, number, slots, **options):
@@ -1440,7 +1446,7 @@ class ParityRun(Run):
             self.windows[(buffer, number)] = completed[-1]
         return load
 
-    def aimed_query(self, load, camera, points, last_use=True):
+    def aimed_query(self, load, camera, points, last_use):
         """A query that keeps one camera and hits its window only at the given points,
         {p: (wx, wy, fx, fy)} window-relative at the point's level. Every other point
         lies left of and above the window, where its corners make no bank request."""
@@ -1485,12 +1491,12 @@ class ParityRun(Run):
         return {16 * h + i: (rng.randint(0, 6), rng.randint(0, 2), rng.randrange(16), rng.randrange(16))
                 for h in heads for i in range(16)}
 
-    def traffic(self, load, camera, points, all_banks=True):
+    def traffic(self, load, camera, points, all_banks=True, last_use=True):
         """Send an aimed query on a complete load and follow the error state through its
         reads. Returns its erroneous reads per port."""
         window = self.windows[(load.buffer, load.number)]
         for _ in range(50):
-            query = self.aimed_query(load, camera, points() if callable(points) else points)
+            query = self.aimed_query(load, camera, points() if callable(points) else points, last_use)
             number = len(self.epochs[-1].accepted)
             ports = M.planted_reads(self.cfg, query, window, number)
             banks = {read.bank for reads in ports for read in reads}
@@ -1508,6 +1514,8 @@ class ParityRun(Run):
                 if after not in states:
                     states.append(after)
         self.states = states
+        if not all(ports) and len(states) == 1 and states[0].count < M.PARITY_COUNT_MAX:
+            self.alone_hits |= {(read.port, read.bank, read.groups) for reads in ports for read in reads}
         self.notes.append("query %d: erroneous reads %d on port 0, %d on port 1, banks %s"
                           % (number, len(ports[0]), len(ports[1]), sorted(banks)))
         return ports
@@ -1576,24 +1584,25 @@ def run_parity():
     run.readback()
     run.ring_go()
 
-    # one group at a time, on one port; the record keeps the first error
-    for mask, buffer, port, clear in ((0x1, 0, 0, False), (0x2, 1, 1, True), (0x4, 0, 1, True),
-                                      (0x8, 1, 0, True)):
+    # one group at a time, read by each port alone in every bank; the record
+    # keeps the first port's error, and the count stays below saturation
+    for mask, buffer, port in ((0x1, 0, 0), (0x2, 1, 1), (0x4, 0, 1), (0x8, 1, 0)):
         run.set_inject(mask)
         run.ring_go()
         planted = load(buffer)
-        run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[port]))
-        go_traffic()
-        run.readback()
+        for reader in (port, 1 - port):
+            run.traffic(planted, rng.choice((0, 1)), exact(PORT_HEADS[reader]), last_use=reader != port)
+            go_traffic()
+            run.readback()
+            run.ring_go()
         if mask == 0x1:
             # the error registers ignore writes
             run.ring_write(M.ADDR_PARITY_COUNT, rng.getrandbits(32))
             run.ring_write(M.ADDR_PARITY_FIRST, rng.getrandbits(32))
             run.readback()
-        if clear:
-            run.clear()
-            run.ring_idle(PARITY_SETTLE)
-            run.readback()
+        run.clear()
+        run.ring_idle(PARITY_SETTLE)
+        run.readback()
         run.ring_go()
 
     # a write to PARITY_INJECT while a commit waits for a projection is dropped
@@ -1679,7 +1688,14 @@ def run_parity():
     run.traffic(planted, rng.choice((0, 1)), exact(range(8), 10))
     go_traffic()
     run.readback()
+    run.ring_go()
+
+    # A clear written while clk is stopped must wait for the compute domain's
+    # acknowledge, so it is taken once clk runs again.
+    run.op("CLK_STOP", CLOCK_STOP_NS)
     run.clear()
+    run.ring_idle(CLOCK_STOP_RING)
+    run.readback()
     run.ring_go()
 
     # a clear that meets errors: what follows it is a suffix of port 0's reads,
@@ -1782,6 +1798,10 @@ def run_parity():
     missing = [(bank, group) for bank in range(8) for group in range(4)
                if not any(hits for (b, groups), hits in run.bank_hits.items() if b == bank and groups >> group & 1)]
     assert not missing, "%s: no erroneous read of bank and group %s" % (run.name, missing)
+    missing = [(port, bank, 1 << group) for port in range(2) for bank in range(8) for group in range(4)
+               if (port, bank, 1 << group) not in run.alone_hits]
+    assert not missing, "%s: no read by one port alone, judged exactly, of port, bank and group %s" % (
+        run.name, missing)
     run.notes.append("read-backs %d of three registers, %d judge rows" % (run.parity_checks, len(run.parity_rows)))
     return run
 

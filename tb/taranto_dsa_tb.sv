@@ -30,6 +30,7 @@ module taranto_dsa_tb;
   localparam logic [7:0] OP_OUT_MODE    = 8'h21;
   localparam logic [7:0] OP_GAPS        = 8'h22;
   localparam logic [7:0] OP_EXP_SET     = 8'h23;
+  localparam logic [7:0] OP_CLK_STOP    = 8'h24;
   localparam logic [7:0] OP_CHECK_Q     = 8'h30;
   localparam logic [7:0] OP_CHECK_F_MAX = 8'h31;
   localparam logic [7:0] OP_CHECK_OUT   = 8'h32;
@@ -78,12 +79,18 @@ module taranto_dsa_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  logic clk      = 1'b0;
-  logic ring_clk = 1'b0;
+  logic clk            = 1'b0;
+  logic ring_clk       = 1'b0;
+  real  clk_stop_until = 0.0;
 
+  // A script can hold clk low for a while; it starts again on its own grid.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || $realtime >= clk_stop_until)
+        clk = ~clk;
+    end
   end
 
   // The ring clock is a little off 10 ns, so its edges sweep across the
@@ -454,6 +461,7 @@ module taranto_dsa_tb;
           f_gap = b;
         end
         OP_EXP_SET:     exp_idx = a;
+        OP_CLK_STOP:    clk_stop_until = $realtime + a;
         OP_CHECK_Q:     if (q_idx != a) fail($sformatf("%0d query beats accepted, expected %0d", q_idx, a));
         OP_CHECK_F_MAX: if (f_idx > a) fail($sformatf("%0d fill beats accepted, at most %0d expected", f_idx, a));
         OP_CHECK_OUT:   if (exp_idx != a) fail($sformatf("%0d output beats seen, expected %0d", exp_idx, a));
