@@ -45,3 +45,20 @@ taranto_dsa_compact,setup_slack_ns,0.055579
 taranto_dsa_compact,synth_cells,37665
 taranto_dsa_compact,timed_endpoints,50962
 taranto_dsa_compact,wire_length_um,463945
+taranto_dsa_parity,bench_cycles,12252
+taranto_dsa_parity,bench_parity_detected_pct,100
+taranto_dsa_parity,bench_sustained_pct,94
+taranto_dsa_parity,cell_area_um2,8321.8
+taranto_dsa_parity,core_area_um2,26210.8
+taranto_dsa_parity,die_area_um2,26958.4
+taranto_dsa_parity,die_aspect,2
+taranto_dsa_parity,excepted_endpoints,8476
+taranto_dsa_parity,exceptions,16
+taranto_dsa_parity,hold_slack_ns,0.00849
+taranto_dsa_parity,max_delays_ns,1
+taranto_dsa_parity,period_ns,1
+taranto_dsa_parity,power_mw,54.6694
+taranto_dsa_parity,setup_slack_ns,0.054626
+taranto_dsa_parity,synth_cells,38966
+taranto_dsa_parity,timed_endpoints,52394
+taranto_dsa_parity,wire_length_um,509946
