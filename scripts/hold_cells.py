@@ -355,7 +355,8 @@ MACRO_PINS = [
     (r"wmask_in\[\d+\]", "write mask"),
     (r"we_in|wen_in|ce_in|ren_in", "enable"),
 ]
-MACRO_NAMES = {"fakeram_256x64": "feature bank", "fakeregfile_128x64": "context macro"}
+MACRO_NAMES = {"fakeram_256x64": "feature bank", "fakeram7_256x34": "feature bank",
+               "fakeregfile_128x64": "context macro"}
 
 
 def group(rules, name):
