@@ -765,3 +765,128 @@ own checks on it.
        from sign-off's clock arrival at the port registers of that clock
        (commit ``e7ae71b``).
      - the grade table of D3 against R14 from F27 and F21
+
+8. Bank parity derivative
+=========================
+
+Release 1.6 adds the bank parity derivative, the 1.0 GHz grade's function
+with even parity on every feature bank word, in the grade's outline and
+with release 1.2's pins (Specification, section 15).
+The next table gives the change as the first row of DR-27, its risks
+below it, and then the faults that the review of its plan found (PAR-1,
+PAR-2, CDC-1, INJ-1 and OPT-1), each with the run, test or commit that
+covers it.
+P1 is the derivative's layout, and its whole sign-off run F33 passes
+every check, as do the project's own checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-27
+     - Each feature bank becomes two ``fakeram7_256x34`` macros, whose
+       pins lie on each macro's west edge, so the block holds 18 macros
+       of 6,563 µm² in the grade's fixed outline, each bank needs a pin
+       channel for each half, and the west and east regions lose the
+       width that the bank block gains.
+     - medium
+     - Each bank's halves face a channel of their own, 9.754 µm wide, the
+       narrowest that gives each facing pin R14's share of vertical
+       tracks; the bank block is 122.55 µm wide and the west region's
+       cells are planned at 51.3% of its free area. P1 starts at 54.0%
+       and ends at 57.4% after routing, with no global-route overflow.
+     - the plan (Run Record: The Bank Parity Derivative, section 1);
+       ``make parity-check``, ``make parity-layout-targets``; F33
+   * -
+     - The check must not lengthen the one-cycle bank read into the
+       corner registers, which crosses the centre band.
+     - high
+     - The check registers take the macro outputs beside the column
+       select, and nothing is added in front of the corner registers or
+       in the crossbar. In P1 every path class meets timing at SS, and
+       F33 reads +54.6 ps of setup slack and +8.5 ps of hold slack.
+     - path classes of P1 (Run Record: The Bank Parity Derivative,
+       section 2); the sign-off ``slack`` check (F33)
+   * -
+     - The derivative's clock trees are deeper than R14's: ``clk`` 945
+       buffers in 9 levels against 868 in 7 (mean latency at SS 311.6
+       against 260.9 ps), and ``ring_clk`` 344 buffers against 148.
+     - low
+     - Trees built alone on copies of P1's placed database show the
+       ``ring_clk`` growth to be the tree builder splitting the leaves of
+       the 16-register camera entry gates, which small changes of the
+       placement set off or not, in R14's and D2's databases too. A
+       parity-only step that gives each such gate one placed leaf buffer
+       brought ``ring_clk`` to 171 buffers on a copy, but it is not in
+       P1. Both trees meet every clock check of F33 (skew 17.2 ps), and
+       the extra ``ring_clk`` buffers run at 100 MHz.
+     - ``make parity-clock-trees``; the tree experiments of the run
+       record, section 2; the sign-off ``clocks`` check (F33)
+   * -
+     - Two mutants of the parity logic survived the first mutant check:
+       the check of one group of port 0 in column 3 stuck off (3), and
+       the clear request falling before its acknowledge (20).
+     - medium
+     - The parity run reads every single-group mask by each port alone
+       in every bank, and writes a clear while ``clk`` is stopped, which
+       the Interface Specification now allows (sections 3.1 and 12.4).
+       Both mutants fail the run, and all 30 drawn mutants are caught.
+     - the sign-off ``mutants`` check of the derivative (commit
+       ``66da689``, out of run F33's commit)
+   * - PAR-1
+     - A parity run judged only by its figure passes a mutant that stops
+       the error counter, or a netlist that lost one group's check.
+     - high
+     - The parity run compares STATUS bit 5, PARITY_COUNT and
+       PARITY_FIRST with the model at every read-back and fails on any
+       mismatch; the figure is only the record.
+     - the parity run; the mutant check of the derivative
+   * - PAR-2
+     - A figure of errors reported over errors planted falls below 100
+       as soon as the 8-bit counter saturates, so the goal of exactly 100
+       cannot be met by a run that tests saturation.
+     - high
+     - ``parity_detected_pct`` is 100 times the read-backs that equal the
+       model's values, saturated where the counter saturates, over all
+       read-backs.
+     - the goal ``bench_parity_detected_pct`` (100 in F33)
+   * - CDC-1
+     - Errors arise in the compute domain while STATUS and its
+       write-1-to-clear live in the ring domain, so a clear without a
+       commit never re-arms the record, and a clear meeting an error has
+       no defined outcome across asynchronous clocks.
+     - high
+     - The error state lives in the compute domain. The ring reads a
+       held snapshot through a request and acknowledge of its own, and
+       the clear crosses by another, with the meeting of a clear and
+       errors given in ``clk`` cycles (Interface Specification, section
+       12.4). Both crossings are declared in the sign-off configuration.
+     - the parity run's clear meeting errors; the sign-off ``crossings``
+       check (F33)
+   * - INJ-1
+     - A mask driven straight from a ring register, or through bit
+       synchronizers, plants errors in words that depend on crossing
+       timing, so the model cannot name the expected count.
+     - high
+     - The mask is a configuration register, committed with the copy and
+       taken by each load at its descriptor. A ring reset alone leaves
+       the compute copy planting until the next commit (Interface
+       Specification, section 12.5).
+     - the parity run, its ring reset step
+   * - OPT-1
+     - A configuration package constant choosing the banks' macros needs
+       a generate block, which renames the grades' macro instances, so
+       R14, G5 and D3 would no longer rebuild byte for byte.
+     - high
+     - The option is the define ``DSA_PARITY``, which only the
+       derivative's design file and flow set; the derivative's own logic
+       lies in ``rtl/parity/``. Without the define the preprocessed
+       sources equal the release 1.5 sources, and the three layouts
+       rebuild byte for byte.
+     - the release runs of release 1.6, each rebuilding its layout byte
+       for byte
