@@ -817,14 +817,17 @@ every check, as do the project's own checks on it.
        buffers in 9 levels against 868 in 7 (mean latency at SS 311.6
        against 260.9 ps), and ``ring_clk`` 344 buffers against 148.
      - low
-     - Trees built alone on copies of P1's placed database show the
-       ``ring_clk`` growth to be the tree builder splitting the leaves of
-       the 16-register camera entry gates, which small changes of the
-       placement set off or not, in R14's and D2's databases too. A
-       parity-only step that gives each such gate one placed leaf buffer
-       brought ``ring_clk`` to 171 buffers on a copy, but it is not in
-       P1. Both trees meet every clock check of F33 (skew 17.2 ps), and
-       the extra ``ring_clk`` buffers run at 100 MHz.
+     - Trees built alone on copies of P1's placed database trace the
+       ``clk`` depth to the 50 ps macro clock lead, which P1's tree meets
+       by delaying every register instead of tapping the macro gates
+       high, partly because each bank gate now drives two macro pins; and
+       the ``ring_clk`` growth to the tree builder splitting the leaves
+       of the 16-register camera entry gates, which small changes set off
+       or not, in R14's and D2's databases too. A parity-only step that
+       gives each such gate one placed leaf buffer brought ``ring_clk``
+       to 171 buffers on a copy, but it is not in P1, and no fix of the
+       ``clk`` depth held. Both trees meet every clock check of F33 (skew
+       17.2 ps).
      - ``make parity-clock-trees``; the tree experiments of the run
        record, section 2; the sign-off ``clocks`` check (F33)
    * -
