@@ -538,7 +538,7 @@ the run or check that covers it.
      - A gate on the wrong macro pin or a swapped enable changes the
        function only in cycles that the bench may not reach.
      - medium
-     - eqcheck proves the synthesized and final netlists of both grades
+     - The equivalence check proves the synthesized and final netlists of both grades
        equal to the RTL, through the gates.
      - ``make equivalence`` and ``make grade-equivalence``; the sign-off
        ``equiv`` check (F20, F21)

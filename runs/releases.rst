@@ -15,7 +15,8 @@ of its releases is a commit.
 Checking a release out and running ``make signoff SIGNOFF_ARGS=--release``
 from an empty ``build/`` rebuilds it and signs it off again, and from
 release 1.3 on ``make grade-signoff SIGNOFF_ARGS=--release`` does the same
-for the 1.1 GHz grade.
+for the 1.1 GHz grade, and from releases 1.5 and 1.6 ``make
+compact-signoff`` and ``make parity-signoff`` for the derivatives.
 An older release commit checked out beside the present lock fails
 sign-off's lock check, since the lock now holds the bench and the grade's
 limits, so release 1.2's layout is signed off again at release 1.3.
@@ -28,6 +29,9 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
+1.6      ``b75d303``  P1 (bank parity       F34, F35, F36,     P1: +54.6 ps, +8.5 ps, 54.7 mW,
+                      derivative), R14,     F37                47,998 cells (F33). R14, G5, D3:
+                      G5, D3                                   as release 1.5
 1.5      ``763c52f``  D3 (compact           F28, F29, F30      D3: +55.6 ps, +8.5 ps, 46.8 mW,
                       derivative), R14,                        46,700 cells (F27). R14, G5: as
                       G5                                       release 1.4
@@ -47,8 +51,8 @@ Release  Commit       Layouts               Release runs       Main figures
 
 The release runs, with the sign-off lines of each, are in Run Record:
 Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18), and in
-section 3.3 for release 1.4 (F22 to F25), and in section 2.3 for release 1.5
-(F28 to F30).
+section 4.3 for release 1.4 (F22 to F25), in section 3.3 for release 1.5
+(F28 to F30) and in section 2.3 for release 1.6 (F34 to F37).
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
 SDC) are built by ``make views`` and are not committed.
@@ -68,10 +72,125 @@ Each fails on a planted bad input, entered as a fault of the sign-off
 configuration or, for the ring mutants, as a mutant that changes only a
 comment.
 
-2. Release 1.5
+2. Release 1.6
 ==============
 
-2.1 The compact derivative
+2.1 The bank parity derivative
+------------------------------
+
+Release 1.6 adds ``taranto_dsa_parity``, the 1.0 GHz grade's function
+with even parity on every feature bank word, each bank built from two
+``fakeram7_256x34`` macros, in the grade's outline and with release 1.2's
+pins, so that it takes the 1.0 GHz grade's slot (Taranto-DSA
+Specification, section 15).
+It is built from the same RTL with the define ``DSA_PARITY``, set only by
+its design file ``design_parity.json`` and its flow, and its own logic
+lies in ``rtl/parity/``; without the define the preprocessed sources are
+those of release 1.5.
+Its layout P1 is made by ``make parity-gds`` in ``build/parity`` with
+its own plan, in which each bank's two halves face a channel of their
+own, and with every clock gate set beside its registers before the tree.
+Run Record: The Bank Parity Derivative gives the plan, the layout and
+the runs, and the design review row DR-27 the risks and the faults of
+the plan's review.
+The bench keeps the grade's eleven runs, which give the same outputs in
+the same cycles on the derivative, and adds a parity run; four grade
+cases are copied for the derivative with ID and one written value
+changed (``tests/cases/parity_copies/README.rst``).
+R14, G5 and D3 are not laid out again.
+
+2.2 Sign-off
+------------
+
+F33, the whole sign-off of P1 with ``--record`` on commit ``9507ce3``,
+ended ``SIGNOFF PASS taranto_dsa_parity: 28 passed``, and every own check
+passed after it.
+It ran in a clone outside the workspace that holds the lock, so its lock
+check had nothing to compare.
+The next table gives P1 against R14.
+
+==========================  ============  ============
+Figure                      R14 (F21)     P1 (F33)
+==========================  ============  ============
+macros                      10            18
+utilization, routed         54.6%         57.4%
+setup slack at SS           +59.7 ps      +54.6 ps
+hold slack at FF            +4.3 ps       +8.5 ps
+power on the workload       46.58 mW      54.67 mW
+workload energy             663.2 nJ      783.8 nJ
+energy goal                 834 nJ        800 nJ
+static drop, VDD and VSS    2.06, 1.55%   2.33, 1.68%
+placed cells                46,543        47,998
+``clk`` skew (own bound)    69.4 ps       66.6 ps
+``clk`` tree buffers        868           945
+``ring_clk`` tree buffers   148           344
+==========================  ============  ============
+
+Its mutant check left mutants 3 and 20 of the parity logic alive, and
+commit ``66da689`` extends the parity run so that both fail; the release
+run is the first whole sign-off with that bench.
+
+2.3 Release runs
+----------------
+
+Release 1.6 is commit ``b75d303``.
+Four fresh clones of it, each with an empty ``build/``, were built to GDS
+and views side by side, and then signed off one after the other with
+``SIGNOFF_ARGS=--release``, as the next table gives.
+
+======  ============  ==========================  ==========================  =======
+Run     Layout        Command                     Result                      Time
+======  ============  ==========================  ==========================  =======
+F34     P1            ``make parity-signoff``     SIGNOFF PASS, 30 passed;    30 min
+                                                  P1 ``358171e56038``
+F35     R14           ``make signoff``            SIGNOFF PASS, 30 passed;    31 min
+                                                  R14 ``2558bf5a763e``
+F36     G5            ``make grade-signoff``      SIGNOFF PASS, 30 passed;    30 min
+                                                  G5 ``ab420986e687``
+F37     D3            ``make compact-signoff``    SIGNOFF PASS, 30 passed;    23 min
+                                                  D3 ``dfa09fcc94d3``
+======  ============  ==========================  ==========================  =======
+
+The builds to GDS and views took 12 minutes for the parity derivative,
+11 for the 1.0 GHz grade, 10 for the 1.1 GHz grade and 18 for the compact
+derivative, side by side, and gave P1, R14, G5 and D3 byte for byte.
+Every own check passed after each sign-off (scan shift, four-state,
+equivalence, layout targets, spares, floorplan, flow checks, the LEF
+against release 1.2's or the compact plan, the views' test top, and the
+ring mutants for the 1.0 GHz grade, 22 caught), and the planted faults
+were all caught (13, 12, 9 and 13).
+The parity derivative's mutant check caught all 30 drawn mutants and 16
+of 20 control mutants.
+CI passed on ``971886c``, whose files differ from the release commit's in
+documents, records, the tools' README and a report script, from a fresh
+clone with an empty ``HOME`` in 15 minutes (``ci: 26 passed, 0 failed``),
+run at low priority beside F34.
+
+2.4 Open at release 1.6
+-----------------------
+
+The items of release 1.5 stay open (section 3.4), with these additions.
+
+* The parity derivative's trees are deeper than R14's: ``clk`` by two
+  levels and about 50 ps of latency, traced to the macro clock lead, and
+  ``ring_clk`` by 196 buffers, traced to the tree builder's split of the
+  camera entry gates' leaves. A step that fixes the ring leaves was shown
+  on a copy and is not in P1, and no fix of the ``clk`` depth held.
+* Why the parity derivative's hold repair places 100 more cells on the
+  bank write data than R14's was not established.
+* The parity check does not cover the gather crossbar, the corner
+  registers, the lanes or the context macros (Taranto-DSA Specification,
+  section 15.2).
+* The bench cannot force both ports to read planted words in one cycle,
+  so the first-error record's choice of the lowest port in one cycle is
+  shown by the RTL author's own reference check and not by the bench; a
+  second clear queued behind one in flight, and its drop by the ring
+  reset, are not run by the bench either.
+
+3. Release 1.5
+==============
+
+3.1 The compact derivative
 --------------------------
 
 Release 1.5 adds ``taranto_dsa_compact``, the 1.0 GHz grade's RTL, clocks,
@@ -91,7 +210,7 @@ The own checks and planted faults read their targets per configuration,
 and the grades' checks and faults print as before.
 R14 and G5 are not laid out again.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 F27, the whole sign-off of D3 with ``--record`` on commit ``4674d27``,
@@ -119,7 +238,7 @@ F26, the first whole run, on layout D2, failed on three pins of one
 pass-through scan net over the slew limit at SS, which the routed repair
 of D3 fixes with one buffer.
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 Release 1.5 is commit ``763c52f``.
@@ -153,10 +272,10 @@ Commit ``220683e`` then takes pytest from the system's packages, since
 pip refuses to install into an externally managed system Python, and CI
 passed there in 8 minutes.
 
-2.4 Open at release 1.5
+3.4 Open at release 1.5
 -----------------------
 
-The items of release 1.4 stay open (section 3.4), with these changes and
+The items of release 1.4 stay open (section 4.4), with these changes and
 additions.
 
 * The deeper tree of G5 is traced, by trees built alone on its placed
@@ -169,10 +288,10 @@ additions.
 * The derivative cannot take the grades' slot, since none of its pins
   stands at release 1.2's places.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Power recovery
+4.1 Power recovery
 ------------------
 
 Release 1.4 gates the clock of each of the ten SRAM macros by the cycles
@@ -200,7 +319,7 @@ first placement of R14 left a projection cell 20.6 um from every cluster
 Release 1.2's metal patch, its scripts and layout R13 stay at commit
 ``5190980``.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The next table gives each grade against its release 1.3 layout, from the
@@ -226,7 +345,7 @@ clock gates                 205           217           205           217
 ``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
 ==========================  ============  ============  ============  ============
 
-3.3 Release runs
+4.3 Release runs
 ----------------
 
 Release 1.4 is commit ``458b257``.
@@ -258,7 +377,7 @@ sign-off reads.
 CI passed on ``458b257`` from a fresh clone with an empty ``HOME`` in 8.4
 minutes (``ci: 14 passed, 0 failed``), and on ``7f79400`` in 8.6 minutes.
 
-3.4 Open at release 1.4
+4.4 Open at release 1.4
 -----------------------
 
 These items stay open at release 1.4.
@@ -282,16 +401,16 @@ These items stay open at release 1.4.
   would save about 0.86 mW (11 nJ). The cause was not found (Run Record:
   Power, section 3.2).
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Release runs
+5.1 Release runs
 ----------------
 
 Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
 which stays release 1.2's layout R13 with its figures.
 Release 1.3 is commit ``c4f7157``.
-The grade's whole sign-off F14 passed on commit ``27cda56`` (section 3.2).
+The grade's whole sign-off F14 passed on commit ``27cda56`` (section 5.2).
 Both grades were rebuilt and signed off from the release commit, one
 release run after the other, each from a fresh clone with an empty
 ``build/``.
@@ -317,7 +436,7 @@ CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
 13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
 on ``e43b2be`` alone in 15.0 minutes.
 
-4.2 The 1.1 GHz grade
+5.2 The 1.1 GHz grade
 ---------------------
 
 The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
@@ -357,7 +476,7 @@ The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
 ``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
 run by ``make grade-signoff``.
 
-4.3 The grades compared
+5.3 The grades compared
 -----------------------
 
 The next table gives what differs between the grades (Run Record: The
@@ -380,7 +499,7 @@ final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
 
 Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
 
-4.4 Open at release 1.3
+5.4 Open at release 1.3
 -----------------------
 
 These items stay open at release 1.3.
@@ -410,10 +529,10 @@ These items stay open at release 1.3.
   R12's cells. The grade's own cells are placed to them, and no pin was
   moved for the grade's sake.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Layout R13
+6.1 Layout R13
 --------------
 
 Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
@@ -460,7 +579,7 @@ of ``5190980``.
 On the later bench, sign-off's design, bench, coverage, mutants and
 gate-level checks passed again on R13 (run F12), and so did CI.
 
-5.2 The metal patch
+6.2 The metal patch
 -------------------
 
 The ring node's STATUS bit 4 is set once for each run of valid words
@@ -507,7 +626,7 @@ final DEF, marks the used spares.
 ``make views-compare`` compares the LEF and the Liberty arcs of the views
 with R12's.
 
-5.3 Changes from release 1.1
+6.3 Changes from release 1.1
 ----------------------------
 
 The next table gives what changed from release 1.1.
@@ -525,7 +644,7 @@ LEF                       V4                          identical to V4
 ``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
 ========================  ==========================  ==========================
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
@@ -559,7 +678,7 @@ Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
   Counts, section 3 defines them.
   The tree of R12 is one buffer level deeper than R10's.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
@@ -577,7 +696,7 @@ Its layout places the pass-through stages in bands along their own edges,
 as the plan places them, and holds their bus to M6 and M7 (Run Record:
 Clock Tree, Hold and Route Closure).
 
-8. RTL freeze
+9. RTL freeze
 =============
 
 The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.

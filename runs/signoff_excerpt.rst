@@ -281,7 +281,7 @@ G5.
 its configuration freezes nothing.
 
 The release runs F24 and F25 ran on the release commit ``458b257`` with
-``--release``, each from a fresh clone (Taranto-DSA Releases, section 3.3).
+``--release``, each from a fresh clone (Taranto-DSA Releases, section 4.3).
 F24, the 1.1 GHz grade, ended:
 
 .. code-block:: text
@@ -309,3 +309,30 @@ on one planted fault alone:
 
    FAIL  faults       8 of 9 items passed, 94 s
            fail core_widened: the command exited with 2 and did not print 'FAIL  start utilization 47.0%'
+
+7. The bank parity derivative
+=============================
+
+F34, the release run of the parity derivative on the release 1.6 commit
+``b75d303`` from a fresh clone with ``--release``, rebuilt P1 byte for
+byte (``358171e56038``) and ended as below (Taranto-DSA Releases,
+section 2.3).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  crossings    8 of 8 items passed, 182 s
+   PASS  slack        36 of 36 items passed, 280 s
+   PASS  gatesim      24 of 24 items passed, 593 s
+   PASS  mutants      2 of 2 items passed, 704 s
+   PASS  ir           2 of 2 items passed, 745 s
+   PASS  clocks       16 of 16 items passed, 1434 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 122 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS taranto_dsa_parity: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its mutant check caught all 30 drawn mutants and 16 of 20 control
+mutants, the drop was 2.33% on VDD and 1.68% on VSS, and the goals read
+783.79 nJ of workload energy (at most 800) and a
+``parity_detected_pct`` of 100.
