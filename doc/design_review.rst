@@ -776,7 +776,7 @@ The next table gives the change as the first row of DR-27, its risks
 below it, and then the faults that the review of its plan found (PAR-1,
 PAR-2, CDC-1, INJ-1 and OPT-1), each with the run, test or commit that
 covers it.
-P1 is the derivative's layout, and its whole sign-off run F33 passes
+B1 is the derivative's layout, and its whole sign-off run F33 passes
 every check, as do the project's own checks on it.
 
 .. list-table::
@@ -798,7 +798,7 @@ every check, as do the project's own checks on it.
      - Each bank's halves face a channel of their own, 9.754 µm wide, the
        narrowest that gives each facing pin R14's share of vertical
        tracks; the bank block is 122.55 µm wide and the west region's
-       cells are planned at 51.3% of its free area. P1 starts at 54.0%
+       cells are planned at 51.3% of its free area. B1 starts at 54.0%
        and ends at 57.4% after routing, with no global-route overflow.
      - the plan (Run Record: The Bank Parity Derivative, section 1);
        ``make parity-check``, ``make parity-layout-targets``; F33
@@ -808,24 +808,24 @@ every check, as do the project's own checks on it.
      - high
      - The check registers take the macro outputs beside the column
        select, and nothing is added in front of the corner registers or
-       in the crossbar. In P1 every path class meets timing at SS, and
+       in the crossbar. In B1 every path class meets timing at SS, and
        F33 reads +54.6 ps of setup slack and +8.5 ps of hold slack.
-     - path classes of P1 (Run Record: The Bank Parity Derivative,
+     - path classes of B1 (Run Record: The Bank Parity Derivative,
        section 2); the sign-off ``slack`` check (F33)
    * -
      - The derivative's clock trees are deeper than R14's: ``clk`` 945
        buffers in 9 levels against 868 in 7 (mean latency at SS 311.6
        against 260.9 ps), and ``ring_clk`` 344 buffers against 148.
      - low
-     - Trees built alone on copies of P1's placed database trace the
-       ``clk`` depth to the 50 ps macro clock lead, which P1's tree meets
+     - Trees built alone on copies of B1's placed database trace the
+       ``clk`` depth to the 50 ps macro clock lead, which B1's tree meets
        by delaying every register instead of tapping the macro gates
        high, partly because each bank gate now drives two macro pins; and
        the ``ring_clk`` growth to the tree builder splitting the leaves
        of the 16-register camera entry gates, which small changes set off
        or not, in R14's and D2's databases too. A parity-only step that
        gives each such gate one placed leaf buffer brought ``ring_clk``
-       to 171 buffers on a copy, but it is not in P1, and no fix of the
+       to 171 buffers on a copy, but it is not in B1, and no fix of the
        ``clk`` depth held. Both trees meet every clock check of F33 (skew
        17.2 ps).
      - ``make parity-clock-trees``; the tree experiments of the run

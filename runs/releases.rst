@@ -29,7 +29,7 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
-1.6      ``b75d303``  P1 (bank parity       F34, F35, F36,     P1: +54.6 ps, +8.5 ps, 54.7 mW,
+1.6      ``b75d303``  B1 (bank parity       F34, F35, F36,     B1: +54.6 ps, +8.5 ps, 54.7 mW,
                       derivative), R14,     F37                47,998 cells (F33). R14, G5, D3:
                       G5, D3                                   as release 1.5
 1.5      ``763c52f``  D3 (compact           F28, F29, F30      D3: +55.6 ps, +8.5 ps, 46.8 mW,
@@ -87,7 +87,7 @@ It is built from the same RTL with the define ``DSA_PARITY``, set only by
 its design file ``design_parity.json`` and its flow, and its own logic
 lies in ``rtl/parity/``; without the define the preprocessed sources are
 those of release 1.5.
-Its layout P1 is made by ``make parity-gds`` in ``build/parity`` with
+Its layout B1 is made by ``make parity-gds`` in ``build/parity`` with
 its own plan, in which each bank's two halves face a channel of their
 own, and with every clock gate set beside its registers before the tree.
 Run Record: The Bank Parity Derivative gives the plan, the layout and
@@ -102,15 +102,15 @@ R14, G5 and D3 are not laid out again.
 2.2 Sign-off
 ------------
 
-F33, the whole sign-off of P1 with ``--record`` on commit ``9507ce3``,
+F33, the whole sign-off of B1 with ``--record`` on commit ``9507ce3``,
 ended ``SIGNOFF PASS taranto_dsa_parity: 28 passed``, and every own check
 passed after it.
 It ran in a clone outside the workspace that holds the lock, so its lock
 check had nothing to compare.
-The next table gives P1 against R14.
+The next table gives B1 against R14.
 
 ==========================  ============  ============
-Figure                      R14 (F21)     P1 (F33)
+Figure                      R14 (F21)     B1 (F33)
 ==========================  ============  ============
 macros                      10            18
 utilization, routed         54.6%         57.4%
@@ -141,8 +141,8 @@ and views side by side, and then signed off one after the other with
 ======  ============  ==========================  ==========================  =======
 Run     Layout        Command                     Result                      Time
 ======  ============  ==========================  ==========================  =======
-F34     P1            ``make parity-signoff``     SIGNOFF PASS, 30 passed;    30 min
-                                                  P1 ``358171e56038``
+F34     B1            ``make parity-signoff``     SIGNOFF PASS, 30 passed;    30 min
+                                                  B1 ``358171e56038``
 F35     R14           ``make signoff``            SIGNOFF PASS, 30 passed;    31 min
                                                   R14 ``2558bf5a763e``
 F36     G5            ``make grade-signoff``      SIGNOFF PASS, 30 passed;    30 min
@@ -153,7 +153,7 @@ F37     D3            ``make compact-signoff``    SIGNOFF PASS, 30 passed;    23
 
 The builds to GDS and views took 12 minutes for the parity derivative,
 11 for the 1.0 GHz grade, 10 for the 1.1 GHz grade and 18 for the compact
-derivative, side by side, and gave P1, R14, G5 and D3 byte for byte.
+derivative, side by side, and gave B1, R14, G5 and D3 byte for byte.
 Every own check passed after each sign-off (scan shift, four-state,
 equivalence, layout targets, spares, floorplan, flow checks, the LEF
 against release 1.2's or the compact plan, the views' test top, and the
@@ -175,7 +175,7 @@ The items of release 1.5 stay open (section 3.4), with these additions.
   levels and about 50 ps of latency, traced to the macro clock lead, and
   ``ring_clk`` by 196 buffers, traced to the tree builder's split of the
   camera entry gates' leaves. A step that fixes the ring leaves was shown
-  on a copy and is not in P1, and no fix of the ``clk`` depth held.
+  on a copy and is not in B1, and no fix of the ``clk`` depth held.
 * Why the parity derivative's hold repair places 100 more cells on the
   bank write data than R14's was not established.
 * The parity check does not cover the gather crossbar, the corner

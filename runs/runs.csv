@@ -79,10 +79,14 @@ F30,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grad
 F31,rtl,13cdab93b9f5,ir study,,,,,,,46700,0.687,,sign-off's ir check alone on D3 with the feed points at the pad offset that leaves the fewest pads (origin 7.5 4.0 um: 8 VDD and 8 VSS pads) from a study copy of the configuration: drop VDD 1.27% VSS 0.93%,D3
 F32,rtl,13cdab93b9f5,ir study,,,,,,,46543,0.546,,sign-off's ir check alone on R14 with the feed points at its offset of the fewest pads (origin 32.5 16.5 um: 8 VDD and 10 VSS pads) from a study copy of the configuration: drop VDD 1.53% VSS 1.61%,R14
 E2,rtl,13cdab93b9f5,final,50.7,0.0,8.9,0,0,8134.3,46700,0.687,7.2,trial of the routed slew and load repair on a copy of D2's build while F26 read D2: D2's stages rebuilt byte for byte (route DEF af26f20d49ad) and one buffer fixed the three slew misses (flow extraction 337.7 ps before at SS); the step then went into the flow as D3,D2
-V1,rtl,13cdab93b9f5,final,,,,,,,,,,rebuild of the three released layouts in a clone with the derivative's shared flow and RTL edits (define blocks only): R14 2558bf5a763e, G5 ab420986e687 and D3 dfa09fcc94d3 byte for byte; netlists 13cdab93b9f5 and 4ed8b6a61d2c,R14
-P1,rtl,69ca100b3753,final,50.1,0.0,8.7,0,0,8485.2,47998,0.574,4.3,parity derivative's layout in R14's outline with release 1.2's pins: 16 bank macros of 256x34 in facing pairs with a 9.754 um channel a bank; density 0.62; every clock gate beside its registers before the tree; no global-route overflow (tightest 120%); clk tree 945 buffers in 9 levels and ring_clk 344 against R14's 868 in 7 and 148; final.def 358171e56038,R14
-F33,rtl,69ca100b3753,signoff,54.6,0.0,8.5,,0,8321.8,47998,0.574,4.3,whole sign-off of P1 with --record on commit 9507ce3 in a clone: SIGNOFF PASS (28 passed; lock not applicable outside the workspace); power 54.67 mW and 783.8 nJ (goal at most 800); drop VDD 2.33% VSS 1.68%; parity_detected_pct 100; mutants 28 of 30 (3 and 20 survived; tests of 66da689 catch them); own checks pass,P1
-F34,rtl,69ca100b3753,release,54.6,0.0,8.5,,0,8321.8,47998,0.574,4.3,parity derivative's release run on commit b75d303 (release 1.6) from a fresh clone built to GDS beside the other three clones: P1 rebuilt byte for byte (358171e56038); SIGNOFF PASS (30 passed) with lock; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (783.79 nJ; parity_detected_pct 100); own checks pass; 30 min after a 12 min build,P1
+V1,rtl,13cdab93b9f5,final,,,,,,,,,rebuild of the three released layouts in a clone with the derivative's shared flow and RTL edits (define blocks only): R14 2558bf5a763e, G5 ab420986e687 and D3 dfa09fcc94d3 byte for byte; netlists 13cdab93b9f5 and 4ed8b6a61d2c,R14
+B1,rtl,69ca100b3753,final,50.1,0.0,8.7,0,0,8485.2,47998,0.574,4.3,parity derivative's layout in R14's outline with release 1.2's pins: 16 bank macros of 256x34 in facing pairs with a 9.754 um channel a bank; density 0.62; every clock gate beside its registers before the tree; no global-route overflow (tightest 120%); clk tree 945 buffers in 9 levels and ring_clk 344 against R14's 868 in 7 and 148; final.def 358171e56038,R14
+F33,rtl,69ca100b3753,signoff,54.6,0.0,8.5,,0,8321.8,47998,0.574,4.3,whole sign-off of B1 with --record on commit 9507ce3 in a clone: SIGNOFF PASS (28 passed; lock not applicable outside the workspace); power 54.67 mW and 783.8 nJ (goal at most 800); drop VDD 2.33% VSS 1.68%; parity_detected_pct 100; mutants 28 of 30 (3 and 20 survived; tests of 66da689 catch them); own checks pass,B1
+F34,rtl,69ca100b3753,release,54.6,0.0,8.5,,0,8321.8,47998,0.574,4.3,parity derivative's release run on commit b75d303 (release 1.6) from a fresh clone built to GDS beside the other three clones: B1 rebuilt byte for byte (358171e56038); SIGNOFF PASS (30 passed) with lock; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (783.79 nJ; parity_detected_pct 100); own checks pass; 30 min after a 12 min build,B1
 F35,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit b75d303 (release 1.6) from a fresh clone: R14 rebuilt byte for byte (2558bf5a763e); SIGNOFF PASS (30 passed) with lock; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 31 min after an 11 min build,R14
 F36,rtl,4ed8b6a61d2c,release,54.6,0.0,7.3,,0,8330.1,49442,0.558,8.1,1.1 GHz grade's release run on commit b75d303 (release 1.6) from a fresh clone: G5 rebuilt byte for byte (ab420986e687); SIGNOFF PASS (30 passed) with lock; faults 9 of 9; record 17 of 17; goals 6 of 6; own checks pass; 30 min after a 10 min build,G5
 F37,rtl,13cdab93b9f5,release,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,compact derivative's release run on commit b75d303 (release 1.6) from a fresh clone: D3 rebuilt byte for byte (dfa09fcc94d3); SIGNOFF PASS (30 passed) with lock; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 23 min after an 18 min build,D3
+Q9,rtl,69ca100b3753,signoff,,,,,,,,,,partial sign-off of the parity derivative (--only lock design bench coverage mutants) on the RTL of ece381a: pass; mutants 28 of 30 with 3 and 20 of the parity logic surviving; the parity run was then extended,B1
+Q10,rtl,69ca100b3753,signoff,54.6,0.0,8.5,,,,47998,,,partial sign-off of B1 (--only slack electrical): both pass; the whole sign-off F33 followed,B1
+Q11,rtl,69ca100b3753,signoff,,,,,,,,,,partial sign-off of the parity derivative (--only lock design bench coverage mutants) with the bench of 66da689: pass; mutants 30 of 30 and control 16 of 20,B1
+Q12,rtl,69ca100b3753,signoff,,,,,,,47998,,,partial sign-off of B1 (--only bench gatesim) with the bench of 66da689 and its stopped clock: both pass (gatesim 24 of 24),B1

@@ -314,7 +314,7 @@ on one planted fault alone:
 =============================
 
 F34, the release run of the parity derivative on the release 1.6 commit
-``b75d303`` from a fresh clone with ``--release``, rebuilt P1 byte for
+``b75d303`` from a fresh clone with ``--release``, rebuilt B1 byte for
 byte (``358171e56038``) and ended as below (Taranto-DSA Releases,
 section 2.3).
 
