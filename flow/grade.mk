@@ -35,6 +35,9 @@ export CLK_PERIOD_PS := 909
 
 # The hand-off views name the grade's period in their SDCs.
 VIEW_PERIOD_PS = $(CLK_PERIOD_PS)
+
+# Its own steps around the clock tree
+COMPACT_CTS_FILES := flow/clock_leaves.tcl flow/ring_gates.tcl flow/ring_leaves.tcl flow/macro_branch.tcl
 else ifeq ($(GRADE),compact)
 GRADE_VARIANT  := compact
 FLOW_BUILD     := build/compact
@@ -85,7 +88,8 @@ PARITY_DIE_HEIGHT := 116.1
 PARITY_BANK_CHANNEL := 9.72
 
 # Its own steps ahead of the clock tree
-COMPACT_CTS_FILES := flow/clock_gates.tcl flow/ring_gates.tcl
+COMPACT_CTS_FILES := flow/clock_leaves.tcl flow/clock_gates.tcl flow/ring_gates.tcl flow/ring_leaves.tcl \
+                     flow/macro_branch.tcl
 else
 $(error GRADE is 1000, 1100, compact or parity, not $(GRADE))
 endif
@@ -121,6 +125,10 @@ else ifeq ($(GRADE),parity)
 PLAN_DIR    = $(FLOW_BUILD)/plan
 GRADE_PINS  = $(RELEASE_PINS)
 GRADE_CONFIG = flow/parity_config.mk
+else ifeq ($(GRADE),1100)
+PLAN_DIR    = $(BASE_BUILD)/plan
+GRADE_PINS  = $(RELEASE_PINS)
+GRADE_CONFIG = flow/g1100_config.mk
 else
 PLAN_DIR    = $(BASE_BUILD)/plan
 GRADE_PINS  = $(RELEASE_PINS)

@@ -40,4 +40,16 @@ export PLACE_DENSITY = 0.62
 # gates alone, first placements at densities of 0.60 and 0.62 gave clk
 # trees of 1,003 and 1,389 buffers and 2,332 and 2,599 hold buffers; with
 # every gate moved, 962 and 945, and 2,062 and 2,239 (R14: 868 and 2,274).
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
+export CLOCK_GATE_STEP = clock_gates.tcl
+export PRE_CTS_TCL     = $(FLOW_DIR)/clock_leaves.tcl
+
+# Built with the macro clock lead, the tree met it by delaying every
+# register (B1: 9 levels, 116 single-load buffers, 50 ps more latency than
+# R14), and the builder split the camera entry gates' leaves (344 ring_clk
+# buffers). The tree is built with no lead, and flow/macro_branch.tcl then
+# moves each macro clock gate up the tree to the arrival that gives its
+# macro pins the 50 ps lead. Each compact ring gate gets one leaf buffer
+# kept out of the builder (flow/ring_leaves.tcl).
+export MACRO_CLOCK_LEAD   = 0
+export MACRO_BRANCH_LEAD  = 50
+export POST_CTS_TCL       = $(FLOW_DIR)/macro_branch.tcl
