@@ -130,9 +130,11 @@ max = 26960
 figure = "bench_cycles"
 max = 12251
 
+# clock tree recovery: at least 8.6 nJ less than the 686.6 nJ of layout G5
+# (run F20), about half of what a tree like the 1.0 GHz grade's would save
 [[goal]]
 figure = "workload_energy_nj"
-max = 849
+max = 678
 
 [[goal]]
 figure = "workload_ns"

@@ -118,15 +118,16 @@ figure = "die_area_um2"
 min = 26950
 max = 26960
 
-# same cycles as the 1.0 GHz grade, the whole workload run timed for power,
-# and at most 800 nJ on it with the second macro of each bank
+# same cycles as the 1.0 GHz grade and the whole workload run timed for power
 [[goal]]
 figure = "bench_cycles"
 max = 12252
 
+# clock tree recovery: at least 2.8 nJ less than the 783.8 nJ of layout B1
+# (run F33), about half of what its deeper clk tree costs
 [[goal]]
 figure = "workload_energy_nj"
-max = 800
+max = 781
 
 [[goal]]
 figure = "workload_ns"
