@@ -410,6 +410,11 @@ spare-check:
 CLOCK_TREES     ?= $(CHECKS)/clock_trees
 CLOCK_TREES_ODB ?= 6_final.odb
 
+# The func trees are held to the configuration's targets where these have a
+# [tree] table.
+CLOCK_TREES_TARGETS = $(if $(shell grep -Els '^[[:space:]]*\[[[:space:]]*tree[[:space:]]*[].]' $(LAYOUT_TARGETS)),\
+  --targets $(LAYOUT_TARGETS))
+
 .PHONY: clock-trees
 
 # One session for each mode, since each mode's SDC names its own clocks.
@@ -422,5 +427,5 @@ clock-trees:
 	    NUM_CORES=4 > /dev/null || exit 1; \
 	done
 	python3 scripts/clock_trees.py --name $(GRADE_VARIANT) --func $(CLOCK_TREES)/func.tsv \
-	  --shift $(CLOCK_TREES)/shift.tsv > $(CLOCK_TREES)/clock_trees.txt
-	cat $(CLOCK_TREES)/clock_trees.txt
+	  --shift $(CLOCK_TREES)/shift.tsv $(CLOCK_TREES_TARGETS) > $(CLOCK_TREES)/clock_trees.txt; \
+	  status=$$?; cat $(CLOCK_TREES)/clock_trees.txt; exit $$status

@@ -7,6 +7,7 @@ import argparse
 import re
 import sys
 import textwrap
+import tomllib
 from collections import Counter, defaultdict
 
 parser = argparse.ArgumentParser()
@@ -15,6 +16,7 @@ parser.add_argument("--shift", nargs="+", help="tables of the same layouts in th
 parser.add_argument("--name", required=True, nargs="+", help="name of each layout")
 parser.add_argument("--group-depth", type=int, default=1,
                     help="instance name levels that make a sink group (generate indexes folded below the first)")
+parser.add_argument("--targets", help="layout targets whose [tree] table bounds the func trees of the one layout")
 args = parser.parse_args()
 
 
@@ -26,6 +28,52 @@ if len(args.name) != len(args.func) or (args.shift and len(args.shift) != len(ar
     fail("give one name and one shift table for each func table")
 if args.group_depth < 1:
     fail("--group-depth is at least 1")
+if args.targets and len(args.name) != 1:
+    fail(f"--targets checks one layout, and {len(args.name)} are named")
+
+
+# ----------------------------------------------------------------------------
+# Targets file
+# ----------------------------------------------------------------------------
+
+# Each key bounds one figure of the summary table from above
+LIMITS = {
+    "max_levels":           ("levels of buffers", 0,
+                             lambda tree: max((row["level"] for row in tree.buffers), default=0)),
+    "max_buffers":          ("tree buffers", 0, lambda tree: len(tree.buffers)),
+    "max_above_gates":      ("buffers above clock gates", 0,
+                             lambda tree: sum(row["gates"] == 0 for row in tree.buffers)),
+    "max_single_load":      ("buffers with one load", 0, lambda tree: len(tree.single)),
+    "max_macro_gate_depth": ("depth of macro gates, mean", 2, lambda tree: mean(tree.macro_gate_depths)),
+}
+
+
+def read_targets(path):
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{path}: {error}")
+    if "tree" not in table:
+        fail(f"{path} has no [tree] table")
+    if not isinstance(table["tree"], dict) or not table["tree"]:
+        fail(f"{path}: [tree] names no clock")
+    targets = []
+    for clock, limits in table["tree"].items():
+        if not isinstance(limits, dict) or not limits:
+            fail(f"{path}: tree.{clock} is not a table of limits")
+        for key, limit in limits.items():
+            if key not in LIMITS:
+                fail(f"{path}: tree.{clock}.{key} is not one of {', '.join(LIMITS)}")
+            if isinstance(limit, bool) or not isinstance(limit, (int, float)):
+                fail(f"{path}: tree.{clock}.{key} is not a number")
+            targets.append((clock, key, limit))
+    return targets
+
+
+targets = read_targets(args.targets) if args.targets else []
 
 
 # ----------------------------------------------------------------------------
@@ -156,6 +204,7 @@ class Tree:
             loads[row["parent"]].append(row)
         self.single = [(row, loads[row["name"]][0]) for row in self.buffers if len(loads[row["name"]]) == 1]
         gate_levels = {row["name"].split("/")[0]: row["level"] for row in self.gates}
+        self.macro_gate_depths = [level for gate, level in gate_levels.items() if gate in self.macro_gates]
         self.behind_gate = [row["level"] - gate_levels[row["gate"]] for row in self.flops if row["gates"] > 0]
 
     def buffer_group(self, row):
@@ -285,6 +334,7 @@ rows += [
     summary_row("depth of flops, mean", lambda tree: mean([row["level"] for row in tree.flops]), 2),
     summary_row("depth of macro pins, mean", lambda tree: mean([row["level"] for row in tree.macros]), 2),
     summary_row("depth of clock gates, mean", lambda tree: mean([row["level"] for row in tree.gates]), 2),
+    summary_row("depth of macro gates, mean", lambda tree: mean(tree.macro_gate_depths), 2),
     summary_row("levels of buffers", lambda tree: max((row["level"] for row in tree.buffers), default=0)),
     summary_row("buffer fanout, mean", lambda tree: mean([row["fanout"] for row in tree.buffers]), 1),
     summary_row("buffers with one load", lambda tree: len(tree.single)),
@@ -389,3 +439,28 @@ if pins:
                 fields += [number(gate["level"]), number(row["level"]), number(row["level"] - gate["level"])]
         rows.append(fields)
     say(rst_table(headers, rows))
+
+# ----------------------------------------------------------------------------
+# Target check
+# ----------------------------------------------------------------------------
+
+if targets:
+    name, trees = layouts[0]
+    results = []
+    say()
+    for clock, key, limit in targets:
+        label, places, figure = LIMITS[key]
+        tree = trees.get(clock)
+        value = figure(tree) if tree else None
+        if tree is None:
+            message = f"{name} {clock}: no tree in the func table, {label} at most {limit:,}"
+        elif value is None:
+            message = f"{name} {clock}: no figure for {label}, at most {limit:,}"
+        else:
+            message = f"{name} {clock}: {label} {number(value, places)}, at most {limit:,}"
+        results.append(value is not None and value <= limit)
+        say(f"{'pass' if results[-1] else 'FAIL'}  {message}")
+    passed = sum(results)
+    say(f"{passed} passed, {len(results) - passed} failed")
+    if not all(results):
+        sys.exit(1)
