@@ -90,3 +90,9 @@ Q9,rtl,69ca100b3753,signoff,,,,,,,,,,partial sign-off of the parity derivative (
 Q10,rtl,69ca100b3753,signoff,54.6,0.0,8.5,,,,47998,,,partial sign-off of B1 (--only slack electrical): both pass; the whole sign-off F33 followed,B1
 Q11,rtl,69ca100b3753,signoff,,,,,,,,,,partial sign-off of the parity derivative (--only lock design bench coverage mutants) with the bench of 66da689: pass; mutants 30 of 30 and control 16 of 20,B1
 Q12,rtl,69ca100b3753,signoff,,,,,,,47998,,,partial sign-off of B1 (--only bench gatesim) with the bench of 66da689 and its stopped clock: both pass (gatesim 24 of 24),B1
+G6,rtl,4ed8b6a61d2c,final,49.4,0.0,7.6,0,0,8301.3,48344,0.552,9.5,1.1 GHz grade laid out again from G5's netlist and placement (placed database equal to G5's) with the clock steps of release 1.7: tree built without the macro clock lead; 12 macro clock gates re-tapped on 6 branch buffers 50 ps ahead (pins -1.8 to +7.0 ps off); ring gates beside their registers and 77 ring leaves; clk 1061 buffers in 7 levels (G5 1486 in 12); ring_clk 149 (G5 376); hold buffers at the tree 2173 (G5 3150); no global-route overflow; final DEF 52dc491dd3ad,G5
+F38,rtl,4ed8b6a61d2c,signoff,57.1,0.0,7.4,,0,8176.0,48344,0.552,9.5,whole sign-off of G6 with --record on commit c52869b in the workspace: SIGNOFF PASS (29 passed) with lock 3 of 3; power 51.23 mW and 671.5 nJ (goal at most 678); drop VDD 2.11% VSS 1.38%; clk port registers' mean latency at SS 257.5 ps (G5 396.9); mutants 30 of 30 and control 16 of 20; faults 7 of 7; own checks and views with the LEF check pass; 31 min,G6
+Q13,rtl,4ed8b6a61d2c,signoff,,,,,,,49442,,,partial sign-off of G5 rebuilt from commit 83c26fa (final DEF ab420986e687) (--only power) for the power by group of release 1.7: power 52.39 mW as in F20,G5
+Q14,rtl,69ca100b3753,signoff,,,,,,,47998,,,partial sign-off of B1 rebuilt from commit 83c26fa (final DEF 358171e56038) (--only power) for the power by group of release 1.7: power 54.67 mW as in F33,B1
+B2,rtl,69ca100b3753,final,51.2,0.0,8.9,0,0,8435.0,48038,0.572,5.1,parity derivative laid out again from B1's netlist and placement (placed database equal to B1's) with the clock steps of release 1.7: tree built without the macro clock lead; 12 macro clock gates re-tapped on 9 branch buffers 50 ps ahead (pins -7.8 to +5.3 ps off); every clock gate beside its registers and 78 ring leaves; clk 1061 buffers in 7 levels with 107 above the gates and 32 single-load (B1 945 in 9; 244; 116); ring_clk 164 (B1 344); hold buffers at the tree 2071 (B1 2239); no global-route overflow; final DEF c20ad9082741,B1
+F39,rtl,69ca100b3753,signoff,59.5,0.0,8.8,,0,8271.5,48038,0.572,5.1,whole sign-off of B2 with --record on commit c52869b in the workspace: SIGNOFF PASS (29 passed) with lock 3 of 3; power 54.08 mW and 775.4 nJ (goal at most 781); drop VDD 2.20% VSS 1.74%; clk port registers' mean latency at SS 270.0 ps (B1 311.6); parity_detected_pct 100; mutants 30 of 30 and control 16 of 20; faults 11 of 11; own checks and views with the LEF check pass; 34 min,B2

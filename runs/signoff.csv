@@ -16,19 +16,19 @@ taranto_dsa,timed_endpoints,50962
 taranto_dsa,wire_length_um,462858
 taranto_dsa_1100,bench_cycles,12251
 taranto_dsa_1100,bench_sustained_pct,94
-taranto_dsa_1100,cell_area_um2,8330.09
+taranto_dsa_1100,cell_area_um2,8175.98
 taranto_dsa_1100,core_area_um2,26210.8
 taranto_dsa_1100,die_area_um2,26958.4
 taranto_dsa_1100,excepted_endpoints,8148
 taranto_dsa_1100,exceptions,16
-taranto_dsa_1100,hold_slack_ns,0.00732
+taranto_dsa_1100,hold_slack_ns,0.007384
 taranto_dsa_1100,max_delays_ns,0.909
 taranto_dsa_1100,period_ns,0.909
-taranto_dsa_1100,power_mw,52.3891
-taranto_dsa_1100,setup_slack_ns,0.05461
+taranto_dsa_1100,power_mw,51.2311
+taranto_dsa_1100,setup_slack_ns,0.057145
 taranto_dsa_1100,synth_cells,38611
 taranto_dsa_1100,timed_endpoints,50962
-taranto_dsa_1100,wire_length_um,483215
+taranto_dsa_1100,wire_length_um,472368
 taranto_dsa_compact,bench_cycles,12252
 taranto_dsa_compact,bench_sustained_pct,94
 taranto_dsa_compact,cell_area_um2,8026.16
@@ -48,17 +48,17 @@ taranto_dsa_compact,wire_length_um,463945
 taranto_dsa_parity,bench_cycles,12252
 taranto_dsa_parity,bench_parity_detected_pct,100
 taranto_dsa_parity,bench_sustained_pct,94
-taranto_dsa_parity,cell_area_um2,8321.8
+taranto_dsa_parity,cell_area_um2,8271.53
 taranto_dsa_parity,core_area_um2,26210.8
 taranto_dsa_parity,die_area_um2,26958.4
 taranto_dsa_parity,die_aspect,2
 taranto_dsa_parity,excepted_endpoints,8476
 taranto_dsa_parity,exceptions,16
-taranto_dsa_parity,hold_slack_ns,0.00849
+taranto_dsa_parity,hold_slack_ns,0.008779
 taranto_dsa_parity,max_delays_ns,1
 taranto_dsa_parity,period_ns,1
-taranto_dsa_parity,power_mw,54.6694
-taranto_dsa_parity,setup_slack_ns,0.054626
+taranto_dsa_parity,power_mw,54.0823
+taranto_dsa_parity,setup_slack_ns,0.059461
 taranto_dsa_parity,synth_cells,38966
 taranto_dsa_parity,timed_endpoints,52394
-taranto_dsa_parity,wire_length_um,509946
+taranto_dsa_parity,wire_length_um,507598
