@@ -893,3 +893,107 @@ every check, as do the project's own checks on it.
        rebuild byte for byte.
      - the release runs of release 1.6, each rebuilding its layout byte
        for byte
+
+9. Clock tree recovery
+======================
+
+Release 1.7 lays out the 1.1 GHz grade again as G6 and the bank parity
+derivative as B2, from G5's and B1's netlists and placements, with the
+macro clock gates re-tapped high in the built ``clk`` tree and with one
+leaf buffer under each compact ring clock gate (Run Record: Clock Tree
+Recovery).
+The next table gives the change as the first row of DR-28, its risks
+below it, and then the faults that the review of its plan found (CTR-1 to
+CTR-4), each with the run, test or commit that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-28
+     - G5 and B1 meet the 50 ps macro clock lead by delaying every
+       register through chains of single-load buffers (244 in G5, 116 in
+       B1), so their ``clk`` trees are deeper than R14's (12 and 9 levels
+       against 7) and cost power, OCV margin and hold cells; their
+       ``ring_clk`` trees hold 376 and 344 buffers against 148.
+     - medium
+     - The tree is built without the lead, and each group of macro clock
+       gates then gets a branch buffer tapped from the trunk where its
+       pins arrive 50 ps before the registers (``flow/macro_branch.tcl``);
+       each ring gate is set beside its registers, and each compact ring
+       gate gets one leaf buffer kept out of the builder
+       (``flow/ring_leaves.tcl``). G6: 7 levels, 1,061 ``clk`` buffers,
+       ``ring_clk`` 149; B2: 7 levels, 107 buffers above the gates, 32
+       with one load, ``ring_clk`` 164.
+     - ``make grade-clock-trees``, ``make parity-clock-trees``; G6, B2;
+       F38, F39
+   * -
+     - A branch tapped on the arrivals at SS may leave the macro pins
+       too early or too late, which moves hold cells onto the macro
+       inputs or setup slack off the macro outputs.
+     - medium
+     - The step measures the arrivals of the built tree and tries 16 taps
+       a group, adding chain buffers where a tap is still early; the
+       macro pins of G6 lie within -1.8 to +7.0 ps of the lead and B2's
+       within -7.8 to +5.3 ps, and every macro class of path meets timing
+       after the tree and in the final layout. B2's repair puts 126 more
+       cells on the bank write data than B1's, whose cause was not
+       traced.
+     - path classes and hold cells (Run Record: Clock Tree Recovery,
+       sections 6 and 7); the sign-off ``slack`` check (F38, F39)
+   * -
+     - Leaf nets kept out of the tree builder are not balanced by it, so
+       the ring registers behind them may arrive apart from the rest of
+       ``ring_clk``.
+     - low
+     - The ring clock is asynchronous to ``clk`` and its paths keep about
+       +790 ps of setup slack; the sign-off clock check holds its skew.
+     - the sign-off ``clocks`` and ``crossings`` checks (F38, F39)
+   * - CTR-1
+     - B2's bound of at most 960 ``clk`` buffers cannot be met by the
+       chosen method: trees built without the lead have more buffers in
+       all (1,054 on a copy of B1, 993 on R14), and B1 already meets it
+       with 945, so the bound neither tells the repaired tree apart nor
+       bounds what costs power.
+     - medium
+     - B2's ``clk`` targets bound the buffers above the clock gates (at
+       most 215), the buffers with one load (at most 40), the levels and
+       the latency, and the steps were first tried by trees built alone on
+       copies. B2 has 107 and 32.
+     - trees built alone on copies of B1's database (Run Record: Clock
+       Tree Recovery, section 3); B2's tree table
+       (``make parity-clock-trees``)
+   * - CTR-2
+     - The gate placement step alone may not fix G6's ring tree: B1 has
+       its ring gates beside their registers and still builds 344
+       ``ring_clk`` buffers.
+     - medium
+     - G6 takes the ring leaf step as well as the gate step, and the
+       ``ring_clk`` bound is 200 buffers. On a copy of G5 the gate step
+       alone gave 139 and the leaf step alone 150; G6 has 149.
+     - trees built alone on copies of G5's database; G6's tree table
+       (``make grade-clock-trees``)
+   * - CTR-3
+     - The parity goal was called locked while the locked file still
+       said 800 nJ, and F33 ran where the lock comparison was not
+       applicable, so a B2 at 782 nJ would have passed every sign-off of
+       the job.
+     - high
+     - Both goals are in the locked files before the job (678 and 781
+       nJ), and each new layout's whole sign-off and every release run
+       runs where the lock comparison passes.
+     - the sign-off ``lock`` check of F38, F39 and the release runs of
+       release 1.7
+   * - CTR-4
+     - A parity goal of 779 nJ asks for 84 to 91% of the energy that the
+       tree can give back.
+     - medium
+     - The parity goal is 781 nJ, about half of what is recoverable, as
+       for the grade.
+     - the sign-off goal ``workload_energy_nj`` of the parity derivative
+       (F39)

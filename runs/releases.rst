@@ -29,6 +29,10 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
+1.7      RELEASE_C    G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
+                      B2 (bank parity       F43                48,344 cells (F38). B2: +59.5 ps,
+                      derivative), R14, D3                     +8.8 ps, 54.08 mW, 48,038 cells
+                                                               (F39). R14, D3: as release 1.5
 1.6      ``b75d303``  B1 (bank parity       F34, F35, F36,     B1: +54.6 ps, +8.5 ps, 54.7 mW,
                       derivative), R14,     F37                47,998 cells (F33). R14, G5, D3:
                       G5, D3                                   as release 1.5
@@ -51,8 +55,9 @@ Release  Commit       Layouts               Release runs       Main figures
 
 The release runs, with the sign-off lines of each, are in Run Record:
 Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18), and in
-section 4.3 for release 1.4 (F22 to F25), in section 3.3 for release 1.5
-(F28 to F30) and in section 2.3 for release 1.6 (F34 to F37).
+section 5.3 for release 1.4 (F22 to F25), in section 4.3 for release 1.5
+(F28 to F30), in section 3.3 for release 1.6 (F34 to F37) and in section
+2.3 for release 1.7 (F40 to F43).
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
 SDC) are built by ``make views`` and are not committed.
@@ -72,10 +77,61 @@ Each fails on a planted bad input, entered as a fault of the sign-off
 configuration or, for the ring mutants, as a mutant that changes only a
 comment.
 
-2. Release 1.6
+2. Release 1.7
 ==============
 
-2.1 The bank parity derivative
+2.1 Clock tree recovery
+-----------------------
+
+Release 1.7 lays out the 1.1 GHz grade again as G6 and the bank parity
+derivative as B2, from the netlists and placements of G5 and B1, which
+stay as released (``4ed8b6a61d2c`` and ``69ca100b3753``; both placed
+databases are equal to G5's and B1's byte for byte).
+Only the tree steps change, in these two configurations alone: the tree
+is built without the 50 ps macro clock lead, each group of macro clock
+gates is then re-tapped on a branch buffer of its own where its pins
+arrive 50 ps ahead of the registers, and each compact ring clock gate
+gets one leaf buffer kept out of the tree builder.
+RTL, floorplans, pins, grids, spare plans and constraints are unchanged,
+and R14 and D3 rebuild byte for byte.
+Run Record: Clock Tree Recovery gives the causes, the steps, the trees
+built alone on copies before the layouts, and the layouts' trees, path
+classes, hold cells and power, and the design review row DR-28 the risks
+and the faults CTR-1 to CTR-4 of the plan's review.
+The limits are those of release 1.6, with the workload energy goals of
+the 1.1 GHz grade and the parity derivative lowered to 678 and 781 nJ.
+
+2.2 Sign-off
+------------
+
+F38, the whole sign-off of G6 with ``--record`` on commit ``c52869b``,
+ended ``SIGNOFF PASS taranto_dsa_1100: 29 passed``, and F39, that of B2,
+ended ``SIGNOFF PASS taranto_dsa_parity: 29 passed``; both ran in the
+workspace, where the lock check compares the locked files (3 of 3
+items), and every own check passed after each.
+The next table gives both against the layouts they replace.
+
+==========================  ===========  ===========  ===========  ===========
+Figure                      G5 (F20)     G6 (F38)     B1 (F33)     B2 (F39)
+==========================  ===========  ===========  ===========  ===========
+setup slack at SS           +54.6 ps     +57.1 ps     +54.6 ps     +59.5 ps
+hold slack at FF            +7.3 ps      +7.4 ps      +8.5 ps      +8.8 ps
+power on the workload       52.39 mW     51.23 mW     54.67 mW     54.08 mW
+workload energy             686.6 nJ     671.5 nJ     783.8 nJ     775.4 nJ
+energy goal                 678 nJ       678 nJ       781 nJ       781 nJ
+static drop, VDD and VSS    2.07, 1.47%  2.11, 1.38%  2.33, 1.68%  2.20, 1.74%
+placed cells                49,442       48,344       47,998       48,038
+``clk`` latency, port       396.9 ps     257.5 ps     311.6 ps     270.0 ps
+registers, SS
+``clk`` tree buffers,       1,486, 12    1,061, 7     945, 9       1,061, 7
+levels
+``ring_clk`` tree buffers   376          149          344          164
+==========================  ===========  ===========  ===========  ===========
+
+3. Release 1.6
+==============
+
+3.1 The bank parity derivative
 ------------------------------
 
 Release 1.6 adds ``taranto_dsa_parity``, the 1.0 GHz grade's function
@@ -99,7 +155,7 @@ cases are copied for the derivative with ID and one written value
 changed (``tests/cases/parity_copies/README.rst``).
 R14, G5 and D3 are not laid out again.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 F33, the whole sign-off of B1 with ``--record`` on commit ``9507ce3``,
@@ -130,7 +186,7 @@ Its mutant check left mutants 3 and 20 of the parity logic alive, and
 commit ``66da689`` extends the parity run so that both fail; the release
 run is the first whole sign-off with that bench.
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 Release 1.6 is commit ``b75d303``.
@@ -166,10 +222,10 @@ documents, records, the tools' README and a report script, from a fresh
 clone with an empty ``HOME`` in 15 minutes (``ci: 26 passed, 0 failed``),
 run at low priority beside F34.
 
-2.4 Open at release 1.6
+3.4 Open at release 1.6
 -----------------------
 
-The items of release 1.5 stay open (section 3.4), with these additions.
+The items of release 1.5 stay open (section 4.4), with these additions.
 
 * The parity derivative's trees are deeper than R14's: ``clk`` by two
   levels and about 50 ps of latency, traced to the macro clock lead, and
@@ -187,10 +243,10 @@ The items of release 1.5 stay open (section 3.4), with these additions.
   second clear queued behind one in flight, and its drop by the ring
   reset, are not run by the bench either.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 The compact derivative
+4.1 The compact derivative
 --------------------------
 
 Release 1.5 adds ``taranto_dsa_compact``, the 1.0 GHz grade's RTL, clocks,
@@ -210,7 +266,7 @@ The own checks and planted faults read their targets per configuration,
 and the grades' checks and faults print as before.
 R14 and G5 are not laid out again.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 F27, the whole sign-off of D3 with ``--record`` on commit ``4674d27``,
@@ -238,7 +294,7 @@ F26, the first whole run, on layout D2, failed on three pins of one
 pass-through scan net over the slew limit at SS, which the routed repair
 of D3 fixes with one buffer.
 
-3.3 Release runs
+4.3 Release runs
 ----------------
 
 Release 1.5 is commit ``763c52f``.
@@ -272,10 +328,10 @@ Commit ``220683e`` then takes pytest from the system's packages, since
 pip refuses to install into an externally managed system Python, and CI
 passed there in 8 minutes.
 
-3.4 Open at release 1.5
+4.4 Open at release 1.5
 -----------------------
 
-The items of release 1.4 stay open (section 4.4), with these changes and
+The items of release 1.4 stay open (section 5.4), with these changes and
 additions.
 
 * The deeper tree of G5 is traced, by trees built alone on its placed
@@ -288,10 +344,10 @@ additions.
 * The derivative cannot take the grades' slot, since none of its pins
   stands at release 1.2's places.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 Power recovery
+5.1 Power recovery
 ------------------
 
 Release 1.4 gates the clock of each of the ten SRAM macros by the cycles
@@ -319,7 +375,7 @@ first placement of R14 left a projection cell 20.6 um from every cluster
 Release 1.2's metal patch, its scripts and layout R13 stay at commit
 ``5190980``.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The next table gives each grade against its release 1.3 layout, from the
@@ -345,7 +401,7 @@ clock gates                 205           217           205           217
 ``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
 ==========================  ============  ============  ============  ============
 
-4.3 Release runs
+5.3 Release runs
 ----------------
 
 Release 1.4 is commit ``458b257``.
@@ -377,7 +433,7 @@ sign-off reads.
 CI passed on ``458b257`` from a fresh clone with an empty ``HOME`` in 8.4
 minutes (``ci: 14 passed, 0 failed``), and on ``7f79400`` in 8.6 minutes.
 
-4.4 Open at release 1.4
+5.4 Open at release 1.4
 -----------------------
 
 These items stay open at release 1.4.
@@ -401,16 +457,16 @@ These items stay open at release 1.4.
   would save about 0.86 mW (11 nJ). The cause was not found (Run Record:
   Power, section 3.2).
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 Release runs
+6.1 Release runs
 ----------------
 
 Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
 which stays release 1.2's layout R13 with its figures.
 Release 1.3 is commit ``c4f7157``.
-The grade's whole sign-off F14 passed on commit ``27cda56`` (section 5.2).
+The grade's whole sign-off F14 passed on commit ``27cda56`` (section 6.2).
 Both grades were rebuilt and signed off from the release commit, one
 release run after the other, each from a fresh clone with an empty
 ``build/``.
@@ -436,7 +492,7 @@ CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
 13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
 on ``e43b2be`` alone in 15.0 minutes.
 
-5.2 The 1.1 GHz grade
+6.2 The 1.1 GHz grade
 ---------------------
 
 The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
@@ -476,7 +532,7 @@ The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
 ``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
 run by ``make grade-signoff``.
 
-5.3 The grades compared
+6.3 The grades compared
 -----------------------
 
 The next table gives what differs between the grades (Run Record: The
@@ -499,7 +555,7 @@ final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
 
 Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
 
-5.4 Open at release 1.3
+6.4 Open at release 1.3
 -----------------------
 
 These items stay open at release 1.3.
@@ -529,10 +585,10 @@ These items stay open at release 1.3.
   R12's cells. The grade's own cells are placed to them, and no pin was
   moved for the grade's sake.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Layout R13
+7.1 Layout R13
 --------------
 
 Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
@@ -579,7 +635,7 @@ of ``5190980``.
 On the later bench, sign-off's design, bench, coverage, mutants and
 gate-level checks passed again on R13 (run F12), and so did CI.
 
-6.2 The metal patch
+7.2 The metal patch
 -------------------
 
 The ring node's STATUS bit 4 is set once for each run of valid words
@@ -593,7 +649,7 @@ Model, RTL and bench changed together, with the new bench case
 ``make ring-mutants`` catches 22 of 23 hand-written mutants of the new
 logic and lists the last, a clearing write that wins over a drop, as
 equivalent, since the two never fall in one cycle.
-This was the one RTL change after the freeze (section 7), made in the
+This was the one RTL change after the freeze (section 10), made in the
 metal layers.
 
 The patch plan (Taranto-DSA Specification, section 6.8, and
@@ -626,7 +682,7 @@ final DEF, marks the used spares.
 ``make views-compare`` compares the LEF and the Liberty arcs of the views
 with R12's.
 
-6.3 Changes from release 1.1
+7.3 Changes from release 1.1
 ----------------------------
 
 The next table gives what changed from release 1.1.
@@ -644,7 +700,7 @@ LEF                       V4                          identical to V4
 ``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
 ========================  ==========================  ==========================
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
@@ -678,7 +734,7 @@ Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
   Counts, section 3 defines them.
   The tree of R12 is one buffer level deeper than R10's.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
@@ -696,8 +752,8 @@ Its layout places the pass-through stages in bands along their own edges,
 as the plan places them, and holds their bus to M6 and M7 (Run Record:
 Clock Tree, Hold and Route Closure).
 
-9. RTL freeze
-=============
+10. RTL freeze
+==============
 
 The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.
 The freeze fixes the outline: a 2:1 core of 230.04 x 113.94 um (die

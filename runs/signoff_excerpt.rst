@@ -281,7 +281,7 @@ G5.
 its configuration freezes nothing.
 
 The release runs F24 and F25 ran on the release commit ``458b257`` with
-``--release``, each from a fresh clone (Taranto-DSA Releases, section 4.3).
+``--release``, each from a fresh clone (Taranto-DSA Releases, section 5.3).
 F24, the 1.1 GHz grade, ended:
 
 .. code-block:: text
@@ -316,7 +316,7 @@ on one planted fault alone:
 F34, the release run of the parity derivative on the release 1.6 commit
 ``b75d303`` from a fresh clone with ``--release``, rebuilt B1 byte for
 byte (``358171e56038``) and ended as below (Taranto-DSA Releases,
-section 2.3).
+section 3.3).
 
 .. code-block:: text
 
