@@ -29,7 +29,7 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
-1.7      RELEASE_C    G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
+1.7      section 2.3  G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
                       B2 (bank parity       F43                48,344 cells (F38). B2: +59.5 ps,
                       derivative), R14, D3                     +8.8 ps, 54.08 mW, 48,038 cells
                                                                (F39). R14, D3: as release 1.5
