@@ -77,6 +77,24 @@ test:
 	python3 -m pytest -q model/test_model.py
 	python3 scripts/run_bench.py --build build/bench
 	python3 scripts/run_bench.py --design design_parity.json --build build/bench_parity
+	$(MAKE) --no-print-directory clock-tree-cases
+
+# The clock tree target check on hand-written tables: the good tables pass,
+# and the bad ones fail on exactly five clk targets.
+CLOCK_TREE_CASES = tests/cases/clock_trees
+
+.PHONY: clock-tree-cases
+
+clock-tree-cases:
+	@mkdir -p build/clock_tree_cases
+	python3 scripts/clock_trees.py --name good --func $(CLOCK_TREE_CASES)/good_func.tsv \
+	  --shift $(CLOCK_TREE_CASES)/good_shift.tsv --targets $(CLOCK_TREE_CASES)/targets.toml \
+	  > build/clock_tree_cases/good.txt
+	tail -1 build/clock_tree_cases/good.txt
+	! python3 scripts/clock_trees.py --name bad --func $(CLOCK_TREE_CASES)/bad_func.tsv \
+	  --shift $(CLOCK_TREE_CASES)/bad_shift.tsv --targets $(CLOCK_TREE_CASES)/targets.toml \
+	  > build/clock_tree_cases/bad.txt
+	tail -1 build/clock_tree_cases/bad.txt | grep -x '1 passed, 5 failed'
 
 # The bench at every supported LANES value, outside sign-off.
 lanes:
