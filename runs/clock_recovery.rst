@@ -161,8 +161,8 @@ macro pins against the lead                 -1.8 to                 -7.8 to
 of 50 ps, ps                                +7.0                    +5.3
 ==============================  ==========  ==========  ==========  ==========
 
-G6 has 1,098 cells fewer than G5, most of them the hold cells of the tree
-stage and the tree buffers, and B2 40 more than B1.
+G6 has 1,098 cells fewer than G5, 652 of them buffers of the two trees
+and 400 cells of the hold repair (section 7), and B2 40 more than B1.
 Global routing of both ends without overflow (tightest areas 120% at
 (132.2, 2.3) µm in G6 and at (136.8, 8.0) µm in B2), and detailed
 routing with 0 violations.

@@ -29,7 +29,7 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
-1.7      section 2.3  G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
+1.7      ``91af043``  G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
                       B2 (bank parity       F43                48,344 cells (F38). B2: +59.5 ps,
                       derivative), R14, D3                     +8.8 ps, 54.08 mW, 48,038 cells
                                                                (F39). R14, D3: as release 1.5
@@ -127,6 +127,62 @@ registers, SS
 levels
 ``ring_clk`` tree buffers   376          149          344          164
 ==========================  ===========  ===========  ===========  ===========
+
+2.3 Release runs
+----------------
+
+Release 1.7 is commit ``91af043``.
+Four fresh clones of it, each with an empty ``build/`` and each in the
+workspace, so that the lock check compares the locked files, were built
+to GDS and views side by side, and then signed off one after the other
+with ``SIGNOFF_ARGS=--release``, as the next table gives.
+
+======  ============  ==========================  ==========================  =======
+Run     Layout        Command                     Result                      Time
+======  ============  ==========================  ==========================  =======
+F40     G6            ``make grade-signoff``      SIGNOFF PASS, 30 passed;    42 min
+                                                  G6 ``52dc491dd3ad``
+F41     R14           ``make signoff``            SIGNOFF PASS, 30 passed;    45 min
+                                                  R14 ``2558bf5a763e``
+F42     B2            ``make parity-signoff``     SIGNOFF PASS, 30 passed;    43 min
+                                                  B2 ``c20ad9082741``
+F43     D3            ``make compact-signoff``    SIGNOFF PASS, 30 passed;    36 min
+                                                  D3 ``dfa09fcc94d3``
+======  ============  ==========================  ==========================  =======
+
+The builds to GDS and views took about 27 minutes for G6, R14 and B2 and
+30 for D3, side by side, and gave G6 and B2 equal to the final DEFs that
+F38 and F39 signed off, and R14 and D3 as released, byte for byte.
+Every lock check passed (3 of 3 items), every record check compared the
+figures with the ones of F38 and F39 or of the earlier releases, and
+every planted fault was caught (9, 12, 13 and 13).
+Every own check passed after each sign-off (scan shift, four-state,
+equivalence, layout targets, spares, floorplan, flow checks, the LEF
+against release 1.2's or the compact plan, the views' test top, and the
+ring mutants for the 1.0 GHz grade, 22 caught).
+At a release only the design's own bench counts in the mutant check, so
+mutant 8 of the bank arbiter, which only the bank read checker of the
+extra bench catches, survives in F40, F41 and F43 (29 of 30, control 16 of
+20), as at earlier releases; F42 caught 30 of 30 and 16 of 20
+control mutants, with ``parity_detected_pct`` at 100.
+CI passed on ``91af043`` from a fresh clone with an empty ``HOME``
+(``ci: 26 passed, 0 failed``) twice: in 27 minutes at the lowest priority
+beside F40, and in 16 minutes at normal priority beside F42.
+
+2.4 Open at release 1.7
+-----------------------
+
+The items of release 1.6 stay open (section 3.4), except the parity
+derivative's trees, which B2 replaces, with these additions.
+
+* G6 has 1,061 ``clk`` tree buffers against the own target of at most
+  1,000 (``signoff/pending``), after three attempts on copies of G5's
+  placement.
+* The parity derivative's context read stays 58 ps short of R14's, since
+  its synthesized netlist builds the sequencer's ``c_px`` adder as a
+  ripple of 11 full adders; the netlist stays as released.
+* B2's hold repair puts 126 more cells on the bank write data than B1's,
+  and G6's and B2's repairs use more plain buffers; neither was traced.
 
 3. Release 1.6
 ==============

@@ -96,3 +96,7 @@ Q13,rtl,4ed8b6a61d2c,signoff,,,,,,,49442,,,partial sign-off of G5 rebuilt from c
 Q14,rtl,69ca100b3753,signoff,,,,,,,47998,,,partial sign-off of B1 rebuilt from commit 83c26fa (final DEF 358171e56038) (--only power) for the power by group of release 1.7: power 54.67 mW as in F33,B1
 B2,rtl,69ca100b3753,final,51.2,0.0,8.9,0,0,8435.0,48038,0.572,5.1,parity derivative laid out again from B1's netlist and placement (placed database equal to B1's) with the clock steps of release 1.7: tree built without the macro clock lead; 12 macro clock gates re-tapped on 9 branch buffers 50 ps ahead (pins -7.8 to +5.3 ps off); every clock gate beside its registers and 78 ring leaves; clk 1061 buffers in 7 levels with 107 above the gates and 32 single-load (B1 945 in 9; 244; 116); ring_clk 164 (B1 344); hold buffers at the tree 2071 (B1 2239); no global-route overflow; final DEF c20ad9082741,B1
 F39,rtl,69ca100b3753,signoff,59.5,0.0,8.8,,0,8271.5,48038,0.572,5.1,whole sign-off of B2 with --record on commit c52869b in the workspace: SIGNOFF PASS (29 passed) with lock 3 of 3; power 54.08 mW and 775.4 nJ (goal at most 781); drop VDD 2.20% VSS 1.74%; clk port registers' mean latency at SS 270.0 ps (B1 311.6); parity_detected_pct 100; mutants 30 of 30 and control 16 of 20; faults 11 of 11; own checks and views with the LEF check pass; 34 min,B2
+F40,rtl,4ed8b6a61d2c,release,57.1,0.0,7.4,,0,8176.0,48344,0.552,9.5,1.1 GHz grade's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace built to GDS beside the other three clones: G6 rebuilt byte for byte (52dc491dd3ad); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 by the own bench (mutant 8 of the bank arbiter survives at a release) and control 16 of 20; faults 9 of 9; record 17 of 17; goals 6 of 6 (671.47 nJ); own checks pass; 42 min after a 27 min build,G6
+F41,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: R14 rebuilt byte for byte (2558bf5a763e); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 (mutant 8 survives at a release) and control 16 of 20; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 45 min after a 27 min build,R14
+F42,rtl,69ca100b3753,release,59.5,0.0,8.8,,0,8271.5,48038,0.572,5.1,parity derivative's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: B2 rebuilt byte for byte (c20ad9082741); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (775.38 nJ; parity_detected_pct 100); own checks pass; 43 min after a 27 min build,B2
+F43,rtl,13cdab93b9f5,release,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,compact derivative's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: D3 rebuilt byte for byte (dfa09fcc94d3); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 (mutant 8 survives at a release) and control 16 of 20; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 36 min after a 30 min build,D3
