@@ -167,7 +167,9 @@ extra bench catches, survives in F40, F41 and F43 (29 of 30, control 16 of
 control mutants, with ``parity_detected_pct`` at 100.
 CI passed on ``91af043`` from a fresh clone with an empty ``HOME``
 (``ci: 26 passed, 0 failed``) twice: in 27 minutes at the lowest priority
-beside F40, and in 16 minutes at normal priority beside F42.
+beside F40, and in 16 minutes at normal priority beside F42; it passed
+again on ``f481cdd``, the commit of the release records, in 12 minutes
+alone.
 
 2.4 Open at release 1.7
 -----------------------
