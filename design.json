@@ -50,7 +50,8 @@
       "+test=ring_drop",
       "+test=reset_compute",
       "+test=reset_ring",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1409,6 +1409,41 @@ def run_passthrough(derivative=False):
     return run
 
 
+# Cycles from the first load and query to the second query, so that the
+# second arrives while the first is still sampling
+REUSE_DELAY = 750
+
+
+def run_reuse(derivative=False):
+    run = Run("reuse", 1212, derivative)
+    cfg = base_config(run.rng, cameras=(0, 1))
+    run.start(cfg, 40000)
+
+    # Two loads of buffer 0 with one number, each used by one last-use query.
+    # The second descriptor waits in the fill queue for the first query's
+    # release, and the second query must wait for the second load.
+    for second_kept in ((0,), ()):
+        windows = run.random_windows([0, 1])
+        first = run.add_load(0, 2, windows)
+        second = run.add_load(0, 2, windows)
+        run.send_query(run.make_query(first, (0,), last_use=True, inside=1.0))
+        run.op("FGO", len(run.f))
+        run.op("QGO", len(run.q))
+        run.op("WAIT_CYCLES", REUSE_DELAY)
+        run.send_query(run.make_query(second, second_kept, last_use=True, inside=1.0))
+        run.op("QGO", len(run.q))
+
+        # A query with no hit camera reads no bank, so only the time of its
+        # output shows whether it waited. None of it may come before the
+        # second load's fill_last is taken.
+        if not second_kept:
+            run.op("WAIT_OUT", 16 * (run.blocks - 1))
+            run.op("WAIT_F", second.end)
+            run.op("CHECK_OUT", 16 * (run.blocks - 1))
+        run.op("WAIT_OUT", 16 * run.blocks)
+    return run
+
+
 # ----------------------------------------------------------------------------
 # Bank parity derivative
 # ----------------------------------------------------------------------------
@@ -1807,7 +1842,7 @@ def run_parity():
 
 
 RUNS = [run_workload, run_random, run_lockstep, run_bounds, run_windows, run_extremes, run_ring,
-        run_ring_drop, run_reset_compute, run_reset_ring, run_passthrough]
+        run_ring_drop, run_reset_compute, run_reset_ring, run_passthrough, run_reuse]
 
 # Grade runs whose ring program reads otherwise in the derivative are copied
 # for it to this folder, with only those values changed.
