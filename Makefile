@@ -72,11 +72,13 @@ parity-%:
 .PHONY: test lanes four-state ring-mutants spare-map
 
 # The model's unit tests and every bench run in the simulator that sign-off
-# uses, for the grades' RTL and for the bank parity derivative's.
+# uses, for the grades' RTL and for the bank parity derivative's. The parity
+# bench already holds the 12 runs that sign-off takes, so the reuse run is
+# added to it here only.
 test:
 	python3 -m pytest -q model/test_model.py
 	python3 scripts/run_bench.py --build build/bench
-	python3 scripts/run_bench.py --design design_parity.json --build build/bench_parity
+	python3 scripts/run_bench.py --design design_parity.json --build build/bench_parity --also +test=reuse
 	$(MAKE) --no-print-directory clock-tree-cases
 
 # The clock tree target check on hand-written tables: the good tables pass,

@@ -3,8 +3,8 @@
 # lanes_bench.py: the bench at every supported LANES value
 # ============================================================================
 
+import argparse
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -15,14 +15,17 @@ import taranto_dsa_model as model  # noqa: E402
 
 # The bench may not override parameters, so each value gets a copy of the
 # RTL whose top-level default is changed.
-design = json.load(open("design.json"))
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", default="design.json")
+parser.add_argument("--build", default="build")
+args = parser.parse_args()
+
+design = json.load(open(args.design))
 results = []
 for lanes in (1, 2, 3, 4):
-    folder = f"build/lanes{lanes}"
+    folder = f"{args.build}/lanes{lanes}"
     shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(f"{folder}/rtl")
-    for name in os.listdir("rtl"):
-        shutil.copy(f"rtl/{name}", f"{folder}/rtl/{name}")
+    shutil.copytree("rtl", f"{folder}/rtl")
     top = open(f"{folder}/rtl/taranto_dsa.sv").read()
     top, count = re.subn(r"parameter int LANES = \d+", f"parameter int LANES = {lanes}", top)
     if count != 1:

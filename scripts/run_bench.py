@@ -15,6 +15,7 @@ parser.add_argument("--build", default="build/bench")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--only", nargs="*", default=None)
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--also", nargs="*", default=[])
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -46,7 +47,9 @@ with open(f"{args.build}/build.log", "w") as log:
 # Runs
 passed = 0
 failed = 0
-for plusargs in bench["plusargs"]:
+# Runs beyond the design file's list, for a bench that holds as many runs as
+# sign-off takes
+for plusargs in bench["plusargs"] + args.also:
     name = plusargs.replace("+", "").replace(" ", ",")
     if args.only and not any(word in name for word in args.only):
         continue
