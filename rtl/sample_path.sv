@@ -127,6 +127,7 @@ module sample_path #(
   logic [6:0]      control_address;
   logic            query_start;
   logic            buffer_ready;
+  logic [1:0]      buffer_leaving;
   logic [1:0]      reads_seen;
   logic [1:0]      address_seen;
   logic            context_released;
@@ -227,7 +228,10 @@ module sample_path #(
   // A query starts once its buffer holds the named load. Its context is
   // handed back when both ports have read their last offset, and the next
   // query's words are read once both ports have left address generation.
-  assign buffer_ready     = buf_complete[query_buffer] & (buf_load[query_buffer] == query_load);
+  // A buffer whose last-use query is still in flight no longer counts as
+  // holding its load, since its release will empty it.
+  assign buffer_ready     = buf_complete[query_buffer] & (buf_load[query_buffer] == query_load) &
+                            ~buffer_leaving[query_buffer];
   assign query_start      = (query_state == QUERY_WAIT) & buffer_ready & ~drain_full;
   assign context_released = &(reads_seen | reads_done);
 
@@ -298,6 +302,16 @@ module sample_path #(
 
   assign drain_full = drain_valid[1];
   assign drain_pop  = drain_valid[0] & (drain_count[0] != 2'd0) & (drain_count[1] != 2'd0);
+
+  // Buffers named by a last-use query in the queue or by a release pulse
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_leaving[b] = buf_release[b];
+      for (int e = 0; e < 2; e++) begin
+        buffer_leaving[b] |= drain_valid[e] & drain_last_use[e] & (drain_buffer[e] == 1'(b));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
