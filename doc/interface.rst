@@ -126,7 +126,10 @@ Event                     Compute domain                                   Ring 
                           fall one cycle before the logic behind them
                           enters reset; queries in flight are dropped; an
                           output burst ends without ``out_last``; both
-                          window buffers become empty and released
+                          window buffers become empty and released; the
+                          feature bank words are kept, except that the
+                          data beats still in the fill queue may be
+                          written in part or not at all
 ``rst_n`` released        asks for a configuration copy and keeps          runs on; answers the ask (section 7.4)
                           ``q_ready`` low until the copy has arrived;
                           query ingest is resynchronized (section 4.3)
@@ -200,7 +203,11 @@ empty.
 A context is free from reset, and again once every sample of the query
 that it held has been read.
 Ingest takes a beat into its beat register and then writes it into the
-context 64 bits a cycle, so it accepts at most one beat in five cycles.
+context 64 bits a cycle, so it accepts at most one beat in five cycles
+after each beat that it writes.
+After a discarded beat, or the beat that drops a query, the next beat may
+follow sooner, in the next cycle (in the second after a query dropped at an
+early ``q_last``).
 Context writes of the projection and softmax units go ahead of those of
 ingest and can slow it further.
 
@@ -308,6 +315,8 @@ window base (section 7.3) shifted right arithmetically by the level,
 ``ox_l = origin_x_l + (base_x >>> l)``, taken when the descriptor is
 accepted, in 16-bit signed arithmetic.
 If both slots are bound to the same camera, slot 0 is used.
+``fill_addr[7:4]`` of a descriptor and bits [127:112] of each slot are
+ignored.
 
 6.3 Data beats
 --------------
@@ -321,11 +330,16 @@ Word ``w`` (``fill_data[64w+63:64w]``) holds the window-relative pixel
 ``(2*qx + w[0], 2*qy + w[1])``, with channel ``8*group + i`` at byte ``i``.
 The beat with ``fill_last`` high ends the load, and the load is then
 complete.
+A descriptor with ``fill_last`` high is a complete load without data beats,
+and the window keeps its words.
 
 Data beats that arrive when no load is open are discarded.
 A descriptor that arrives while a load is open abandons that load.
 The abandoned buffer becomes empty and released, and the descriptor is then
 taken under the rules of section 6.4.
+A load may be abandoned only by sending its own descriptor again.
+Any other descriptor breaks rule 4 of the Taranto-DSA Integration Notes,
+section 10, and can stop both streams until ``rst_n``.
 
 6.4 Ordering of loads and queries
 ---------------------------------
@@ -339,6 +353,8 @@ Both buffers are empty and released after ``rst_n``.
   ``fill_ready`` falls while a descriptor waits.
 * Buffer ``b`` is released again, and becomes empty, when a query naming
   ``b`` with ``last_use`` set has finished sampling.
+  From the start of that query until the release, ``b`` no longer counts
+  as holding its load.
 * A query that names buffer ``b`` and load ``n`` starts sampling only when
   ``b`` holds the complete load ``n``.
   It waits otherwise, and queries behind it wait too.
@@ -359,8 +375,8 @@ and the compute domain holds a valid configuration copy, whose window base
 the descriptors need.
 The four words of a data beat go to the four banks of one half at one row
 (section 8.3).
-A word is written in a cycle in which neither sample port reads its bank,
-and the queue advances when all four words are written.
+A word is written in a cycle in which neither sample port requests its
+bank, and the queue advances when all four words are written.
 A fill word and a sample read never meet on one word, because of the
 ordering above.
 
@@ -528,7 +544,15 @@ cameras, then levels 0 to 3, then points 0 to 3, then channel groups 0
 to 3.
 A channel word takes ``ceil(8 / LANES)`` cycles, so without collisions a
 query with ``k`` kept cameras samples for ``k * 256 * ceil(8 / LANES)``
-cycles, and the next query's sampling starts behind it.
+cycles, and the next query's sampling starts ``S`` cycles behind it, with
+``S`` = 0, 2, 6 and 10 at ``LANES`` = 1, 2, 3 and 4.
+The switch-over comes from query control, which reads the next query's
+header, hit and level words only after both ports have left address
+generation, and from each port, which then reads its first anchors and
+weights before its first offset.
+At ``LANES`` = 4 the next query's preparation takes longer than the
+sampling of one camera, so a stream of one-camera queries with all 24
+anchor and camera pairs above the W threshold takes 750 cycles a query.
 
 8.2 Sample position and corners
 -------------------------------
@@ -723,6 +747,8 @@ all its failing groups.
 Several erroneous reads in one ``clk`` cycle (up to four a port, one in
 each column, from both ports) each count, and the record, if empty, takes
 the read of the lowest port and, within a port, of the lowest bank number.
+The two ports need not read in the same cycle, and which port reads first
+at one point of their walks is free.
 The bank number is ``2 * column + half`` (section 8.3).
 The query number is the query's position in the output stream since the
 last ``rst_n``, counting from 0 and modulo 65,536, so the first query
@@ -822,7 +848,9 @@ Event                     Compute domain                                      Ri
                           reset; a clear in flight is acknowledged            after the reset is seen
 ``ring_rst_n`` asserted   error state kept; the copy's injection mask is      PARITY_INJECT reads 0 under the rules of
                           kept, so loads go on planting until the next        section 7.4; a clear in flight completes;
-                          commit, which copies the reset value 0              the snapshot is reloaded after the reset
+                          commit, which copies the reset value 0              reads executed 16 or more ``ring_clk``
+                                                                              cycles after the release see the current
+                                                                              error state
 ========================  ==================================================  ==============================================
 
 A clearing write that still waits behind a clear in flight (section 12.4)
