@@ -300,23 +300,30 @@ For each kept camera a port reads 4 levels x 4 points x 4 channel groups,
 ``ceil(8 / LANES)`` cycles on a word.
 A query with ``k`` kept cameras therefore samples for
 ``k * 256 * ceil(8 / LANES)`` cycles without collisions, 768 ``k`` cycles
-at the chosen ``LANES`` = 3 (Taranto-DSA Interface Specification, section
-8.1).
+at the chosen ``LANES`` = 3, and the next query's sampling starts 6 cycles
+behind it (0, 2, 6 and 10 cycles at ``LANES`` = 1 to 4, Taranto-DSA
+Interface Specification, section 8.1).
 
 Ingest, projection and softmax of the next query run while the current one
 is sampled.
 They must finish within the sampling time of a one-camera query, so that a
-stream of one-camera queries keeps the ports busy.
+stream of one-camera queries keeps the ports busy apart from the 6-cycle
+switch-over, at 774 cycles a query.
 Ingest takes at least 105 cycles (21 beats at one beat in five cycles), and
 projection and softmax together take at most 744 cycles after the header is
 written, when all 24 anchor and camera pairs lie above the W threshold.
 That is within the 768 cycles of one-camera sampling at ``LANES`` = 3.
 
 A full window load is one descriptor and 256 data beats.
-At ``LANES`` = 3 each port reads its four banks once in three cycles, which
-leaves at least one cycle in three free of reads.
-A load then enters in at most about 770 cycles without collisions, the
-sampling time of one one-camera query on the other buffer.
+At ``LANES`` = 3 a port that is granted a bank requests none for the next
+two cycles, and a port that loses a collision requests again while the
+winner waits, so at least one cycle in three is free of requests from
+both ports.
+With both sources always valid, a load then enters in at most 768 cycles
+from the acceptance of its descriptor, with or without collisions: the
+first data beat is taken one cycle after it, the second five cycles later,
+and each later beat within three cycles.
+That is the sampling time of one one-camera query on the other buffer.
 
 The conflict-free figure of a workload is the sum of
 ``k * 256 * ceil(8 / LANES)`` over its queries.
@@ -886,24 +893,34 @@ clocked with its registers would need a hold cell on nearly every one of
 its 880 inputs.
 Clocked ahead, the bank read and the context read gain 50 ps, and the macro
 inputs, whose setup slack is about 500 ps, lose it.
-The macros stay on the register tree, and the tree builds their lead as
-skew, so the lead follows the tree at every corner.
-The registers, gated branches included, lie within 18 ps of each other at
-SS, and all clock pins of ``clk``, macros included, within 71 ps (run R12
-of the run records).
-
+The macros stay on the register tree, so the lead follows the tree at
+every corner.
 Each macro clock branch passes through the macro's clock gate (section
 13.1), which sits in the macro's wrapper between the tree and the macro
 clock pin.
-The lead is set as a clock latency on the macro clock pins before the tree
-is built, and the tree builds it through the gate, whose delay becomes part
-of the branch.
-In the final layouts (``make clock-report``, SS, no derates, extracted
-parasitics) the macro clock pins see the clock at 209 to 221 ps against a
-mean of 269 ps at the gated registers in R14, and at 344 to 359 ps against
-404 ps in G5, so the lead is about 50 ps in both.
-In the same reports the bank inputs have 75.7 and 67.1 ps of hold slack
-and the context inputs 88.9 and 99.1 ps.
+
+The 1.0 GHz grade and the compact derivative set the lead as a clock
+latency on the macro clock pins before the tree is built, and the tree
+builds it as skew through the gate, whose delay becomes part of the
+branch.
+The 1.1 GHz grade and the parity derivative build the tree without the
+lead, because a tree that builds it delays every register instead.
+Each group of macro clock gates is then re-tapped on a branch buffer of
+its own where its pins arrive 50 ps ahead of the registers
+(``flow/macro_branch.tcl``).
+The next table gives the final layouts (``make clock-report``, SS, no
+derates, extracted parasitics).
+
+=============================  ============  ============  ============  ============
+Item                           R15           D4            G7            B3
+=============================  ============  ============  ============  ============
+macro clock pins, ps           264 to 276    234 to 246    243 to 254    241 to 267
+gated registers, mean, ps      325           298           296           299
+gated registers, spread, ps    24            26            28            41
+bank input hold slack, ps      76.5          77.6          73.7          64.7
+context input hold slack, ps   85.5          98.0          90.0          86.5
+=============================  ============  ============  ============  ============
+
 The gate's own clock pin lies ahead of the macro clock pin, so the enable
 of each gate is timed against an earlier edge than the registers see
 (section 13.1).
@@ -1133,13 +1150,13 @@ The next table gives the two grades.
 Item                        1.0 GHz grade                          1.1 GHz grade
 ==========================  =====================================  ========================================
 ``clk`` at SS               1.0 GHz, period 1.000 ns               1.1 GHz, period 0.909 ns
-layout                      R14, flow variant ``g1000``            G5, flow variant ``g1100``
+layout                      R15, flow variant ``g1000``            G7, flow variant ``g1100``
 ID                          0x7D5A0101                             0x7D5A0101
 sign-off configuration      ``signoff/taranto_dsa.toml``           ``signoff/taranto_dsa_1100.toml``
 limits                      ``signoff/taranto_dsa.limits.toml``    ``signoff/taranto_dsa_1100.limits.toml``
 design file                 ``design.json``                        ``design_1100.json``
 flow target, build folder   ``make gds``, ``build/flow``           ``make grade-gds``, ``build/g1100``
-sign-off run                F21                                    F20
+release run                 F44                                    F45
 ==========================  =====================================  ========================================
 
 In release 1.3 the 1.0 GHz grade was layout R13, the layout R12 of
@@ -1180,7 +1197,11 @@ floorplan, grid, placement, scan, clock tree, routing, spares, fill and the
 final report.
 The spares follow the plan of section 6.7, and none is used.
 Both layouts keep R12's floorplan plan, with its macros, regions,
-keep-outs and grid, and build the clock tree again with R12's settings.
+keep-outs and grid.
+The 1.0 GHz grade builds the clock tree with R12's settings, and the
+1.1 GHz grade builds it without the macro clock lead, with its macro clock
+gates re-tapped after the tree and its ring clock gates beside their
+registers (section 8).
 Their global routes keep a reserve of 0.10 on M6 instead of R12's 0.15,
 because M6 is the only horizontal layer across the banks (they block M1
 to M4) and the nets that cross a bank need no pin access there.
