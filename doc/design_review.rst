@@ -997,3 +997,47 @@ CTR-4), each with the run, test or commit that covers it.
        for the grade.
      - the sign-off goal ``workload_energy_nj`` of the parity derivative
        (F39)
+
+10. Query start on a buffer being released
+==========================================
+
+Release 1.8 changes the query start of the sample path and the function
+checks that every landing runs on the parity derivative.
+The next table gives the two findings, each with its fix and the test that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 27 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-29
+     - Buffer 0 holds load 2, and its last-use query Q1 is sampling. A
+       descriptor of a new load 2 for buffer 0 waits in the fill queue.
+       Query Q2 names buffer 0 and load 2 and reaches query control before
+       Q1's last bank reads have landed. The buffer still holds a complete
+       load 2 until Q1's release, so Q2 starts on it, and the new load's
+       data beats are then written into the window that Q2 samples. DR-17
+       is met only when Q2 arrives after Q1 has landed its last word.
+     - high
+     - A buffer no longer counts as holding its load while a last-use
+       query on it is in the release queue or its release pulse is high
+       (Taranto-DSA Interface Specification, section 6.4), so Q2 waits for
+       the new load.
+     - ``reuse``, with a second query that hits a camera and one that
+       hits none, at ``LANES`` = 1 to 4 (``make lanes``) and in the parity
+       derivative (``make test``)
+   * - DR-30
+     - The function checks of every landing measure coverage and mutants
+       on the grades' RTL only, so the RTL that only the parity derivative
+       compiles (``rtl/parity/`` and the ``DSA_PARITY`` branches) is never
+       measured on a landing.
+     - medium
+     - The parity derivative's function checks take coverage and mutants
+       as well (``make parity-signoff-function``).
+     - the sign-off ``coverage`` and ``mutants`` checks of the parity
+       derivative in CI
