@@ -29,6 +29,12 @@ them.
 =======  ===========  ====================  =================  =====================================
 Release  Commit       Layouts               Release runs       Main figures
 =======  ===========  ====================  =================  =====================================
+1.8      ``b347ee8``  R15 (1.0 GHz grade),  F44, F45, F46,     R15: +57.8 ps, +8.4 ps, 46.6 mW,
+                      G7 (1.1 GHz grade),   F47                47,017 cells. G7: +56.8 ps, +7.4
+                      D4 (compact                              ps, 51.2 mW, 47,530 cells. D4:
+                      derivative), B3                          +53.8 ps, +8.5 ps, 46.8 mW, 46,612
+                      (bank parity                             cells. B3: +57.8 ps, +6.1 ps,
+                      derivative)                              54.0 mW, 48,071 cells (F44 to F47)
 1.7      ``91af043``  G6 (1.1 GHz grade),   F40, F41, F42,     G6: +57.1 ps, +7.4 ps, 51.2 mW,
                       B2 (bank parity       F43                48,344 cells (F38). B2: +59.5 ps,
                       derivative), R14, D3                     +8.8 ps, 54.08 mW, 48,038 cells
@@ -55,9 +61,10 @@ Release  Commit       Layouts               Release runs       Main figures
 
 The release runs, with the sign-off lines of each, are in Run Record:
 Releases 1.0 (F5, F6), 1.1 (F9), 1.2 (F11) and 1.3 (F15 to F18), and in
-section 5.3 for release 1.4 (F22 to F25), in section 4.3 for release 1.5
-(F28 to F30), in section 3.3 for release 1.6 (F34 to F37) and in section
-2.3 for release 1.7 (F40 to F43).
+section 6.3 for release 1.4 (F22 to F25), in section 5.3 for release 1.5
+(F28 to F30), in section 4.3 for release 1.6 (F34 to F37), in section
+3.3 for release 1.7 (F40 to F43) and in section 2.3 for release 1.8 (F44
+to F47).
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
 SDC) are built by ``make views`` and are not committed.
@@ -77,10 +84,107 @@ Each fails on a planted bad input, entered as a fault of the sign-off
 configuration or, for the ring mutants, as a mutant that changes only a
 comment.
 
-2. Release 1.7
+2. Release 1.8
 ==============
 
-2.1 Clock tree recovery
+2.1 Query start repair
+----------------------
+
+Release 1.8 repairs the query start of the sample path: a query that
+named a buffer and load number while that buffer's last-use query was
+still in flight could start on the load being released (Run Record:
+Query Start Repair, and Taranto-DSA Design Review, DR-29).
+The repair changes every configuration's netlist, so all four are laid
+out again from the RTL by the flows of release 1.7, unchanged: R15
+(1.0 GHz grade), G7 (1.1 GHz grade), D4 (compact derivative) and B3
+(bank parity derivative).
+Ports, ID, pins, outlines, plans, grids, spare plans, constraints and
+limits are those of release 1.7.
+The parity derivative's function checks now take coverage and mutants on
+every landing, and the planted widened core is caught by its failing line
+rather than by a figure that follows the netlist.
+
+2.2 Sign-off
+------------
+
+The figures of each layout were written to ``runs/signoff.csv`` by
+sign-off with ``--record`` in the workspace before the release commit
+(Q23 to Q26, ``--only`` the bench, size, placement, routing, power, slack,
+constrained and exceptions checks), so that the record check of each
+release run compares them.
+The release runs of section 2.3 are the whole sign-offs of the four
+layouts.
+The Taranto-DSA Integration Notes, section 22, give the four against the
+layouts of release 1.7, and Run Record: Query Start Repair gives their
+trees and the function checks.
+
+2.3 Release runs
+----------------
+
+Release 1.8 is commit ``b347ee8``.
+Four fresh clones of it, each with an empty ``build/`` and each in the
+workspace, so that the lock check compares the locked files, were built
+to GDS side by side, and then signed off one after the other with
+``SIGNOFF_ARGS=--release``, as the next table gives.
+
+======  ======  ==========================  ==========================  =======
+Run     Layout  Command                     Result                      Time
+======  ======  ==========================  ==========================  =======
+F44     R15     ``make signoff``            SIGNOFF PASS, 30 passed;    27 min
+                                            R15 ``0b480fd38f57``
+F45     G7      ``make grade-signoff``      SIGNOFF PASS, 30 passed;    23 min
+                                            G7 ``5dc3663542fd``
+F46     D4      ``make compact-signoff``    SIGNOFF PASS, 30 passed;    24 min
+                                            D4 ``e9b46799f089``
+F47     B3      ``make parity-signoff``     SIGNOFF PASS, 30 passed;    21 min
+                                            B3 ``76f12046431f``
+======  ======  ==========================  ==========================  =======
+
+The builds to GDS took 4 to 14 minutes side by side and gave every final
+DEF equal byte for byte to the one that the workspace recorded.
+The time of each run includes the release 1.2 views that the LEF check
+reads, which F44 built itself and the other clones built beside it.
+Every lock check passed (3 of 3 items), every record check compared the
+figures of Q23 to Q26, and every planted fault was caught (12, 9, 13
+and 13).
+Every own check passed after each sign-off (scan shift, four-state,
+equivalence, layout targets, spares, floorplan, flow checks, the LEF
+against release 1.2's or the compact plan, the views' test top, and the
+ring mutants for the 1.0 GHz grade).
+At a release only the design's own bench counts in the mutant check, so
+mutant 8 of the bank arbiter survives in F44, F45 and F46 (29 of 30,
+control 16 of 20), as at earlier releases; F47 caught 30 of 30 and 16 of 20
+control mutants.
+A first release run of R15 on commit ``85fad01`` failed the faults check
+alone: the planted widened core was caught, but its expected line named
+the start utilization that R14's netlist gave (46.8% against R15's 46.9%).
+Commit ``b347ee8`` names the failing line without the figure, and the
+four release runs above ran on it.
+CI passed on ``85fad01`` from a fresh clone with an empty ``HOME``
+(``ci: 26 passed, 0 failed``) in 14 minutes, beside F44's first run.
+
+2.4 Open at release 1.8
+-----------------------
+
+The items of release 1.7 stay open (section 3.4), except G6's ``clk``
+tree buffers, since G7 has 886 against at most 1,000, with these
+additions.
+
+* G7's 12 macro clock gates stand at a mean depth of 4.0 against the own
+  target of at most 3.5, since its tree builder made an 8-level ``clk``
+  tree, and B3's port registers see ``clk`` at 292.7 ps at SS against
+  the own target of at most 280 ps; both stand in ``signoff/pending``.
+* R15's ``clk`` latency rose by about 60 ps at SS and its ``ring_clk``
+  tree holds 371 buffers against R14's 148, since its builder meets the
+  macro clock lead by delaying the registers; the 1.0 GHz grade has no
+  tree targets and keeps the flow of release 1.7.
+* The parity derivative's sign-off bench takes no more than its 12 runs,
+  so ``reuse`` runs on the parity RTL in ``make test`` only.
+
+3. Release 1.7
+==============
+
+3.1 Clock tree recovery
 -----------------------
 
 Release 1.7 lays out the 1.1 GHz grade again as G6 and the bank parity
@@ -101,7 +205,7 @@ and the faults CTR-1 to CTR-4 of the plan's review.
 The limits are those of release 1.6, with the workload energy goals of
 the 1.1 GHz grade and the parity derivative lowered to 678 and 781 nJ.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 F38, the whole sign-off of G6 with ``--record`` on commit ``c52869b``,
@@ -128,7 +232,7 @@ levels
 ``ring_clk`` tree buffers   376          149          344          164
 ==========================  ===========  ===========  ===========  ===========
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 Release 1.7 is commit ``91af043``.
@@ -171,10 +275,10 @@ beside F40, and in 16 minutes at normal priority beside F42; it passed
 again on ``f481cdd``, the commit of the release records, in 12 minutes
 alone.
 
-2.4 Open at release 1.7
+3.4 Open at release 1.7
 -----------------------
 
-The items of release 1.6 stay open (section 3.4), except the parity
+The items of release 1.6 stay open (section 4.4), except the parity
 derivative's trees, which B2 replaces, with these additions.
 
 * G6 has 1,061 ``clk`` tree buffers against the own target of at most
@@ -186,10 +290,10 @@ derivative's trees, which B2 replaces, with these additions.
 * B2's hold repair puts 126 more cells on the bank write data than B1's,
   and G6's and B2's repairs use more plain buffers; neither was traced.
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
-3.1 The bank parity derivative
+4.1 The bank parity derivative
 ------------------------------
 
 Release 1.6 adds ``taranto_dsa_parity``, the 1.0 GHz grade's function
@@ -213,7 +317,7 @@ cases are copied for the derivative with ID and one written value
 changed (``tests/cases/parity_copies/README.rst``).
 R14, G5 and D3 are not laid out again.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 F33, the whole sign-off of B1 with ``--record`` on commit ``9507ce3``,
@@ -244,7 +348,7 @@ Its mutant check left mutants 3 and 20 of the parity logic alive, and
 commit ``66da689`` extends the parity run so that both fail; the release
 run is the first whole sign-off with that bench.
 
-3.3 Release runs
+4.3 Release runs
 ----------------
 
 Release 1.6 is commit ``b75d303``.
@@ -280,10 +384,10 @@ documents, records, the tools' README and a report script, from a fresh
 clone with an empty ``HOME`` in 15 minutes (``ci: 26 passed, 0 failed``),
 run at low priority beside F34.
 
-3.4 Open at release 1.6
+4.4 Open at release 1.6
 -----------------------
 
-The items of release 1.5 stay open (section 4.4), with these additions.
+The items of release 1.5 stay open (section 5.4), with these additions.
 
 * The parity derivative's trees are deeper than R14's: ``clk`` by two
   levels and about 50 ps of latency, traced to the macro clock lead, and
@@ -301,10 +405,10 @@ The items of release 1.5 stay open (section 4.4), with these additions.
   second clear queued behind one in flight, and its drop by the ring
   reset, are not run by the bench either.
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
-4.1 The compact derivative
+5.1 The compact derivative
 --------------------------
 
 Release 1.5 adds ``taranto_dsa_compact``, the 1.0 GHz grade's RTL, clocks,
@@ -324,7 +428,7 @@ The own checks and planted faults read their targets per configuration,
 and the grades' checks and faults print as before.
 R14 and G5 are not laid out again.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 F27, the whole sign-off of D3 with ``--record`` on commit ``4674d27``,
@@ -352,7 +456,7 @@ F26, the first whole run, on layout D2, failed on three pins of one
 pass-through scan net over the slew limit at SS, which the routed repair
 of D3 fixes with one buffer.
 
-4.3 Release runs
+5.3 Release runs
 ----------------
 
 Release 1.5 is commit ``763c52f``.
@@ -386,10 +490,10 @@ Commit ``220683e`` then takes pytest from the system's packages, since
 pip refuses to install into an externally managed system Python, and CI
 passed there in 8 minutes.
 
-4.4 Open at release 1.5
+5.4 Open at release 1.5
 -----------------------
 
-The items of release 1.4 stay open (section 5.4), with these changes and
+The items of release 1.4 stay open (section 6.4), with these changes and
 additions.
 
 * The deeper tree of G5 is traced, by trees built alone on its placed
@@ -402,10 +506,10 @@ additions.
 * The derivative cannot take the grades' slot, since none of its pins
   stands at release 1.2's places.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Power recovery
+6.1 Power recovery
 ------------------
 
 Release 1.4 gates the clock of each of the ten SRAM macros by the cycles
@@ -433,7 +537,7 @@ first placement of R14 left a projection cell 20.6 um from every cluster
 Release 1.2's metal patch, its scripts and layout R13 stay at commit
 ``5190980``.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The next table gives each grade against its release 1.3 layout, from the
@@ -459,7 +563,7 @@ clock gates                 205           217           205           217
 ``clk`` skew (own bound)    70.2 ps       69.4 ps       62.9 ps       69.6 ps
 ==========================  ============  ============  ============  ============
 
-5.3 Release runs
+6.3 Release runs
 ----------------
 
 Release 1.4 is commit ``458b257``.
@@ -491,7 +595,7 @@ sign-off reads.
 CI passed on ``458b257`` from a fresh clone with an empty ``HOME`` in 8.4
 minutes (``ci: 14 passed, 0 failed``), and on ``7f79400`` in 8.6 minutes.
 
-5.4 Open at release 1.4
+6.4 Open at release 1.4
 -----------------------
 
 These items stay open at release 1.4.
@@ -515,16 +619,16 @@ These items stay open at release 1.4.
   would save about 0.86 mW (11 nJ). The cause was not found (Run Record:
   Power, section 3.2).
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Release runs
+7.1 Release runs
 ----------------
 
 Release 1.3 adds the 1.1 GHz grade, layout G4, beside the 1.0 GHz grade,
 which stays release 1.2's layout R13 with its figures.
 Release 1.3 is commit ``c4f7157``.
-The grade's whole sign-off F14 passed on commit ``27cda56`` (section 6.2).
+The grade's whole sign-off F14 passed on commit ``27cda56`` (section 7.2).
 Both grades were rebuilt and signed off from the release commit, one
 release run after the other, each from a fresh clone with an empty
 ``build/``.
@@ -550,7 +654,7 @@ CI passed on ``c4f7157`` from a fresh clone with an empty ``HOME`` in
 13.8 minutes (``ci: 17 passed, 0 failed``), beside the tail of F17, and
 on ``e43b2be`` alone in 15.0 minutes.
 
-6.2 The 1.1 GHz grade
+7.2 The 1.1 GHz grade
 ---------------------
 
 The 1.1 GHz grade is release 1.2's logic (ID 0x7D5A0101, STATUS bit 4
@@ -590,7 +694,7 @@ The grade's own checks are ``make grade-scan-sim``, ``grade-four-state``,
 ``grade-flow-checks``, ``grade-lef-check`` and ``grade-views-top``, all
 run by ``make grade-signoff``.
 
-6.3 The grades compared
+7.3 The grades compared
 -----------------------
 
 The next table gives what differs between the grades (Run Record: The
@@ -613,7 +717,7 @@ final DEF sha256          ``f81d9de91080``            ``743ece8fdc26``
 
 Hold cells are counted as Run Record: Cell Counts, section 3 defines them.
 
-6.4 Open at release 1.3
+7.4 Open at release 1.3
 -----------------------
 
 These items stay open at release 1.3.
@@ -643,10 +747,10 @@ These items stay open at release 1.3.
   R12's cells. The grade's own cells are placed to them, and no pin was
   moved for the grade's sake.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Layout R13
+8.1 Layout R13
 --------------
 
 Release 1.2 is commit ``5190980``, the layout R13: R12 with a patch in the
@@ -693,7 +797,7 @@ of ``5190980``.
 On the later bench, sign-off's design, bench, coverage, mutants and
 gate-level checks passed again on R13 (run F12), and so did CI.
 
-7.2 The metal patch
+8.2 The metal patch
 -------------------
 
 The ring node's STATUS bit 4 is set once for each run of valid words
@@ -707,7 +811,7 @@ Model, RTL and bench changed together, with the new bench case
 ``make ring-mutants`` catches 22 of 23 hand-written mutants of the new
 logic and lists the last, a clearing write that wins over a drop, as
 equivalent, since the two never fall in one cycle.
-This was the one RTL change after the freeze (section 10), made in the
+This was the one RTL change after the freeze (section 11), made in the
 metal layers.
 
 The patch plan (Taranto-DSA Specification, section 6.8, and
@@ -740,7 +844,7 @@ final DEF, marks the used spares.
 ``make views-compare`` compares the LEF and the Liberty arcs of the views
 with R12's.
 
-7.3 Changes from release 1.1
+8.3 Changes from release 1.1
 ----------------------------
 
 The next table gives what changed from release 1.1.
@@ -758,7 +862,7 @@ LEF                       V4                          identical to V4
 ``ring_in_valid`` setup   133.9 ps at SS              147.7 ps at SS
 ========================  ==========================  ==========================
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is commit ``b672318``, the layout R12 with spare cells in its
@@ -792,8 +896,8 @@ Release 1.1 closed these items (Run Record: Spare Cells and Layout R12):
   Counts, section 3 defines them.
   The tree of R12 is one buffer level deeper than R10's.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is commit ``ff095e1``, the layout R10 without spare cells.
 Its release run F6 started from a fresh clone with an empty ``build/``
@@ -810,7 +914,7 @@ Its layout places the pass-through stages in bands along their own edges,
 as the plan places them, and holds their bus to M6 and M7 (Run Record:
 Clock Tree, Hold and Route Closure).
 
-10. RTL freeze
+11. RTL freeze
 ==============
 
 The RTL is frozen at commit ``f3e7444`` with ``LANES`` = 3.

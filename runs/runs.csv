@@ -100,3 +100,23 @@ F40,rtl,4ed8b6a61d2c,release,57.1,0.0,7.4,,0,8176.0,48344,0.552,9.5,1.1 GHz grad
 F41,rtl,13cdab93b9f5,release,59.7,0.0,4.3,,0,8015.6,46543,0.546,6.3,1.0 GHz grade's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: R14 rebuilt byte for byte (2558bf5a763e); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 (mutant 8 survives at a release) and control 16 of 20; faults 12 of 12; record 17 of 17; goals 6 of 6; own checks pass (ring mutants 22 caught); 45 min after a 27 min build,R14
 F42,rtl,69ca100b3753,release,59.5,0.0,8.8,,0,8271.5,48038,0.572,5.1,parity derivative's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: B2 rebuilt byte for byte (c20ad9082741); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (775.38 nJ; parity_detected_pct 100); own checks pass; 43 min after a 27 min build,B2
 F43,rtl,13cdab93b9f5,release,55.6,0.0,8.5,,0,8026.2,46700,0.687,7.2,compact derivative's release run on commit 91af043 (release 1.7) from a fresh clone in the workspace: D3 rebuilt byte for byte (dfa09fcc94d3); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 (mutant 8 survives at a release) and control 16 of 20; faults 13 of 13; record 18 of 18; goals 7 of 7; own checks pass; 36 min after a 30 min build,D3
+Q15,rtl,6c3b13f7447d,signoff,,,,,,,,,,partial sign-off of the parity derivative (--only lock design bench coverage mutants) on the repaired RTL as its function checks now run on every landing: pass; lines 99.5% and branches 98.6%; mutants 30 of 30 by its own bench and control 16 of 20; 2 min,B2
+Q16,rtl,4a6462ec38a2,signoff,,,,,,,,,,partial sign-off of the 1.0 GHz grade (--only lock design bench coverage mutants) with the reuse run: pass with lock 3 of 3; bench 16 of 16; lines 99.5% and branches 98.5%; mutants 30 of 30 (29 by the design's own bench: mutant 8) and control 16 of 20; 2 min,R14
+R15,rtl,4a6462ec38a2,final,51.6,0.0,8.9,0,0,8223.8,47017,0.550,6.5,1.0 GHz grade laid out from the repaired RTL of release 1.8 by the released flow: clk 892 buffers in 8 levels with the macro clock gates at depth 4.58 (R14 868 in 7 at 3.00); ring_clk 371 buffers (R14 148); no global-route overflow; final DEF 0b480fd38f57,R14
+G7,rtl,0bce0d90d33d,final,50.8,0.0,7.5,0,0,8228.1,47530,0.550,4.9,1.1 GHz grade laid out from the repaired RTL of release 1.8 by the released flow: 12 macro clock gates re-tapped on 6 branch buffers (pins -3.8 to +3.2 ps off the lead); clk 886 buffers in 8 levels (G6 1061 in 7) with the macro gates at depth 4.00 (own target at most 3.5 missed); ring_clk 159; no global-route overflow; final DEF 5dc3663542fd,G6
+D4,rtl,4a6462ec38a2,final,50.2,0.0,8.9,0,0,8161.8,46612,0.688,6.4,compact derivative laid out from the repaired RTL of release 1.8 by the released flow with its scripted slew and load repair: clk 920 buffers in 8 levels; ring_clk 215; no global-route overflow; final DEF e9b46799f089,D3
+B3,rtl,6c3b13f7447d,final,49.4,0.0,8.7,0,0,8422.2,48071,0.572,5.3,parity derivative laid out from the repaired RTL of release 1.8 by the released flow: clk 842 buffers in 6 levels with 113 above the gates and 35 single-load and macro gates at depth 3.33; ring_clk 144; no global-route overflow; final DEF 76f12046431f,B2
+Q17,rtl,4a6462ec38a2,signoff,57.8,0.0,8.4,,,,47017,,,partial sign-off of R15 (--only slack electrical): both pass,R15
+Q18,rtl,0bce0d90d33d,signoff,56.8,0.0,7.4,,,,47530,,,partial sign-off of G7 (--only slack electrical): both pass,G7
+Q19,rtl,4a6462ec38a2,signoff,53.8,0.0,8.5,,,,46612,,,partial sign-off of D4 (--only slack electrical): both pass,D4
+Q20,rtl,6c3b13f7447d,signoff,57.8,0.0,6.1,,,,48071,,,partial sign-off of B3 (--only slack electrical): both pass,B3
+Q21,rtl,0bce0d90d33d,signoff,,,,,,,47530,,,partial sign-off of G7 (--only clocks): pass; clk port registers' mean latency at SS 289.3 ps (own target at most 300),G7
+Q22,rtl,6c3b13f7447d,signoff,,,,,,,48071,,,partial sign-off of B3 (--only clocks): pass; clk port registers' mean latency at SS 292.7 ps (own target at most 280 missed; B2 270.0),B3
+Q23,rtl,4a6462ec38a2,signoff,57.8,0.0,8.4,,,8098.5,47017,,,partial sign-off of R15 with --record (--only bench size placement routing power slack constrained exceptions): 8 pass; 15 figures written to runs/signoff.csv; power 46.63 mW; 17 min,R15
+Q24,rtl,0bce0d90d33d,signoff,56.8,0.0,7.4,,,8102.8,47530,,,partial sign-off of G7 with --record (the same checks): 8 pass; 15 figures written; power 51.25 mW; 16 min,G7
+Q25,rtl,4a6462ec38a2,signoff,53.8,0.0,8.5,,,8053.6,46612,,,partial sign-off of D4 with --record (the same checks): 8 pass; 15 figures written; power 46.77 mW; 16 min,D4
+Q26,rtl,6c3b13f7447d,signoff,57.8,0.0,6.1,,,8258.8,48071,,,partial sign-off of B3 with --record (the same checks): 8 pass; 16 figures written; power 53.98 mW; 17 min,B3
+F44,rtl,4a6462ec38a2,release,57.8,0.0,8.4,,0,8098.5,47017,0.550,6.5,1.0 GHz grade's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: R15 rebuilt byte for byte (0b480fd38f57); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 (mutant 8 survives at a release) and control 16 of 20; faults 12 of 12; record 17 of 17; goals 6 of 6 (663.81 nJ); clk latency at SS 320.8 ps; drop VDD 1.45% VSS 1.04%; own checks pass (ring mutants pass); 27 min after a 4 min build; a first run on 85fad01 failed the faults check alone on the widened core's expected figure,R15
+F45,rtl,0bce0d90d33d,release,56.8,0.0,7.4,,0,8102.8,47530,0.550,4.9,1.1 GHz grade's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: G7 rebuilt byte for byte (5dc3663542fd); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 and control 16 of 20; faults 9 of 9; record 17 of 17; goals 6 of 6 (671.68 nJ at most 678); clk latency at SS 289.3 ps; drop VDD 2.35% VSS 1.71%; own checks pass; 23 min,G7
+F46,rtl,4a6462ec38a2,release,53.8,0.0,8.5,,0,8053.6,46612,0.688,6.4,compact derivative's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: D4 rebuilt byte for byte (e9b46799f089); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 and control 16 of 20; faults 13 of 13; record 18 of 18; goals 7 of 7 (665.89 nJ at most 670); clk latency at SS 290.4 ps; drop VDD 1.70% VSS 1.02%; own checks pass; 24 min,D4
+F47,rtl,6c3b13f7447d,release,57.8,0.0,6.1,,0,8258.8,48071,0.572,5.3,parity derivative's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: B3 rebuilt byte for byte (76f12046431f); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (773.91 nJ at most 781; parity_detected_pct 100); clk latency at SS 292.7 ps (own target at most 280 missed); drop VDD 2.10% VSS 1.60%; own checks pass; 21 min,B3

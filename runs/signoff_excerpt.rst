@@ -281,7 +281,7 @@ G5.
 its configuration freezes nothing.
 
 The release runs F24 and F25 ran on the release commit ``458b257`` with
-``--release``, each from a fresh clone (Taranto-DSA Releases, section 5.3).
+``--release``, each from a fresh clone (Taranto-DSA Releases, section 6.3).
 F24, the 1.1 GHz grade, ended:
 
 .. code-block:: text
