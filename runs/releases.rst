@@ -161,7 +161,9 @@ the start utilization that R14's netlist gave (46.8% against R15's 46.9%).
 Commit ``b347ee8`` names the failing line without the figure, and the
 four release runs above ran on it.
 CI passed on ``85fad01`` from a fresh clone with an empty ``HOME``
-(``ci: 26 passed, 0 failed``) in 14 minutes, beside F44's first run.
+(``ci: 26 passed, 0 failed``) in 14 minutes, beside F44's first run, and
+again on ``36c65f1``, the commit of the release records, in 11 minutes
+alone.
 
 2.4 Open at release 1.8
 -----------------------
