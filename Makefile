@@ -21,7 +21,7 @@ GRADE_FLOW = $(MAKE) --no-print-directory -f flow/grade.mk
 
 GRADE_TARGETS = synth floorplan place cts route final gds check picture route-picture path-classes \
   views views-top views-top-bad lef-check release-views signoff-early flow-checks scan-sim \
-  equivalence layout-targets clock-report clock-trees spare-check clean
+  equivalence layout-targets clock-report clock-stages clock-trees spare-check clean
 
 .PHONY: $(GRADE_TARGETS) grade compact parity signoff signoff-function
 

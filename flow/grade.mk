@@ -339,7 +339,7 @@ LAYOUT_SPEF = $(RESULTS)/6_final.spef
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains_tree.txt
 
 .PHONY: signoff signoff-function signoff-early check flow-checks scan-sim four-state equivalence \
-  layout-targets clock-report spare-check
+  layout-targets clock-report clock-stages spare-check
 
 # The whole sign-off of the grade's final layout, then the project's own
 # checks on it. SIGNOFF_ARGS=--release makes it the grade's release run.
@@ -396,6 +396,14 @@ clock-report:
 	CORNER=slow ODB=6_final.odb SDC=6_final.sdc SPEF=$(abspath $(RESULTS))/6_final.spef \
 	  REPORT=$(abspath $(CHECKS))/clock_report.txt $(call layout_run,flow/clock_report.tcl) > $(CHECKS)/clock_report.log 2>&1
 	grep -v '^macro' $(CHECKS)/clock_report.txt
+
+# Mean clk arrival at the ungated registers level by level, at SS with the
+# final parasitics
+clock-stages:
+	@mkdir -p $(CHECKS)
+	STAGES_REPORT=$(abspath $(CHECKS))/clock_stages.txt $(call layout_run,flow/clock_stages.tcl) \
+	  > $(CHECKS)/clock_stages.log 2>&1 || (tail -20 $(CHECKS)/clock_stages.log; false)
+	cat $(CHECKS)/clock_stages.txt
 
 # Every spare of release 1.1's plan is placed, tied, unused and out of the
 # chains.
