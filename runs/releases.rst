@@ -175,7 +175,9 @@ additions.
 * G7's 12 macro clock gates stand at a mean depth of 4.0 against the own
   target of at most 3.5, since its tree builder made an 8-level ``clk``
   tree, and B3's port registers see ``clk`` at 292.7 ps at SS against
-  the own target of at most 280 ps; both stand in ``signoff/pending``.
+  the own target of at most 280 ps, since its tree builder placed the
+  root buffer further from the ``clk`` pin than B2's; both stand in
+  ``signoff/pending``.
 * R15's ``clk`` latency rose by about 60 ps at SS and its ``ring_clk``
   tree holds 371 buffers against R14's 148, since its builder meets the
   macro clock lead by delaying the registers; the 1.0 GHz grade has no
