@@ -206,8 +206,8 @@ Ingest takes a beat into its beat register and then writes it into the
 context 64 bits a cycle, so it accepts at most one beat in five cycles
 after each beat that it writes.
 After a discarded beat, or the beat that drops a query, the next beat may
-follow sooner, in the next cycle (in the second after a query dropped at an
-early ``q_last``).
+follow sooner, in the next cycle (in the second after a query dropped by
+``q_last`` on one of beats 1 to 19).
 Context writes of the projection and softmax units go ahead of those of
 ingest and can slow it further.
 
