@@ -163,7 +163,8 @@ four release runs above ran on it.
 CI passed on ``85fad01`` from a fresh clone with an empty ``HOME``
 (``ci: 26 passed, 0 failed``) in 14 minutes, beside F44's first run, and
 again on ``36c65f1``, the commit of the release records, in 11 minutes
-alone.
+alone, and on ``c22c5e9``, a later change to Interface Specification 4.2
+that leaves the RTL and the layouts as released, in 10 minutes.
 
 2.4 Open at release 1.8
 -----------------------
