@@ -29,11 +29,12 @@ $(GRADE_TARGETS):
 	$(GRADE_FLOW) GRADE=1000 $@
 
 # The whole sign-off of the 1.0 GHz grade and the project's own checks, the
-# ring node's mutants among them. SIGNOFF_ARGS=--release makes it the
-# release run.
+# hand-written mutants of the ring node and the sample sequencer among them.
+# SIGNOFF_ARGS=--release makes it the release run.
 signoff:
 	$(GRADE_FLOW) GRADE=1000 signoff
 	$(MAKE) --no-print-directory ring-mutants
+	$(MAKE) --no-print-directory sequencer-mutants
 
 signoff-function:
 	$(GRADE_FLOW) GRADE=1000 signoff-function
@@ -69,7 +70,7 @@ parity-%:
 # Model, bench and RTL checks
 # ----------------------------------------------------------------------------
 
-.PHONY: test lanes four-state ring-mutants spare-map
+.PHONY: test lanes four-state ring-mutants sequencer-mutants spare-map
 
 # The model's unit tests and every bench run in the simulator that sign-off
 # uses, for the grades' RTL and for the bank parity derivative's. The parity
@@ -109,6 +110,19 @@ four-state:
 # ring bench runs
 ring-mutants:
 	python3 scripts/ring_mutants.py --build build/ring_mutants
+
+# Hand-written mutants of the sample sequencer against every bench run, in
+# the grades' RTL and in the bank parity derivative's
+SEQUENCER_RUNS = workload random lockstep bounds windows extremes ring ring_drop reset_compute \
+  reset_ring passthrough
+
+sequencer-mutants:
+	python3 scripts/ring_mutants.py --title "SEQUENCER MUTANTS" --ports \
+	  --mutants tests/cases/sequencer_mutants/mutants.toml --build build/sequencer_mutants \
+	  --runs $(SEQUENCER_RUNS) reuse
+	python3 scripts/ring_mutants.py --title "SEQUENCER MUTANTS" --ports \
+	  --mutants tests/cases/sequencer_mutants/mutants.toml --build build/sequencer_mutants_parity \
+	  --design design_parity.json --runs $(SEQUENCER_RUNS) parity --also +test=reuse
 
 # LEF and Liberty arcs of the 1.0 GHz grade's views against R12's, which
 # release 1.1's own rules make

@@ -1414,6 +1414,14 @@ def run_passthrough(derivative=False):
 REUSE_DELAY = 750
 
 
+# Cycles from the last beat of a query that keeps no camera to rst_n low, in
+# the reuse run's compute resets as head entries pass the sample sequencer.
+# The query's first head entries reach the stage after the walk N cycles
+# after its last beat, and the compute reset follows rst_n by three edges,
+# so the third delay meets the second entry there.
+HEAD_ENTRY_RESETS = (521, 522, 523, 524, 525)
+
+
 def run_reuse(derivative=False):
     run = Run("reuse", 1212, derivative)
     cfg = base_config(run.rng, cameras=(0, 1))
@@ -1441,6 +1449,35 @@ def run_reuse(derivative=False):
             run.op("WAIT_F", second.end)
             run.op("CHECK_OUT", 16 * (run.blocks - 1))
         run.op("WAIT_OUT", 16 * run.blocks)
+
+    # A compute reset as the sample sequencer passes head entries down its
+    # stages. A query that keeps no camera walks its four heads as one entry
+    # a port each, five cycles apart; the same query is sent five times, and
+    # rst_n falls at each of five cycles in a row after its last beat, so
+    # that the reset's first cycle finds an entry at each position of the
+    # spacing. No output beat may follow a release, and a query after the
+    # last one is exact.
+    empty = None
+    final = run.blocks + len(HEAD_ENTRY_RESETS)
+    for delay in HEAD_ENTRY_RESETS:
+        load = run.add_load(0, 3, [None, None])
+        if empty is None:
+            empty = run.make_query(load, ())
+        run.op("FGO", len(run.f))
+        run.send_query(empty)
+        run.op("QGO", len(run.q))
+        run.op("WAIT_Q", len(run.q))
+        run.op("WAIT_CYCLES", delay)
+        run.reset_begin()
+        run.reset_end()
+        run.op("EXP_SET", 16 * final)
+    load = run.add_load(0, 4, run.random_windows([0, 1]))
+    run.op("FGO", len(run.f))
+    run.op("WAIT_F", len(run.f))
+    run.op("CHECK_OUT", 16 * final)
+    assert run.send_query(run.make_query(load, (0,), last_use=True)) == final
+    run.op("QGO", len(run.q))
+    run.op("WAIT_OUT", 16 * run.blocks)
     return run
 
 

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ring_mutants.py: ring bench runs against mutants of the ring node
+# ring_mutants.py: bench runs against hand-written mutants of one RTL file
 # ============================================================================
+
+# The ring node's mutants are the default; a mutants file that names another
+# RTL file with a top-level "file" key mutates that file instead.
 
 import argparse
 import json
@@ -11,7 +14,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-TARGET = "rtl/ring_node.sv"
+DEFAULT_TARGET = "rtl/ring_node.sv"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--mutants", default="tests/cases/ring_mutants/mutants.toml")
@@ -19,19 +22,28 @@ parser.add_argument("--build", default="build/ring_mutants")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--runs", nargs="+", default=["ring", "ring_drop", "reset_ring"])
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--title", default="RING MUTANTS")
+# Runs beyond the design file's list, as plusargs
+parser.add_argument("--also", nargs="*", default=[])
+# With --ports a failed assertion inside the design does not end a run, so
+# the bench's own checks at the ports decide whether a mutant listed with
+# "ports = true" is caught there.
+parser.add_argument("--ports", action="store_true")
 args = parser.parse_args()
 
 
 def stop(message):
-    print(f"RING MUTANTS FAIL  {message}")
+    print(f"{args.title} FAIL  {message}")
     sys.exit(1)
 
 
 # Inputs
 try:
     design = json.loads(Path(args.design).read_text())
+    listing = tomllib.loads(Path(args.mutants).read_text())
+    TARGET = listing.get("file", DEFAULT_TARGET)
     source = Path(TARGET).read_text()
-    mutants = tomllib.loads(Path(args.mutants).read_text()).get("mutant", [])
+    mutants = listing.get("mutant", [])
 except (OSError, ValueError) as error:
     stop(f"cannot read the inputs: {error}")
 if not mutants:
@@ -45,6 +57,10 @@ for name in args.runs:
     if len(found) != 1:
         stop(f"bench run {name} is not in the bench plusargs")
     plusargs += found
+plusargs += args.also
+
+if any(mutant.get("ports") for mutant in mutants) and not args.ports:
+    stop("a mutant must be caught at the ports, which needs --ports")
 
 names = [mutant.get("name", "") for mutant in mutants]
 if "" in names or len(set(names)) != len(names) or "unmutated" in names:
@@ -80,13 +96,15 @@ def run_variant(name, text):
     folder = Path(args.build) / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    (folder / "ring_node.sv").write_text(text)
+    (folder / Path(TARGET).name).write_text(text)
     variant = json.loads(json.dumps(design))
-    variant["files"] = [str(folder / "ring_node.sv") if f == TARGET else f for f in design["files"]]
+    variant["files"] = [str(folder / Path(TARGET).name) if f == TARGET else f for f in design["files"]]
     variant["bench"]["plusargs"] = plusargs
     (folder / "design.json").write_text(json.dumps(variant, indent=2))
     command = [sys.executable, "scripts/run_bench.py", "--build", str(folder),
                "--design", str(folder / "design.json"), "--threads", str(args.threads)]
+    if args.ports:
+        command += ["--sim-args=+verilator+error+limit+100000"]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (folder / "bench.txt").write_text(result.stdout)
 
@@ -100,14 +118,17 @@ def run_variant(name, text):
         return None
     failed = [words[1].replace("test=", "") for words in verdicts if words[0] == "FAIL"]
     first = ""
+    at_ports = ""
     for run in failed:
         log = folder / f"test={run}.log"
         log_lines = log.read_text().splitlines() if log.exists() else []
         lines = [failure(line) for line in log_lines if "BENCH FAIL" in line or "Assertion failed in " in line]
-        if lines:
+        if lines and not first:
             first = lines[0]
-            break
-    return failed, first
+        ports = [line.split("BENCH FAIL ", 1)[1] for line in log_lines if line.startswith("BENCH FAIL ")]
+        if ports and not at_ports:
+            at_ports = ports[0]
+    return failed, first, at_ports
 
 
 def failure(line):
@@ -119,7 +140,7 @@ def failure(line):
 
 
 # Unmutated design
-print(f"ring mutants: runs {' '.join(args.runs)}, {len(mutants)} mutants from {args.mutants}")
+print(f"mutants of {TARGET}: runs {' '.join(args.runs + [entry.split()[0].replace('+test=', '') for entry in args.also])}, {len(mutants)} mutants from {args.mutants}")
 baseline = run_variant("unmutated", source)
 if baseline is None:
     stop(f"the unmutated design gives no result, see {args.build}/unmutated/bench.txt")
@@ -143,8 +164,14 @@ for mutant in mutants:
         rows.append((name, "NO RESULT", f"the bench did not build or run, see {args.build}/{name}/bench.txt"))
         bad += 1
         continue
-    failed, first = outcome
-    if failed and equivalent:
+    failed, first, at_ports = outcome
+    if failed and mutant.get("ports") and not at_ports:
+        rows.append((name, "NOT AT PORTS", f"{', '.join(failed)}: {first}"))
+        bad += 1
+    elif failed and mutant.get("ports"):
+        inside = f"; first inside the design: {first}" if first != at_ports else ""
+        rows.append((name, "CAUGHT", f"{', '.join(failed)}: at the ports: {at_ports}{inside}"))
+    elif failed and equivalent:
         rows.append((name, "NOT EQUIVALENT", f"{', '.join(failed)}: {first}"))
         bad += 1
     elif failed:
@@ -168,4 +195,4 @@ print(f"{counts['CAUGHT']} caught, {counts['EQUIVALENT']} equivalent, {counts['S
       f"{len(rows)} mutants")
 if bad:
     stop(f"{bad} of {len(rows)} mutants survived, gave no result or contradict their listing")
-print("RING MUTANTS PASS")
+print(f"{args.title} PASS")

@@ -16,6 +16,9 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--only", nargs="*", default=None)
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--also", nargs="*", default=[])
+# Simulator options for every run, such as an error limit that lets a run go
+# on past a failed assertion inside the design to the bench's own checks
+parser.add_argument("--sim-args", nargs="*", default=[])
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -55,13 +58,16 @@ for plusargs in bench["plusargs"] + args.also:
         continue
     start = time.time()
     with open(f"{args.build}/{name}.log", "w") as log:
-        result = subprocess.run([f"{args.build}/obj/sim", *plusargs.split(), f"+period_ns={period}"],
+        result = subprocess.run([f"{args.build}/obj/sim", *plusargs.split(), *args.sim_args,
+                                 f"+period_ns={period}"],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
         log.write(result.stdout)
     # Verilator's own report lines start with "- " and follow the bench's last line.
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+    # A failed assertion or $error fails the run even where an error limit
+    # let it go on to BENCH PASS.
     good = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" \
-        and not any("BENCH FAIL" in line for line in lines)
+        and not any("BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE") or "conflict-free" in line]
     print(f"{'PASS' if good else 'FAIL'}  {name:24s} {time.time() - start:6.2f} s  {' '.join(figures)}")
     passed += good
