@@ -1027,6 +1027,13 @@ Its runs are given in the next table, and all of them together take under
        the first cycle after release
    * - ``passthrough``
      - the two-cycle latency of the bus, also during either reset
+   * - ``reuse``
+     - a query that names a buffer and load number while the buffer's
+       last-use query is still in flight waits for the next load, with a
+       second query that hits a camera and one that hits none; and
+       ``rst_n`` falling at each of five cycles in a row while a query that
+       hits no camera passes its head entries down the sample sequencer,
+       with no output beat after the release
 
 The further checks of the next table complete the plan.
 
@@ -1057,6 +1064,10 @@ The further checks of the next table complete the plan.
    * - Ring mutants
      - hand-written mutants of the packet-dropped logic against the ring
        runs (``make ring-mutants``)
+   * - Sequencer mutants
+     - hand-written mutants of the sample sequencer against every run, in
+       the grades' RTL and the parity derivative's, each shown at the ports
+       where its listing says so (``make sequencer-mutants``)
 
 The run records say which of these runs have been made and what they gave.
 

@@ -370,3 +370,109 @@ Sign-off's own mutant draw in F10 caught 30 of 30 and 16 of 20, with the
 same survivors as F8 (91, 94, 96 and 109).
 The ring drop checker is not in sign-off's benches, whose design check
 refuses every ``bind`` (section 2).
+
+7. Mutants of the sample sequencer
+==================================
+
+``make sequencer-mutants`` applies each hand-written mutant of the sample
+sequencer (``tests/cases/sequencer_mutants/mutants.toml``) to a copy of
+the RTL and runs every bench run against it, once for the grades' RTL and
+once for the parity derivative's, ``reuse`` included.
+It uses the script of section 6 with the listing's own file, and the
+checkers of section 1 are bound in its runs.
+A mutant listed with ``ports = true`` must fail a run at the bench's own
+checks of the ports.
+The runs then go on past a failed assertion inside the design (the
+simulator's error limit is raised), and the first failure at the ports is
+reported beside the first inside the design.
+The bench script also fails a run that prints ``%Error`` or ``Assertion
+failed``, as sign-off does, since with the raised limit such a run can
+still end on ``BENCH PASS``.
+
+The listing holds one mutant, ``c_valid_kept_in_reset``, which removes the
+clear of stage C's valid bit under the compute reset ``rst``.
+An entry in stage C when ``rst`` starts stays there through the reset,
+enters stage D in the first cycle after the release and goes down the
+request stage to the lanes with no query in the unit.
+Every run of the grades' bench passed with the mutant before the step
+below was added.
+A copy of the RTL that prints stage C's valid bit at each rising edge of
+``clk`` shows why: in none of the twelve runs is the bit set at an edge at
+which ``rst`` is 1.
+The five compute resets of ``reset_compute`` fall between entries or
+where none is issued (the one in mid-burst 6 cycles after the last), and
+the resets of the other runs find no entry there either.
+Where an entry is caught, what the ports show depends on the entry.
+In fourteen trial runs that each reset a one-camera query at one of
+fourteen cycles in a row, two caught an entry, and neither changed an
+output beat;
+in the one traced, the kept entry's four words carried corner weights of
+zero, so the lanes added nothing.
+An entry of a query that hits no camera ends a head, so a kept one pushes
+a head token and the output stage sends a beat, of zero data with
+``out_hits`` 0, while no query is in the unit.
+In four trial runs that caught each of the four head entries of such a
+query in turn, every one sent that beat.
+
+The new step is at the end of ``reuse``, since sign-off's bench holds
+twelve runs at most and the case files of the other eleven are fixed by
+the lock.
+A query that hits no camera walks its four heads as one entry a port
+each, five cycles apart, with both ports' entries in the same cycle.
+The same query is sent five times, each after a load with no window, and
+``rst_n`` falls 521 to 525 cycles after its last beat, one delay each
+time, so the reset's first cycle finds the entries at each of the five
+positions of their spacing.
+After each release the expected beat is set to the first of a one-camera
+query sent after the last reset, so any beat before it differs from the
+model, and before that query is sent the bench checks that no beat has
+come out.
+With the printing copy, the third reset's first edge (7,182 ns) finds an
+entry in stage C in both ports, and no other does.
+The step adds six queries (126 beats), 262 fill beats and 96 expected
+beats to ``reuse``, and the run takes 0.16 s in the simulator that
+sign-off uses.
+
+The next table gives the results on the RTL of this step.
+
+======================  ===============  ===============================================
+Mutant                  RTL              First failure
+======================  ===============  ===============================================
+c_valid_kept_in_reset   grades, parity   ports: ``reuse``: output beat 0 of query 9
+                                         differs from the model (7,198 ns), a beat of
+                                         zero data with ``out_hits`` 0; inside: the
+                                         output stage's "head 2 offered where head 0
+                                         was due"
+======================  ===============  ===============================================
+
+The check was seen to fail on two bad inputs.
+Run against the case files from before the step, the mutant survives:
+
+.. code-block:: text
+
+   c_valid_kept_in_reset  SURVIVED        every run passes
+   0 caught, 0 equivalent, 1 survived, 1 mutants
+   SEQUENCER MUTANTS FAIL  1 of 1 mutants survived, gave no result or contradict their listing
+
+A mutant that narrows the bound of the sequencer's ``a_read_to_corner``
+from 7 to 5 cycles, listed with ``ports = true``, fails only inside the
+design and is reported so:
+
+.. code-block:: text
+
+   bound_tightened  NOT AT PORTS    reset_compute: a_read_to_corner: 'assert' failed.
+   SEQUENCER MUTANTS FAIL  1 of 1 mutants survived, gave no result or contradict their listing
+
+Weaknesses of the step:
+
+* Its timing rests on the delays in ``scripts/gen_cases.py``, which were
+  set from the printing copy.
+  If the preparation or the sequencer's timing changes, the resets may
+  fall between entries, and the step then passes without showing
+  anything; ``make sequencer-mutants``, which CI runs, fails in that case.
+* It catches entries that end a head.
+  An entry caught in mid-head shows at the ports only if its corner weights
+  are not zero, and no run holds such a case.
+* The parity derivative's sign-off bench holds twelve runs without
+  ``reuse``, so the step runs on the parity RTL in ``make test`` and
+  ``make sequencer-mutants`` only.
