@@ -121,3 +121,7 @@ F45,rtl,0bce0d90d33d,release,56.8,0.0,7.4,,0,8102.8,47530,0.550,4.9,1.1 GHz grad
 F46,rtl,4a6462ec38a2,release,53.8,0.0,8.5,,0,8053.6,46612,0.688,6.4,compact derivative's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: D4 rebuilt byte for byte (e9b46799f089); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 29 of 30 and control 16 of 20; faults 13 of 13; record 18 of 18; goals 7 of 7 (665.89 nJ at most 670); clk latency at SS 290.4 ps; drop VDD 1.70% VSS 1.02%; own checks pass; 24 min,D4
 F47,rtl,6c3b13f7447d,release,57.8,0.0,6.1,,0,8258.8,48071,0.572,5.3,parity derivative's release run on commit b347ee8 (release 1.8) from a fresh clone in the workspace: B3 rebuilt byte for byte (76f12046431f); SIGNOFF PASS (30 passed) with lock 3 of 3; mutants 30 of 30 and control 16 of 20; faults 13 of 13; record 19 of 19; goals 10 of 10 (773.91 nJ at most 781; parity_detected_pct 100); clk latency at SS 292.7 ps (own target at most 280 missed); drop VDD 2.10% VSS 1.60%; own checks pass; 21 min,B3
 Q27,rtl,6c3b13f7447d,report,,,,,,,48071,,,clk arrival by tree level at the 1167 ungated registers of B3 and of B2 rebuilt byte for byte from commit 91af043 (make parity-clock-stages; SS; final parasitics): B3 305.2 ps against B2 284.6 at the registers; the wire from the clk pin to the root costs 25.8 ps against 13.6 and the first two buffers 85.9 against 75.3; B3's root buffer stands 23 um further south and 14 um further west (pin route 86 um against 49); the cause of B3's missed latency target,B3
+F48,rtl,4a6462ec38a2,signoff,57.8,0.0,8.4,,0,8098.5,47017,0.550,6.5,1.0 GHz grade's whole sign-off on commit aead4e3 (the bench of 8fe2663) whose reuse run adds the compute reset step as head entries pass the sample sequencer: R15 rebuilt byte for byte (0b480fd38f57); SIGNOFF PASS (30 passed) with lock 3 of 3; gatesim 24 of 24 with reuse passing from three random starts and all ones on the synthesized and final netlists; mutants 30 of 30 (29 of 30 by the design's own bench) and control 16 of 20; faults 10 of 10; record 17 of 17; goals 6 of 6 (663.81 nJ); own checks pass with the ring and sequencer mutants; 31 min beside other runs after a 28 min build,R15
+Q28,rtl,0bce0d90d33d,signoff,,,,,,,47530,,,partial sign-off of G7 rebuilt byte for byte (5dc3663542fd) on commit cdc8b51 (--only gatesim): 22 of 22 pass; the 1.1 GHz grade's bench held eleven runs without reuse so the reset step did not run; its design file takes reuse from commit 6222e02,G7
+Q29,rtl,4a6462ec38a2,signoff,,,,,,,46612,,,partial sign-off of D4 rebuilt byte for byte (e9b46799f089) on commit cdc8b51 (--only gatesim): 24 of 24 pass with reuse and its reset step from three random starts and all ones on both netlists; 4 min,D4
+F49,rtl,0bce0d90d33d,signoff,56.8,0.0,7.4,,0,8102.8,47530,0.550,4.9,1.1 GHz grade's whole sign-off on commit 6222e02 whose bench now takes reuse with its compute reset step: G7 rebuilt byte for byte (5dc3663542fd); SIGNOFF PASS (30 passed) with lock 3 of 3; gatesim 24 of 24 with reuse passing from three random starts and all ones on both netlists; mutants 30 of 30 (29 of 30 by the design's own bench) and control 16 of 20; faults 7 of 7; record 17 of 17; goals 6 of 6 (671.68 nJ); clk port registers' mean latency at SS 289.3 ps; own checks pass; 30 min beside other runs,G7

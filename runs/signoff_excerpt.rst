@@ -336,3 +336,35 @@ Its mutant check caught all 30 drawn mutants and 16 of 20 control
 mutants, the drop was 2.33% on VDD and 1.68% on VSS, and the goals read
 783.79 nJ of workload energy (at most 800) and a
 ``parity_detected_pct`` of 100.
+
+8. The reset step of ``reuse``
+==============================
+
+F48 and F49, whole sign-offs of R15 and G7 rebuilt byte for byte, with
+the reset step at the end of ``reuse`` (Taranto-DSA Releases, section
+2.5), ended as below; the gate-level items of ``reuse`` are taken from
+each run's ``report.json``.
+
+.. code-block:: text
+
+   F48 (taranto_dsa, commit aead4e3)
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 691 s
+   PASS  gatesim      24 of 24 items passed, 726 s
+           synth/test=reuse  passes from seed1, seed2, seed3, ones
+           final/test=reuse  passes from seed1, seed2, seed3, ones
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 60 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   F49 (taranto_dsa_1100, commit 6222e02)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 379 s
+   PASS  gatesim      24 of 24 items passed, 732 s
+           synth/test=reuse  passes from seed1, seed2, seed3, ones
+           final/test=reuse  passes from seed1, seed2, seed3, ones
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 49 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS taranto_dsa_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels

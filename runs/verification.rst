@@ -445,6 +445,11 @@ c_valid_kept_in_reset   grades, parity   ports: ``reuse``: output beat 0 of quer
                                          was due"
 ======================  ===============  ===============================================
 
+Run by the same script on ``design_1100.json``, whose clock period is
+0.909 ns against the ring clock's 10 ns, ``reuse`` fails with the mutant
+at the ports too, at cycle 7,318, first inside the design on the same
+assertion.
+
 The check was seen to fail on two bad inputs.
 Run against the case files from before the step, the mutant survives:
 
@@ -470,6 +475,9 @@ Weaknesses of the step:
   If the preparation or the sequencer's timing changes, the resets may
   fall between entries, and the step then passes without showing
   anything; ``make sequencer-mutants``, which CI runs, fails in that case.
+* ``make lanes`` passes with the step at ``LANES`` = 1, 2 and 4, but
+  whether its resets meet an entry at those ``LANES`` was not checked;
+  the mutant check runs at ``LANES`` = 3 only.
 * It catches entries that end a head.
   An entry caught in mid-head shows at the ports only if its corner weights
   are not zero, and no run holds such a case.
